@@ -198,4 +198,7 @@ module rake_ingress #(
     end
   end
 
+  // internal checks
+  assert property (@(posedge clk) (pair_finger_select & (pair_finger_select - 1'b1)) == '0);
+
 endmodule

@@ -72,16 +72,12 @@ module rake_release #(
   logic               run_hit;
   logic [1:0]         late_both;
   logic [1:0]         overrun_both;
-  logic [1:0]         passed_both;
-  logic [1:0]         ahead_both;
   logic [1:0]         window_both;
   logic               late;
   logic               overrun;
   logic               window;
   logic               advance;
   logic               write;
-  logic               next_passed;
-  logic               next_ahead;
 
   always_comb begin
     lookup_number = '0;
@@ -104,23 +100,19 @@ module rake_release #(
   assign distance_stepped = lookup_number + ~lookup_pointer;
   assign distance_row = lookup_read ? distance_stepped[3:0] : distance_now[3:0];
 
-  // classes and the flags after the pair: distance + 1 in 1..511 and in 4..511
+  // classes
   for (genvar k = 0; k < 2; k++) begin : g_distance
     logic [9:0] value;
 
     assign value = k == 0 ? distance_now : distance_stepped;
     assign late_both[k] = value[9];
     assign overrun_both[k] = ~value[9] & (value[8:4] != '0);
-    assign passed_both[k] = ~value[9] & (value[8:0] != 9'h1ff);
-    assign ahead_both[k] = passed_both[k] & ((value[8:2] != '0) | (value[1:0] == 2'd3));
     assign window_both[k] = value == 10'd16;
   end
 
   assign late = late_both[lookup_read];
   assign overrun = overrun_both[lookup_read];
   assign window = window_both[lookup_read];
-  assign next_passed = passed_both[lookup_read];
-  assign next_ahead = ahead_both[lookup_read];
 
   // classes: stopped code, late, overrun, written
   assign run_hit = (pair_code_select & code_run) != '0;
@@ -264,7 +256,7 @@ module rake_release #(
     logic [15:0][9:0]  number;
     logic [15:0]       counted;
     logic [15:0]       slot_select;
-    logic [15:0]       lookup_counted;
+    logic [15:0]       code_counted;
     logic [15:0]       refresh_counted;
     logic [15:0]       hit;
     logic [15:0]       number_enable;
@@ -277,8 +269,15 @@ module rake_release #(
     logic              marking;
     logic [9:0]        hs_value;
     logic [9:0]        dpch_value;
+    logic [9:0]        code_number;
     logic [9:0]        lookup_value;
     logic [9:0]        lookup_next;
+    logic [9:0]        lookup_now;
+    logic [9:0]        lookup_stepped;
+    logic [1:0]        lookup_passed_both;
+    logic [1:0]        lookup_ahead_both;
+    logic              lookup_passed;
+    logic              lookup_ahead;
     logic [9:0]        refresh_number;
     logic [9:0]        refresh_now;
     logic [9:0]        refresh_stepped;
@@ -301,23 +300,39 @@ module rake_release #(
 
     // number reads, zero for a code started since the finger's last load
     assign slot_select = pair_finger_select[f] ? pair_code_select : 16'd0;
-    assign lookup_counted = slot_select & counted;
+    assign code_counted = pair_code_select & counted;
     assign refresh_counted = refresh_copy & counted;
 
     always_comb begin
-      lookup_value = '0;
+      code_number = '0;
       refresh_number = '0;
       for (int c = 0; c < 16; c++) begin
-        lookup_value = lookup_value | (lookup_counted[c] ? number[c] : 10'd0);
+        code_number = code_number | (code_counted[c] ? number[c] : 10'd0);
         refresh_number = refresh_number | (refresh_counted[c] ? number[c] : 10'd0);
       end
     end
 
+    assign lookup_value = pair_finger_select[f] ? code_number : 10'd0;
     assign finger_number[f] = lookup_value;
     assign lookup_next = lookup_value + 10'd1;
     assign hit = advance ? slot_select : 16'd0;
     assign hs_value = joining[f] ? join_hs[f*10 +: 10] : lookup_next;
     assign dpch_value = joining[f] ? join_dpch[f*10 +: 10] : lookup_next;
+
+    // flags after the pair: distance + 1 in 1..511 and in 4..511
+    // Each finger classifies its own number, which keeps the OR over the fingers and
+    // the fanout to every flag off the lookup path. The flags take the result only on
+    // a hit, which needs this finger's select, and the select is one-hot or zero, so
+    // the number is then the looked-up one. It is read without the finger select,
+    // which takes a gate off the path.
+    assign lookup_now = code_number - lookup_pointer;
+    assign lookup_stepped = code_number + ~lookup_pointer;
+    assign lookup_passed_both[0] = ~lookup_now[9] & (lookup_now[8:0] != 9'h1ff);
+    assign lookup_passed_both[1] = ~lookup_stepped[9] & (lookup_stepped[8:0] != 9'h1ff);
+    assign lookup_ahead_both[0] = lookup_passed_both[0] & ((lookup_now[8:2] != '0) | (lookup_now[1:0] == 2'd3));
+    assign lookup_ahead_both[1] = lookup_passed_both[1] & ((lookup_stepped[8:2] != '0) | (lookup_stepped[1:0] == 2'd3));
+    assign lookup_passed = lookup_passed_both[lookup_read];
+    assign lookup_ahead = lookup_ahead_both[lookup_read];
 
     assign refresh_now = refresh_number - refresh_pointer;
     assign refresh_stepped = refresh_number + ~refresh_pointer;
@@ -376,8 +391,8 @@ module rake_release #(
           passed_q <= 1'b0;
           ahead_q <= 1'b0;
         end else if (hit[c]) begin
-          passed_q <= next_passed;
-          ahead_q <= next_ahead;
+          passed_q <= lookup_passed;
+          ahead_q <= lookup_ahead;
         end else begin
           passed_q <= refresh_passed[f];
           ahead_q <= refresh_ahead[f];
@@ -707,6 +722,7 @@ module rake_release #(
   assert property (@(posedge clk) !(grant_any && row_write && wr_addr == {grant_code, grant_row}));
   assert property (@(posedge clk) !(grant_any && (read_select & grant) != '0));
   assert property (@(posedge clk) !(pair_valid && (finger_select & finger_en & enable_q) == '0));
+  assert property (@(posedge clk) (pair_finger_select & (pair_finger_select - 1'b1)) == '0);
   assert property (@(posedge clk) credits <= 4'd10);
   assert property (@(posedge clk) !(release_hold && (pair_valid || discard_pulse)));
 
