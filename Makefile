@@ -20,7 +20,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: signoff model release-bench xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
+.PHONY: signoff model release-bench release-equiv check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -167,6 +167,14 @@ xcheck:
 # unit bench of the release for the model's counterexamples
 release-bench:
 	scripts/release_bench.sh
+
+# the release proved equal to the frozen one, with the ingress finger select one-hot or zero
+release-equiv:
+	scripts/release_equiv.sh
+
+# each finger's release flags fed from its own pair numbers in the synthesised netlist
+check-lookup: $(FLOW)/1_synth.v
+	yosys -q -c scripts/check_lookup.tcl
 
 # Murphi model of the release protocol, outside CI
 model:
