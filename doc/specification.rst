@@ -112,6 +112,14 @@ as late, so a lost pair never shifts the finger's later pairs. A pair is written
 number of its next row to be read. A row is complete once every enabled finger's pair number for
 the code has passed it.
 
+For every finger and code the release keeps two flags, from which completeness and the backlog
+are found: whether the finger's pair number has passed the code's current row, and whether it
+leads that row by four or more. At the row lookup each finger sets its flags from its own pair
+number for the pair's code, and only the finger that sent the pair loads them. The number
+selected across the fingers gives the row and the late, overrun and held classes. The ingress
+finger select is one-hot or zero, so both see the same number, and the flags do not wait for
+the selection across the fingers.
+
 The arbiter chooses among the running codes with a complete row in round-robin order and reads
 that row from every SRAM in the same cycle. Grants are at least four cycles apart, or two without
 diversity, to match the rate at which a lane forms products. Each read advances the code's read

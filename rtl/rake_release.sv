@@ -93,7 +93,7 @@ module rake_release #(
 
   // The read pointer advances one edge after the read command, so a pair of the
   // code read at the last edge is measured against the pointer plus one. Both
-  // differences are classified and the pending step selects only the flags, so
+  // differences are classified and the pending step selects only the classes, so
   // that synthesis does not move the select in front of the subtraction.
   assign lookup_read = (pair_code_select & read_select) != '0;
   assign distance_now = lookup_number - lookup_pointer;

@@ -42,34 +42,41 @@ The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of wha
 The RTL is frozen at commit 95dead4, with the hold of review row R2-6. The base outline is derived
 from that netlist's scan-inserted cell area, 956,165 um2, in [doc/floorplan.rst](doc/floorplan.rst):
 the base die is 2,292.00 x 1,432.62 um (3,283,565 um2), and the final outline, without the
-177.66 um strip, is 2,292.00 x 1,254.96 um (2,876,368 um2). The only later RTL change moved the
-declarations of the hold state ahead of their first use, which the four-state check needed to
-compile (commit 8c6b707); it changes no logic. Any other change to the RTL needs a reason from a
-report, a review finding or a failing test.
+177.66 um strip, is 2,292.00 x 1,254.96 um (2,876,368 um2). Two later RTL changes keep the
+frozen behaviour cycle for cycle. The declarations of the hold state moved ahead of their first
+use, which the four-state check needed to compile (commit 8c6b707). The release's pair lookup
+was split by finger, because sign-off of run 05 missed setup on it by 0.584 ns at 230
+endpoints: each finger now sets its release flags from its own pair number (commit 4b50734).
+`make release-equiv` proves that release equal to the one of commit 8c6b707. The split adds
+6,670 um2 to the scan-inserted area (962,835 um2, 55.0% of the final core with the SRAMs), and
+the outline is kept. Any other change to the RTL needs a reason from a report, a review finding
+or a failing test.
 
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit at `NUM_FINGERS` = 6 and its freeze, with the hold that
 keeps every skew up to 512 chips (review row R2-6); the testbench with its reference model (12
-runs, all passing; coverage and the mutation check passing, 26 of 30 and 14 of 20); the unit
-bench of the release; the Murphi model of the release protocol; constraints for both modes; the
-scan chains, checked and shifted in simulation in CI; the outline derived from the frozen
-netlist.
+runs, all passing; coverage and the mutation check passing, 26 of 30 and 18 of 20); the unit
+bench of the release and the proof that the release with its split lookup equals the frozen
+one; the Murphi model of the release protocol; constraints for both modes; the scan chains,
+checked and shifted in simulation in CI; the outline derived from the frozen netlist.
 
 Open: the stages from the clock tree to the GDS are written, but `make gds` has not yet run end
 to end (run 05 went through them one by one, and run 06 lost its routing twice); the full
 sign-off run on a routed database of the frozen RTL, with DRC, LVS, power and IR drop, which
 have never been run; the release's pair lookup, 0.58 ns short of setup on sign-off's
-extraction in run 05, which needs a pipeline stage or a per-finger subtraction; the electrical,
-hold, antenna and clock-slew misses of run 05, whose fixes in the flow have not been measured
-after routing; the ECO's routing fault (DRT-1010) when it inserts cells; review row R2-5; the
-placed cell count; the second outline.
+extraction in run 05 and split by finger since, whose worst path (now to the hold register) has
+0.23 ns to spare on placement parasitics with ideal clocks and has not been measured after
+routing; the electrical, hold, antenna and clock-slew misses of run 05, whose fixes in the flow
+have not been measured after routing; the ECO's routing fault (DRT-1010) when it inserts cells;
+review row R2-5; the placed cell count; the second outline.
 
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off; only `SIGNOFF PASS` counts),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, Icarus Verilog 13 and, for the model, the Debian package rumur.
+`$PDK_ROOT`, Verilator, Icarus Verilog 13, SymbiYosys for the proof of the ingress finger
+select and, for the model, the Debian package rumur.
 `.ci/run` installs what the machine lacks.
 
 ## Use
@@ -86,15 +93,18 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, the IHP SG1
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make release-bench` | unit bench of the release for the model's counterexamples and the hold (Verilator) |
+| `make release-equiv` | proves the release equal to the frozen one and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
+| `make check-lookup` | each finger's release flags depend on its own pair numbers only, in the synthesised netlist |
 | `make model` | the Murphi model of the release protocol (outside CI) |
 | `signoff run signoff/rake.toml --only design,bench` | the testbench |
 | `bash .ci/run` | what CI runs |
 
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
 moved to the north edge, the chain check and the shift simulation on a broken chain, the target
-check on a die cut short and on an SRAM clock pin moved onto a register leaf net, and the release
-bench on the RTL without its fixes. CI runs all but the target check, which needs the routed
-database.
+check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the release
+bench on the RTL without its fixes, the equivalence proof on a release with one flag term
+changed, and the lookup check on the frozen netlist. CI runs all but the target check, which
+needs the routed database.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
 the floorplan derivation, integration notes, the model's findings and the review table.
