@@ -9,15 +9,15 @@ fail() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 release=$(realpath "${1:-$root/rtl/rake_release.sv}" 2>/dev/null) || fail "no release at ${1:-}"
 ingress=$(realpath "${2:-$root/rtl/rake_ingress.sv}" 2>/dev/null) || fail "no ingress at ${2:-}"
-reference=${RELEASE_REFERENCE:-8c6b707}
+reference=${RELEASE_REFERENCE:-$root/tests/release/reference/rake_release.sv}
 limit=${RELEASE_EQUIV_TIMEOUT:-900}
 
 # tools
-for tool in yosys sby timeout git; do
+for tool in yosys sby timeout; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 
-for file in "$release" "$ingress"; do
+for file in "$release" "$ingress" "$reference"; do
   [[ -f $file ]] || fail "missing $file"
 done
 
@@ -25,8 +25,7 @@ work=$(mktemp -d /tmp/release_equiv.XXXXXX) || fail "cannot create a work folder
 trap 'rm -rf "$work"' EXIT
 
 # sources
-git -C "$root" show "$reference:rtl/rake_release.sv" >"$work/gold.sv" 2>"$work/git.log" \
-  || fail "no release at commit $reference"
+cp "$reference" "$work/gold.sv"
 cp "$release" "$work/gate.sv"
 cp "$ingress" "$work/rake_ingress.sv"
 cp "$root/rtl/rake_clock_gate.sv" "$root/tests/release/sg13g2_slgcp_1.sv" \
@@ -53,6 +52,6 @@ if (( status == 124 )); then
   fail "release proof timed out after $limit s"
 elif (( status != 0 )) || ! grep -q 'Equivalence successfully proven' "$work/equiv.log"; then
   grep -m 10 -E 'Unproven \$equiv|ERROR|error:' "$work/equiv.log"
-  fail "release differs from commit $reference"
+  fail "release differs from $reference"
 fi
 echo "RELEASE EQUIV PASS"

@@ -1,5 +1,3 @@
-plugin -i slang
-
 # frozen release
 read_slang -D RELEASE_MODULE=rake_release --top rake_release_frame gold.sv rake_clock_gate.sv sg13g2_slgcp_1.sv rake_release_frame.sv
 hierarchy -top rake_release_frame

@@ -47,7 +47,8 @@ frozen behaviour cycle for cycle. The declarations of the hold state moved ahead
 use, which the four-state check needed to compile (commit 8c6b707). The release's pair lookup
 was split by finger, because sign-off of run 05 missed setup on it by 0.584 ns at 230
 endpoints: each finger now sets its release flags from its own pair number (commit 4b50734).
-`make release-equiv` proves that release equal to the one of commit 8c6b707. The split adds
+`make release-equiv` proves that release equal to the one of commit 8c6b707, of which
+tests/release/reference holds a copy. The split adds
 6,670 um2 to the scan-inserted area (962,835 um2, 55.0% of the final core with the SRAMs), and
 the outline is kept. Any other change to the RTL needs a reason from a report, a review finding
 or a failing test.
