@@ -116,6 +116,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router misreads stored wires that end in an extended point (DRT-1010, non-orthogonal
+# wire) when it starts from a saved database, so those nets are routed again as well.
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      incr extended
+      break
+    }
+  }
+}
+utl::info FLW 85 "$extended nets with extended wire points"
+
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

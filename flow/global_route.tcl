@@ -60,7 +60,9 @@ global_route -congestion_iterations 50 -congestion_report_file build/flow/report
 # Slew, capacitance and fanout are repaired here again: the scan chains add a load to
 # many flops after placement, and the long SRAM nets grow with the routes.
 estimate_parasitics -global_routing
-repair_design -verbose
+# Sign-off found 25 slew and 13 capacitance misses at the SRAM pins and on long nets after
+# this repair without margins (runs/07_full_signoff.rst).
+repair_design -verbose -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental

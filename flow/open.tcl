@@ -28,7 +28,34 @@ proc open_stage {database {constraints ""}} {
   read_db build/flow/$database.odb
   read_sdc $constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_wire_capacitance
   set_dont_use $::dont_use_cells
+}
+
+# The platform's estimates read less capacitance than sign-off's extraction of the routed
+# wires (runs/07_full_signoff.rst), so repair before routing saw margin that routing took
+# away. The signal wire and layer capacitances are raised by the measured ratios; the clock
+# and the resistances stay as the platform gives them.
+proc scale_wire_capacitance {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  set number {([0-9.eE+-]+)}
+  set scaled 0
+  foreach line $lines {
+    if {[regexp "^set_layer_rc -layer (\\S+) -resistance $number -capacitance $number" $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $::layer_capacitance_scale}]
+      incr scaled
+    } elseif {[regexp "^set_wire_rc -signal -resistance $number -capacitance $number" $line -> resistance capacitance]} {
+      set_wire_rc -signal -resistance $resistance \
+        -capacitance [expr {$capacitance * $::wire_capacitance_scale}]
+      incr scaled
+    }
+  }
+  if {$scaled < 6} {
+    utl::error FLW 3 "only $scaled wire and layer capacitances found to scale in setRC.tcl"
+  }
 }
 
 proc require_clean_setup {} {

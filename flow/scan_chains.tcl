@@ -257,11 +257,13 @@ proc port_buffer {name direction} {
       }
     }
   }
+  # Brackets inside a name don't survive SPEF, so the new cell and net drop them.
+  set base [string map {"\[" _ "\]" ""} $name]
   set box [[lindex [$port getBPins] 0] getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${base}_buffer]
   $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block ${name}_core]
+  set inner [odb::dbNet_create $block ${base}_core]
   if {$direction eq "input"} {
     foreach iterm [$outer getITerms] {
       $iterm disconnect

@@ -32,6 +32,12 @@ set pin_layer_side Metal3
 set pin_layer_south Metal2
 set forbidden_layers {TopMetal2}
 
+# estimated wire capacitance against sign-off's extraction at the slow corner
+# (runs/07_full_signoff.rst): placement estimates 1.10 to 1.40 times low on the worst path,
+# and the maximum-RC extraction is 1.12 times the nominal that global routing assumes
+set wire_capacitance_scale 1.25
+set layer_capacitance_scale 1.12
+
 # placement
 set place_density 0.65
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
