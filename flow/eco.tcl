@@ -8,8 +8,7 @@ set block [ord::get_db_block]
 set eco_setup_reserve 1.0
 
 # timing on the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_routed_parasitics 5_3_route
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -158,7 +157,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_routed_parasitics 5_4_eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns

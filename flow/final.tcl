@@ -12,9 +12,8 @@ write_db build/flow/6_final.odb
 write_def build/flow/6_final.def
 write_verilog build/flow/6_final.v
 
-# timing on the routed wires, from the flow's own extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# timing on the routed wires
+read_routed_parasitics 6_final
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -58,6 +58,19 @@ proc scale_wire_capacitance {} {
   }
 }
 
+# Routed timing on the same extraction as sign-off's: the kit's rules, the capacitance
+# raised by 12% at the slow corner and lowered by 12% at the fast one. extract_parasitics
+# alone does not annotate the timer, so each corner's SPEF is written and read back.
+proc read_routed_parasitics {name} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef build/flow/${name}_$corner.spef
+    read_spef -corner $corner build/flow/${name}_$corner.spef
+  }
+}
+
 proc require_clean_setup {} {
   if {![check_setup -verbose]} {
     utl::error FLW 2 "check_setup found unconstrained or unclocked logic"
