@@ -45,13 +45,10 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set rules $env(PLATFORM_DIR)/rcx_patterns.rules
-  if {![file readable $rules]} {
-    unmeasured "parasitics" "no extraction rules at $rules"
+  if {[catch {read_routed_parasitics check_targets} message]} {
+    unmeasured "parasitics" $message
     exit 1
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
   puts "parasitics: extracted from routed wires"
 } else {
   estimate_parasitics -placement

@@ -2601,6 +2601,27 @@ module rake_tb;
   real       clk_high;
   real       clk_low;
 
+  // ahb request, passed on at the falling edge of hclk
+  // The bench writes the request through the virtual interface, and in the gate-level build the
+  // simulator (Verilator 5.046) evaluated the netlist's size decode, which reads nothing else, only
+  // at time zero. Copies written here are scheduled normally and settle half a cycle before the
+  // dut samples them.
+  logic        ahb_sel = 0;
+  logic [11:0] ahb_addr = 0;
+  logic [1:0]  ahb_trans = 0;
+  logic        ahb_write = 0;
+  logic [2:0]  ahb_size = 2;
+  logic [31:0] ahb_wdata = 0;
+
+  always @(negedge ports.hclk) begin
+    ahb_sel <= ports.ahb_sel;
+    ahb_addr <= ports.ahb_addr;
+    ahb_trans <= ports.ahb_trans;
+    ahb_write <= ports.ahb_write;
+    ahb_size <= ports.ahb_size;
+    ahb_wdata <= ports.ahb_wdata;
+  end
+
   rake dut (
     .clk(ports.clk),
     .rst_n(ports.rst_n),
@@ -2618,13 +2639,13 @@ module rake_tb;
     .slot_strobe(ports.slot_strobe),
     .fbi_bit(ports.fbi_bit),
     .fbi_valid(ports.fbi_valid),
-    .ahb_sel(ports.ahb_sel),
-    .ahb_addr(ports.ahb_addr),
-    .ahb_trans(ports.ahb_trans),
-    .ahb_write(ports.ahb_write),
-    .ahb_size(ports.ahb_size),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
     .ahb_ready(ports.ahb_ready),
-    .ahb_wdata(ports.ahb_wdata),
+    .ahb_wdata(ahb_wdata),
     .ahb_rdata(ports.ahb_rdata),
     .ahb_readyout(ports.ahb_readyout),
     .ahb_resp(ports.ahb_resp),
