@@ -12,6 +12,9 @@ report_worst_slack -min
 set setup_margin 0.05
 set hold_margin 0.1
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
+repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -64,6 +64,9 @@ estimate_parasitics -global_routing
 # this repair without margins (runs/07_full_signoff.rst).
 repair_design -verbose -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
+remove_rebuffer_chains
+repair_timing -setup -setup_margin 0.05
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement

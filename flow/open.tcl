@@ -71,6 +71,36 @@ proc read_routed_parasitics {name} {
   }
 }
 
+# repair_timing can string dozens of rebuffer cells, one after another, on a path and
+# then stop on it (run 09: 30 in series on the weight's field path, -0.83 ns). Every such
+# cell that is fed by another through a net with no other load goes. An empty list must
+# never reach remove_buffers, which would strip every buffer, the clock tree too.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set loads 0
+    set fed 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set fed [string match *rebuffer* [[$iterm getInst] getName]]
+      } else {
+        incr loads
+      }
+    }
+    if {$fed && $loads == 1} {
+      lappend names [$inst getName]
+    }
+  }
+  utl::info FLW 86 "[llength $names] chained rebuffer cells removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
 proc require_clean_setup {} {
   if {![check_setup -verbose]} {
     utl::error FLW 2 "check_setup found unconstrained or unclocked logic"
