@@ -73,3 +73,22 @@ are beside this file.
      - 0
      - router 0, not saved
      - not measured after routing
+   * - 07
+     - cbb9193 (frozen RTL)
+     - GDS and the full sign-off run in both modes; ECO stopped on DRT-1010, final made from the
+       routed database
+     - -0.720 (sign-off)
+     - -60.3
+     - +0.002 (fast)
+     - 0
+     - router 0; KLayout 0 (862 rules), LVS clean
+     - 1,184,284 um2, 66,533 placed cells, 6 SRAMs
+   * - 08
+     - be09ad8 (the release lookup split by finger)
+     - global route, then stopped in detailed routing for run 09
+     - -0.45 (global-route estimate, in the stage's session)
+     - -5.1
+     - not measured after routing
+     - 0
+     - not routed
+     - not measured
