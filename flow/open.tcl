@@ -73,32 +73,44 @@ proc read_routed_parasitics {name} {
 
 # repair_timing can string dozens of rebuffer cells, one after another, on a path and
 # then stop on it (run 09: 30 in series on the weight's field path, -0.83 ns). Every such
-# cell that is fed by another through a net with no other load goes. An empty list must
-# never reach remove_buffers, which would strip every buffer, the clock tree too.
+# cell that is fed by another through a net with no other load is taken out, and its loads
+# join its input net. The edits are made in the database, since remove_buffers does not
+# find names with escaped brackets.
 proc remove_rebuffer_chains {} {
-  set names {}
+  set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match *rebuffer* [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm A] getNet]
+    set input [[$inst findITerm A] getNet]
+    set output_pin [$inst findITerm X]
+    set output [$output_pin getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
     set loads 0
     set fed 0
-    foreach iterm [$net getITerms] {
+    foreach iterm [$input getITerms] {
       if {[$iterm isOutputSignal]} {
         set fed [string match *rebuffer* [[$iterm getInst] getName]]
       } else {
         incr loads
       }
     }
-    if {$fed && $loads == 1} {
-      lappend names [$inst getName]
+    if {!$fed || $loads != 1 || [llength [$input getBTerms]] > 0} {
+      continue
     }
+    foreach iterm [$output getITerms] {
+      if {$iterm ne $output_pin} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
   }
-  utl::info FLW 86 "[llength $names] chained rebuffer cells removed"
-  if {[llength $names] > 0} {
-    remove_buffers {*}$names
-  }
+  utl::info FLW 86 "$removed chained rebuffer cells removed"
 }
 
 proc require_clean_setup {} {
