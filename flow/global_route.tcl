@@ -63,10 +63,9 @@ estimate_parasitics -global_routing
 # Sign-off found 25 slew and 13 capacitance misses at the SRAM pins and on long nets after
 # this repair without margins (runs/07_full_signoff.rst).
 repair_design -verbose -slew_margin 20 -cap_margin 20
+# Rebuffer chains are removed only after the tree's repair: taking nets out of the
+# database here crashed the next estimate on the global routes.
 repair_timing -setup -setup_margin 0.05
-remove_rebuffer_chains
-repair_timing -setup -setup_margin 0.05
-remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
