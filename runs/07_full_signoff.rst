@@ -100,8 +100,8 @@ against 0.595 ns, 88.5 fF at read data against 64 fF) and on one register with 3
 300 fF. The repair at global route now keeps margins of 20% on both.
 
 **Rebuffer chains.** The routed database held 81 rebuffer cells fed by another rebuffer through a
-single-load net. Run 09 made the cost plain (30 in series on one path), and the repair stages now
-remove such chains.
+single-load net. Run 09 made the cost plain (30 in series on one path), and the repair after the
+tree now removes such chains and repairs again.
 
 Other targets
 -------------
