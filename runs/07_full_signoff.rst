@@ -43,7 +43,8 @@ Results
    * - goals
      - pass; 1.0 pairs a cycle, latency 16 cycles
 
-The figures of this run are in ``runs/signoff.csv``.
+``--record`` wrote the figures of this run to ``runs/signoff.csv``, where run 09's have
+replaced them.
 
 Causes and fixes
 ----------------

@@ -92,3 +92,14 @@ are beside this file.
      - 0
      - not routed
      - not measured
+   * - 09
+     - 3d89ab1 (split lookup; estimates scaled, rebuffer chains removed, sign-off's extraction in
+       the flow's routed timing)
+     - GDS and the full sign-off run in both modes; the ECO's one delay cell could not be routed,
+       final made from the routed database
+     - -0.109 (sign-off)
+     - -0.167
+     - +0.003 (fast)
+     - 0
+     - router 0; KLayout 0 (862 rules), LVS clean
+     - 1,212,861 um2, 69,002 placed cells, 6 SRAMs

@@ -1,0 +1,88 @@
+Run 09: the split lookup and the flow fixes of run 07
+=====================================================
+
+Run 09 built the RTL with the release's lookup split by finger (commit be09ad8's netlist) with the
+flow changes that run 07 called for: estimates scaled to sign-off's extraction, margins in the
+repair at global route, scan port names without brackets and routed timing on sign-off's
+extraction. The stages up to the clock tree were those of commit 8d3ead0; the repair after the
+tree ran from commit d7e4da6, global routing onwards from commit 3d89ab1, at 8 threads. The ECO
+found one hold miss and its routing did not converge, so the final stage and the GDS were made
+from the routed database as it was. ``signoff run signoff/rake.toml --record`` then ran every
+check in both modes at the three corners.
+
+.. image:: 09_routed.png
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 07
+     - Run 09
+   * - setup, func, slow corner
+     - -0.720 ns, 318 endpoints, TNS -60.3 ns
+     - -0.109 ns, 2 endpoints, TNS -0.167 ns
+   * - hold, worst of both modes and corners
+     - +0.002 ns
+     - +0.003 ns (fast corner, func); +0.020 ns in shift
+   * - slew over the limit, slow corner
+     - 25 pins, worst 0.925 ns (SRAM write data)
+     - 3 pins, worst 0.743 ns (SRAM read address)
+   * - capacitance over the limit, slow corner
+     - 13 pins, worst 88.5 fF against 64 fF
+     - 6 pins, worst 329.9 fF against 300 fF on register outputs
+   * - clock pin slew, typical corner
+     - 147.6 ps
+     - 274.5 ps on 3 pins
+   * - parasitics, power, IR drop
+     - 32 nets unannotated; power and IR drop not run
+     - pass; IR drop 0.115% (VDD) and 0.113% (VSS) with ideal supplies at the pins; 77.8 mW at typical on ``test=workload``
+   * - gate-level simulation
+     - 22 of 24
+     - 24 of 24 tests pass on both netlists
+   * - DRC, LVS
+     - clean
+     - clean, 862 KLayout rules; LVS compared 163,680 instances and 68,926 nets
+   * - placed cells (sign-off's count)
+     - 66,533
+     - 69,002
+
+The figures of this run are in ``runs/signoff.csv``.
+
+What changed the result
+-----------------------
+
+The repair after the tree first ended at -1.48 ns in its own session. Its setup repair had left
+179 rebuffer cells fed one by one through single-load nets, 30 of them in series on the weight's
+field path::
+
+     1    0.006    0.053    0.117    8.045 ^ u_weight/rebuffer32800/X (sg13g2_buf_1)
+     1    0.007    0.061    0.128    8.173 ^ u_weight/rebuffer32799/X (sg13g2_buf_1)
+
+Taking those cells out and repairing again ended the stage at -0.09 ns. ``remove_buffers`` did
+not find the names with escaped brackets, so the cells are taken out in the database. The same
+removal at global route made the next estimate on the global routes crash (a segmentation
+fault), so it runs after the tree's repair only.
+
+With the scaled estimates the repair before routing saw what sign-off sees: the routed database
+read -0.11 ns in the ECO's session on sign-off's extraction and -0.109 ns in sign-off. The
+release's clock gate enables, flag inputs and refresh copies, which made up run 07's 318
+endpoints, no longer fail.
+
+What is left
+------------
+
+- Setup: two flag inputs of the release, from ``refresh_select`` to ``passed_q``, by up to
+  0.109 ns.
+- Clock slew: the tree builder left two registers (``u_deskew.write_data[44]``,
+  ``write_addr[4]``) on a level-7 net of ``clk`` whose buffer sits 350 um away, with 288 fF of
+  wire. The clock tree stage placed them so; later stages did not move them.
+- Slew and capacitance at an SRAM read address and on long register outputs.
+- SRAM clock leads of 0.29 to 0.82 ns at the slow corner on sign-off's extraction: three of the
+  six SRAMs are outside the 0.3 to 0.7 ns window of the target check.
+- The ECO inserted one delay cell for a hold miss of less than 1 ps in its session, which
+  sign-off does not see. Its routing again ended its first pass with 637,799 violations. The ECO
+  now stops after three passes with violations left and keeps the routed database, so that the
+  stages still reach the GDS.

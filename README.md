@@ -8,34 +8,33 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Routed design, run 07](runs/07_routed.png)
+![Routed design, run 09](runs/09_routed.png)
 
 The design is not signed off. Run 07 took the frozen RTL with `make gds` from an empty build
-folder to a GDS on the base outline, and the full `signoff run` was made on it, every check in
-both modes at the three corners ([runs/07_full_signoff.rst](runs/07_full_signoff.rst)). DRC,
-LVS, routing, antennas, hold, clocks, equivalence and the bench passed; setup, slew and
-capacitance, the gate-level simulation of one test, the parasitics and, because of them, power
-and IR drop did not. What failed stands in [signoff/pending](signoff/pending) with its figure
-and cause, and the flow and bench changes made for each since have not yet been measured after
-routing. The table says what was measured and by which run.
+folder to a GDS on the base outline, and the first full `signoff run` was made on it, every
+check in both modes at the three corners ([runs/07_full_signoff.rst](runs/07_full_signoff.rst)).
+Run 09 repeated it with the release's lookup split by finger and the flow fixes that run 07
+called for ([runs/09_flow_fixes.rst](runs/09_flow_fixes.rst)), and its sign-off run is the one
+the table quotes. What still fails stands in [signoff/pending](signoff/pending) with its figure
+and cause.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | -0.720 ns, 318 endpoints in the release (clock gate enables, flag inputs, refresh copies) | run 07 |
-| hold at the slow and fast corners (func) | met, by 0.002 ns at the fast corner | run 07 |
-| `shift` mode 25 MHz | met; setup +2.92 ns, hold +0.002 ns | run 07 |
-| port budgets and skew at port registers | met; port register skew at most 0.18 ns against 0.5 ns | run 07 |
-| clock pin slew | 147.6 ps against 150 ps | run 07 |
-| about 31,000 placed cells | 60,349 at `NUM_FINGERS` = 6, the lowest value accepted (run 04), 66,533 with the tree and repair (run 07); pending after three attempts | runs 04, 07 |
-| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | bench `test=workload`, run 07 |
-| latency to `comb_valid`, at most 16 cycles | 16 | bench `test=workload`, run 07 |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | -0.109 ns, 2 endpoints in the release's flag inputs, TNS -0.167 ns (run 07: -0.720 ns, 318 endpoints) | run 09 |
+| hold at the slow and fast corners (func) | met, by 0.003 ns at the fast corner | run 09 |
+| `shift` mode 25 MHz | met; setup +2.55 ns, hold +0.020 ns | run 09 |
+| port budgets and skew at port registers | met; port register skew at most 0.15 ns against 0.5 ns | run 09 |
+| clock pin slew | 274.5 ps on 3 pins against 150 ps (run 07: 147.6 ps) | run 09 |
+| about 31,000 placed cells | 60,349 at `NUM_FINGERS` = 6, the lowest value accepted (run 04), 69,002 with the tree and repair; pending after three attempts | runs 04, 09 |
+| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | bench `test=workload`, run 09 |
+| latency to `comb_valid`, at most 16 cycles | 16 | bench `test=workload`, run 09 |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (hold of review row R2-6) | bench `test=skew510` |
-| 55% starting utilisation of the final core | 54.8% of the frozen netlist's area | doc/floorplan.rst, run 07 |
-| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um, strip 177.66 um (12.4%) | run 07 |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.28 to 0.68 ns at the slow corner; finger 2's SRAM misses the 0.3 ns floor of the target check | run 07 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | run 07 |
-| static IR drop 2% per rail | not measured (the SPEF did not fit the layout) | run 07 |
-| DRC and LVS with no waiver | clean, 862 KLayout rules; LVS compared 162,815 instances | run 07 |
+| 55% starting utilisation of the final core | 54.8% of the frozen netlist's area | doc/floorplan.rst, run 09 |
+| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um, strip 177.66 um (12.4%) | run 09 |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.29 to 0.82 ns at the slow corner; three of six SRAMs outside the 0.3 to 0.7 ns window of the target check | run 09 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | run 09 |
+| static IR drop 2% per rail | 0.115% on VDD and 0.113% on VSS, static, with each rail ideal at its 30 TopMetal1 pin shapes (no pad or bump plan yet); 77.8 mW at typical on `test=workload` | run 09 |
+| DRC and LVS with no waiver | clean, 862 KLayout rules; LVS compared 163,680 instances | run 09 |
 | both outlines pass sign-off, no pin moved | not started | |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided.
@@ -65,13 +64,12 @@ bench of the release and the proof that the release with its split lookup equals
 one; the Murphi model of the release protocol; constraints for both modes; the scan chains,
 checked and shifted in simulation in CI; the outline derived from the frozen netlist.
 
-Open: setup (-0.720 ns in run 07) and the slew and capacitance misses at the SRAM pins, for
-which the repair before routing now works on estimates scaled to sign-off's extraction, removes
-rebuffer chains and keeps margins, and the lookup is split by finger, none of it measured after
-routing yet; power and IR drop, which have never run, and the parasitics check, which the scan
-port names broke; the gate-level run of `test=tags_ahb`, passed by a rebuilt bench but not yet by
-sign-off; the SRAM clock lead of finger 2; the ECO's detailed routing, which no longer stops on
-DRT-1010 but did not converge; review row R2-5; the placed cell count; the second outline.
+Open: setup (-0.109 ns at two endpoints in run 09), for which no setup ECO is made; the clock
+pin slew of two registers that the tree builder hung on a distant net; slew and capacitance on
+an SRAM read address and on long register outputs; the SRAM clock leads, three outside their
+window after routing; the ECO's detailed routing, which did not converge on a saved database, so
+the ECO keeps the routed database when its routing leaves violations; review row R2-5; the placed
+cell count; the second outline.
 
 ## Tools
 
