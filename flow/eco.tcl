@@ -144,12 +144,16 @@ utl::info FLW 80 "[dict size $touched] nets routed again"
 global_route -end_incremental
 
 # The router has not converged on a saved database here (runs 07 and 09: over 600,000
-# violations after its first pass). After three passes with violations left, the routed
-# database is kept unchanged and the hold misses are left to sign-off.
+# violations after its first pass, and run 09's test stopped on DRT-0206, pins not
+# visited). If it stops or leaves violations after its passes, the routed database is kept
+# unchanged and the hold misses are left to sign-off.
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1 -droute_end_iter 3
-if {[file size build/flow/reports/eco_drc.rpt] > 0} {
-  utl::warn FLW 87 "ECO routing left violations after three passes: the routed database is kept, with [dict size $misses] hold misses"
+set failed [catch {
+  detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1 -droute_end_iter 3
+} message]
+set report build/flow/reports/eco_drc.rpt
+if {$failed || ![file exists $report] || [file size $report] > 0} {
+  utl::warn FLW 87 "ECO routing failed or left violations ([lindex [split $message \n] 0]): the routed database is kept, with [dict size $misses] hold misses"
   file copy -force build/flow/5_3_route.odb build/flow/5_4_eco.odb
   exit
 }

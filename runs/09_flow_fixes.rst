@@ -83,6 +83,8 @@ What is left
 - SRAM clock leads of 0.29 to 0.82 ns at the slow corner on sign-off's extraction: three of the
   six SRAMs are outside the 0.3 to 0.7 ns window of the target check.
 - The ECO inserted one delay cell for a hold miss of less than 1 ps in its session, which
-  sign-off does not see. Its routing again ended its first pass with 637,799 violations. The ECO
-  now stops after three passes with violations left and keeps the routed database, so that the
-  stages still reach the GDS.
+  sign-off does not see. Its routing again ended its first pass with 637,799 violations and was
+  stopped. Run again on a copy of the routed database, it kept about 638,000 violations for four
+  passes and then stopped on ``DRT-0206`` (pins not visited). The ECO now keeps the routed
+  database when its routing fails or leaves violations, so that the stages still reach the GDS;
+  that fallback was written after this test and has not yet run to its end.

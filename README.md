@@ -67,7 +67,8 @@ checked and shifted in simulation in CI; the outline derived from the frozen net
 Open: setup (-0.109 ns at two endpoints in run 09), for which no setup ECO is made; the clock
 pin slew of two registers that the tree builder hung on a distant net; slew and capacitance on
 an SRAM read address and on long register outputs; the SRAM clock leads, three outside their
-window after routing; the ECO's detailed routing, which did not converge on a saved database, so
+window after routing; IR drop with the supplies at a pad or bump plan rather than at every pin
+shape; the ECO's detailed routing, which did not converge on a saved database, so
 the ECO keeps the routed database when its routing leaves violations; review row R2-5; the placed
 cell count; the second outline.
 
