@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 31,000 cells at eight fingers; ceiling at twice that
+# planned 31,000 cells at eight fingers; ceiling at twice that. Measured at the RTL freeze:
+# 55,075 synthesised cells at six fingers, the lowest accepted count, which the ceiling holds
 cells = 62000
 
 [limits]
@@ -93,3 +94,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: the base die, 2,292.00 x 1,432.62 um, which is the final
+# outline at 55% starting utilisation plus the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 3283566
