@@ -18,7 +18,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 	WORK_HOME=$(FLOW)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-STAGE_TCL := flow/open.tcl flow/settings.tcl flow/config.mk $(wildcard constraints/*.sdc)
+STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
 .PHONY: signoff model release-bench release-equiv check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
 

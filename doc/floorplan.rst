@@ -155,6 +155,21 @@ Signals route on Metal2 to Metal5 in the global router, and the detailed router 
 pins on Metal1, so all signals stay within Metal1 to Metal5. Tracks on Metal1 to Metal5 are 0.48 um
 apart in x and 0.42 um apart in y, on the cells' own grid. Over the SRAMs only Metal5 is free.
 
+Spare cells
+-----------
+
+Groups of spare cells are placed after global placement for changes that reach only the metal
+layers after release. A group holds a scan flop (``sg13g2_sdfrbpq_1``), a NAND2, a NOR2, an
+inverter, a MUX2 and a buffer (``sg13g2_buf_2``), with a tie-low and a tie-high cell for their
+inputs. The number of groups is 1% of the placed standard cells divided by six, rounded, and the
+groups are shared out over tiles of 150 x 150 um of the final core in proportion to the cell area
+in each tile, by largest remainder. A tile's groups stand at the centre of its cells, and detailed
+placement legalises them there, so spares lie where the logic is dense and none lie over the SRAMs
+or in the strip. The gates and ties are ``dont_touch``. The flop is clocked by ``clk`` and has its
+reset tied high and its data input tied low. It is taken into the scan chains like every other
+flop, which keeps it tested and under the check that every flop is a scan flop. The spares are
+named ``spare_N_KIND`` and are counted apart from the logic in the cell figures.
+
 Checks
 ------
 

@@ -17,8 +17,11 @@ set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set sram_buffer_delay 0.12
 set sram_buffer_offset 8.0
-set sram_source_reach {300 600 1200 5000}
+set sram_source_reach {150 250}
 set sram_source_tolerance 0.08
+set sram_repeater sg13g2_buf_8
+set sram_repeater_spacing 250.0
+set sram_repeater_delay 0.11
 
 proc pin_clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -45,7 +48,7 @@ proc clk_tree_buffers {} {
         continue
       }
       lappend nets [[$inst findITerm X] getNet]
-      if {![string match sram_clk_buf_* [$inst getName]]} {
+      if {![string match sram_clk_* [$inst getName]]} {
         lappend found $inst
       }
     }
@@ -154,6 +157,191 @@ foreach inst [$block getInsts] {
   incr split
 }
 utl::info FLW 69 "$split clock nets split under the fanout limit"
+
+# leaf sinks far from their buffer
+# The tree builder hangs an odd register on a leaf net whose buffer stands 350 um or more
+# away, which broke the clock slew limit after routing (274.5 ps in run 09). Such a sink
+# moves to the nearest net of the same root whose driver output arrives within 50 ps of its
+# own, with room under the fanout limit. Where no such net is near, the leaf buffer moves
+# to the middle of its sinks. The stage stops if a sink is still too far.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      return [$net getName]
+    }
+    set upper [[$inst findITerm A] getNet]
+    if {$upper eq "NULL"} {
+      return [$net getName]
+    }
+    set net $upper
+  }
+}
+
+proc manhattan {a b} {
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc buffered_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc far_clock_sinks {reach} {
+  set far {}
+  foreach net [buffered_clock_nets] {
+    set origin [[[$net getFirstOutput] getInst] getLocation]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set distance [manhattan $origin [[$iterm getInst] getLocation]]
+      if {$distance > $reach} {
+        lappend far [list $iterm $net $distance]
+      }
+    }
+  }
+  return $far
+}
+
+proc driver_arrival {net} {
+  return [pin_clock_arrival [sta_pin [$net getFirstOutput]]]
+}
+
+set leaf_reach 200.0
+set leaf_arrival_tolerance 0.05
+estimate_parasitics -placement
+set roots [dict create]
+foreach net [buffered_clock_nets] {
+  dict lappend roots [clock_root $net] [list $net [driver_arrival $net]]
+}
+set moved 0
+foreach entry [far_clock_sinks $leaf_reach] {
+  lassign $entry iterm net distance
+  set location [[$iterm getInst] getLocation]
+  set arrival [driver_arrival $net]
+  set best ""
+  set best_distance $leaf_reach
+  foreach candidate [dict get $roots [clock_root $net]] {
+    lassign $candidate candidate_net candidate_arrival
+    if {$candidate_net eq $net || [llength [$candidate_net getITerms]] > $clock_cluster_size
+        || abs($candidate_arrival - $arrival) > $leaf_arrival_tolerance} {
+      continue
+    }
+    set candidate_distance [manhattan [[[$candidate_net getFirstOutput] getInst] getLocation] $location]
+    if {$candidate_distance < $best_distance} {
+      set best $candidate_net
+      set best_distance $candidate_distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  utl::info FLW 71 [format "%s moved from %s (%.0f um) to %s (%.0f um)" \
+    [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+}
+
+proc sink_middle {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] \
+    [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# A net whose sinks lie within twice the reach gets its buffer in their middle. A wider one
+# is split in two along its longer side, and the second half gets a copy of the buffer on
+# the same input net, so both halves keep the level's delay.
+set centred 0
+set cloned 0
+for {set round 0} {$round < 3} {incr round} {
+  set far_nets [dict create]
+  foreach entry [far_clock_sinks $leaf_reach] {
+    dict set far_nets [[lindex $entry 1] getName] [lindex $entry 1]
+  }
+  dict for {name net} $far_nets {
+    set buffer [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    lassign [sink_middle $loads] x y width height
+    set dbu [$block getDbUnitsPerMicron]
+    set upper [[$buffer findITerm A] getNet]
+    if {$width + $height <= 2 * $leaf_reach * $dbu || [llength [$upper getITerms]] > $clock_cluster_size} {
+      $buffer setLocation $x $y
+      incr centred
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ordered {}
+    foreach load $loads {
+      lappend ordered [list [lindex [[$load getInst] getLocation] $axis] $load]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    set first {}
+    set second {}
+    foreach entry [lrange $ordered 0 [expr {$half - 1}]] {
+      lappend first [lindex $entry 1]
+    }
+    foreach entry [lrange $ordered $half end] {
+      lappend second [lindex $entry 1]
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_near]
+    set copy_net [odb::dbNet_create $block ${name}_near]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $upper
+    [$copy findITerm X] connect $copy_net
+    foreach load $second {
+      $load disconnect
+      $load connect $copy_net
+    }
+    lassign [sink_middle $first] x y
+    $buffer setLocation $x $y
+    lassign [sink_middle $second] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr cloned
+    utl::info FLW 76 [format "%s split in two, %d and %d sinks" $name [llength $first] [llength $second]]
+  }
+}
+global_connect
+
+set left [far_clock_sinks $leaf_reach]
+foreach entry $left {
+  lassign $entry iterm net distance
+  utl::warn FLW 72 [format "%s on %s stands %.0f um from its buffer" [[$iterm getInst] getName] [$net getName] $distance]
+}
+if {[llength $left]} {
+  utl::error FLW 73 "[llength $left] clock sinks stand over $leaf_reach um from their buffer"
+}
+utl::info FLW 74 "$moved clock sinks moved to a nearer net, $centred leaf buffers centred, $cloned nets split"
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
@@ -180,44 +368,113 @@ utl::info FLW 66 [format "clk registers: %d, mean arrival %.3f ns, SRAM target %
 
 # sram branch
 # Each SRAM gets one buffer under its clock pins, fed from the tree net whose driver
-# output arrives closest to the target less that buffer's own delay.
-set dbu [$block getDbUnitsPerMicron]
+# output arrives closest to the target less that buffer's own delay. A source further than
+# the repeater spacing is reached through a chain of repeaters: the estimates of a long bare
+# clock wire were up to 0.28 ns off the routed delay (run 09, an 860 um branch), and a
+# repeated line is timed closely.
+proc sram_branch_source {x y target} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach buffer [clk_tree_buffers] {
+    set output [$buffer findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $::clock_cluster_size} {
+      continue
+    }
+    set location [$buffer getLocation]
+    set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
+    set repeaters [expr {max(0, int(ceil($distance / $::sram_repeater_spacing)) - 1)}]
+    set arrival [expr {[pin_clock_arrival [sta_pin $output]] + $repeaters * $::sram_repeater_delay}]
+    set score [expr {abs($arrival - $target) + 1e-4 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $net $repeaters $location]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 68 "no clk tree net can feed an SRAM branch"
+  }
+  return [lrange $best 1 end]
+}
+
+# A branch is built again, with its own correction, while its SRAM arrives off the target.
+proc build_sram_branch {sram index target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [$block findInst sram_clk_buf_$index]
+  if {$buffer eq "NULL"} {
+    set a_pin [$sram findITerm A_CLK]
+    set b_pin [$sram findITerm B_CLK]
+    set a_box [$a_pin getBBox]
+    set b_box [$b_pin getBBox]
+    set x [expr {([$a_box xCenter] + [$b_box xCenter]) / 2}]
+    set y [expr {min([$a_box yMin], [$b_box yMin]) - round($::sram_buffer_offset * $dbu)}]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $a_pin connect $net
+    $b_pin connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] sram_clk_buf_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm X] connect $net
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sram_clk_rep_${index}_* [$inst getName]]} {
+      set link [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $link
+    }
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [$buffer getLocation] x y
+  lassign [sram_branch_source $x $y [expr {$target - $::sram_buffer_delay}]] source_net repeaters source_location
+  for {set step $repeaters} {$step > 0} {incr step -1} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_repeater] sram_clk_rep_${index}_$step]
+    $repeater setLocation [expr {round([lindex $source_location 0] + ($x - [lindex $source_location 0]) * $fraction)}] \
+      [expr {round([lindex $source_location 1] + ($y - [lindex $source_location 1]) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set link [odb::dbNet_create $block sram_clk_${index}_$step]
+    $link setSigType CLOCK
+    [$repeater findITerm X] connect $link
+    $input connect $link
+    set input [$repeater findITerm A]
+  }
+  $input connect $source_net
+  utl::info FLW 77 [format "%s branch from %s through %d repeaters" [$sram getName] [$source_net getName] $repeaters]
+}
+
 set index 0
+set corrections {}
 foreach sram [sram_instances] {
-  set a_pin [$sram findITerm A_CLK]
-  set b_pin [$sram findITerm B_CLK]
-  set a_box [$a_pin getBBox]
-  set b_box [$b_pin getBBox]
-  set x [expr {([$a_box xCenter] + [$b_box xCenter]) / 2}]
-  set y [expr {min([$a_box yMin], [$b_box yMin]) - round($sram_buffer_offset * $dbu)}]
-  set net [odb::dbNet_create $block sram_clk_$index]
-  $a_pin connect $net
-  $b_pin connect $net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clk_buf_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm X] connect $net
-  set source_net [sram_clock_source $x $y [expr {$sram_target - $sram_buffer_delay}]]
-  [$buffer findITerm A] connect $source_net
+  build_sram_branch $sram $index $sram_target
+  lappend corrections 0.0
   incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
-report_worst_slack -max
 
-# two more passes with the branch buffers' real delays
-for {set pass 0} {$pass < 2} {incr pass} {
+# three more passes, each taking the last miss into the branch's target
+for {set pass 0} {$pass < 3} {incr pass} {
+  set index 0
+  set rebuilt 0
   foreach sram [sram_instances] {
-    set clock_pin [$sram findITerm A_CLK]
-    set error [expr {[pin_clock_arrival [sta_pin $clock_pin]] - $sram_target}]
-    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-    set input [$buffer findITerm A]
-    set location [$buffer getLocation]
-    set source_target [expr {[source_arrival [$input getNet]] - $error}]
-    $input disconnect
-    $input connect [sram_clock_source [lindex $location 0] [lindex $location 1] $source_target]
+    set error [expr {[pin_clock_arrival [sta_pin [$sram findITerm A_CLK]]] - $sram_target}]
+    utl::info FLW 78 [format "pass %d: %s arrives %.3f ns off its target" $pass [$sram getName] $error]
+    if {abs($error) > $sram_source_tolerance / 2} {
+      lset corrections $index [expr {[lindex $corrections $index] + $error}]
+      build_sram_branch $sram $index [expr {$sram_target - [lindex $corrections $index]}]
+      incr rebuilt
+    }
+    incr index
   }
+  if {$rebuilt == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
 }
 report_worst_slack -max

@@ -9,4 +9,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source flow/spares.tcl
+
 write_db build/flow/3_1_place_gp.odb

@@ -61,12 +61,16 @@ global_route -congestion_iterations 50 -congestion_report_file build/flow/report
 # many flops after placement, and the long SRAM nets grow with the routes.
 estimate_parasitics -global_routing
 # Sign-off found 25 slew and 13 capacitance misses at the SRAM pins and on long nets after
-# this repair without margins (runs/07_full_signoff.rst).
-repair_design -verbose -slew_margin 20 -cap_margin 20
+# this repair without margins (run 07), and still 3 and 6 with margins of 20% (run 09, up
+# to 37% over the estimate on a register output). The timing repair loads nets again, so
+# the electrical repair runs once more after it.
+set electrical_margin 40
+repair_design -verbose -slew_margin $electrical_margin -cap_margin $electrical_margin
 # Rebuffer chains are removed only after the tree's repair: taking nets out of the
 # database here crashed the next estimate on the global routes.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+repair_design -verbose -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
