@@ -179,3 +179,4 @@ check-lookup: $(FLOW)/1_synth.v
 # Murphi model of the release protocol, outside CI
 model:
 	$(MAKE) --no-print-directory -f model/Makefile model
+include flow/views.mk
