@@ -3,140 +3,339 @@ Integration notes
 
 Winterset-RAKE is delivered as the hard block ``rake`` in IHP SG13G2, in two outlines. The base
 outline serves until the top level approves the growth of the HS-DSCH soft buffer. The final
-outline then replaces it, without the strip along the north edge. Both have the same pins on the
-west, south and east edges.
+outline then replaces it, cut at the line of the strip along the north edge. Both outlines have
+the same cell name, the same ports and the same pins on the west, south and east edges, so the
+top swaps one set of views for the other without changing its netlist.
+
+Figures marked *run 09* were measured on the layout of run 09 and are renewed from the
+closing run, whose views are the ones delivered.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 10 22 20 48
 
    * - Clock
-     - Source
+     - Frequency
+     - Uncertainty (setup, hold)
      - Notes
    * - ``clk``
-     - the modem clock at 36 times the chip rate
-     - Must be the clock of the despreader and the demapper, because the west and east ports are
-       synchronous to it. ``slot_strobe`` and the feedback outputs are on ``clk`` as well.
+     - 138.24 MHz (7.233 ns), 36 times the chip rate
+     - 0.217 ns, 0.050 ns
+     - Must be the clock of the despreader and the demapper, because the west and east ports
+       are synchronous to it. ``slot_strobe`` and the feedback outputs are on ``clk`` as well.
    * - ``hclk``
-     - the fabric clock of the AHB-Lite bus
-     - Asynchronous to ``clk``. The block crosses between the two domains itself.
+     - 80 MHz (12.5 ns)
+     - 0.375 ns, 0.050 ns
+     - The clock of the AHB-Lite fabric, asynchronous to ``clk``.
 
 No port runs on a divided clock. In shift mode the chip's test controller drives both clocks at
-25 MHz.
+25 MHz (40 ns).
 
-Pins
-----
+Each clock has its own tree inside the block, rooted at its pin. The timing models give the
+insertion delay from the pin to the registers as clock tree paths, which the top balances its own
+registers against. The earliest sinks of ``clk`` are the SRAM clock pins, which the block clocks
+about 0.5 ns ahead of its registers.
 
-.. list-table::
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 09*)
    :header-rows: 1
-   :widths: 10 48 10 32
+   :widths: 16 28 28 28
 
-   * - Edge
-     - Ports
-     - Clock
-     - External delay (``func``)
-   * - west
-     - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code``, ``desp_ready``
-     - ``clk``
-     - 4.70 ns in and out
-   * - east
-     - ``comb_valid``, ``comb_data``, ``comb_code``, ``comb_ready``
-     - ``clk``
-     - 3.26 ns in and out
-   * - south
-     - ``ahb_*``
-     - ``hclk``
-     - 5.0 ns in and out
-   * - south
-     - ``slot_strobe``, ``fbi_bit``, ``fbi_valid``
-     - ``clk``
-     - 3.6 ns in and out
-   * - south
-     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     -
-     - 20 ns in shift mode
-   * - north
-     - none
-     -
-     -
-
-The north edge faces the HS-DSCH soft buffer and carries no pins. The west and east pins stand
-beside the south band, below the line of the strip, so they keep their coordinates in both
-outlines. The coordinates of every pin on the west, south and east edges are frozen with the base
-outline, and a pin-position comparison of the two outlines checks them. The chip's paths to and
-from the west and east ports must fit in the external delays of the table. The path from the
-despreader crosses the modem's fabric and has no room for a retiming stage.
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 1.51 to 2.64
+     - 0.99 to 1.75
+     - 0.70 to 1.21
+   * - ``hclk``
+     - 1.26 to 1.54
+     - 0.81 to 0.99
+     - 0.55 to 0.68
 
 Resets
 ------
 
-Each reset may be asserted alone, at any time and in mid-traffic. ``rst_n`` may be asserted and
-released without regard to ``clk``, and the block synchronises its release. ``hresetn`` is
-asserted asynchronously and must be released synchronously to ``hclk``, as AHB-Lite requires.
-While ``rst_n`` is low, ``desp_ready`` and ``comb_valid`` are low, so neither port transfers.
-While ``hresetn`` is low the AHB slave ignores transfers. The full effect of each reset alone is
-given in ``interface.rst``.
+``rst_n`` resets the ``clk`` side. It may be asserted and released at any time without regard
+to ``clk``. Assertion acts at once, and the release reaches the ``clk`` registers through a
+two-flop reset synchroniser (``rake_reset_sync``), so the top needs no release timing for it.
+Its paths inside the block are bounded to one ``clk`` period with the clock latency left out,
+and it has no removal check. ``hresetn`` resets the AHB slave and the register file. It is
+asserted asynchronously and must be released synchronously to ``hclk``, as AHB-Lite requires,
+because it reaches the registers directly and is timed as an ``hclk`` input with the AHB budget.
 
-A ``clk`` reset alone stops every code and loses the slot number, while the registers keep their
-values. A ``hresetn`` alone returns the registers to their reset values while the ``clk`` side
-keeps running, and every pair is then discarded because ``FINGER_EN`` is zero. Software can see
-a ``clk`` reset in ``STATUS``, where ``CODE_RUN`` and ``SLOT_LOADED`` read as zero, and a
-``hresetn`` in registers that read back their reset values.
+Each reset may be asserted alone, in mid-traffic. While ``rst_n`` is low ``desp_ready`` and
+``comb_valid`` are low, so neither port transfers, and while ``hresetn`` is low the AHB slave
+ignores transfers. A ``clk`` reset alone stops every code and loses the slot number, while the
+registers keep their values. An ``hresetn`` alone returns the registers to their reset values
+while the ``clk`` side keeps running, and every pair is then discarded because ``FINGER_EN`` is
+zero. The Interface document, section Resets, gives the full effect of each.
 
-Software start-up
+Ports and budgets
 -----------------
+
+Every budget is an external delay, counted from the mean arrival of the clock at the block's
+registers, which lies inside the block. The delivered constraints name the register clock pin
+nearest that mean as the reference pin of each delay. In functional mode the minimum external
+delay is 0 on every port. The margin is the worst slack of the port group at the routed
+sign-off timing with 5% derates and the clock uncertainty.
+
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 09*)
+   :header-rows: 1
+   :widths: 14 30 8 12 18 18
+
+   * - Edge
+     - Ports
+     - Clock
+     - Budget in and out
+     - Setup margin, slow
+     - Hold margin, fast
+   * - west
+     - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
+     - ``clk``
+     - 4.70
+     - 0.36
+     - 0.10
+   * - east
+     - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
+     - ``clk``
+     - 3.26
+     - 0.75
+     - 0.13
+   * - south
+     - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 5.0
+     - 0.32
+     - 0.02
+   * - south
+     - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
+     - ``clk``
+     - 3.6
+     - 1.93
+     - 0.22
+   * - south
+     - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
+     - both
+     - 3.6
+     - 1.21
+     - 0.21
+
+Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
+measured with OpenSTA on the routed database and the extraction of the block's routed timing,
+which differs from sign-off's own extraction by a few picoseconds. The AHB inputs have the least
+hold margin (``ahb_addr``) and the AHB read data the least setup margin.
+
+In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
+west and east pins stand beside the south band, below the line of the strip, so they keep their
+coordinates in both outlines. The chip's paths to and from the west and east ports must fit in
+the budgets of the table. The path from the despreader crosses the modem's fabric and has no
+room for a retiming stage.
+
+Supply
+------
+
+The block is fed at its supply pins ``VDD`` and ``VSS``, the TopMetal1 straps that run the full
+height of its core (2.2 um wide, 75.6 um pitch), by the chip's grid. TopMetal2 belongs to the
+chip. It is free over the whole block, and the chip joins every TopMetal1 strap from its
+TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing above
+TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
+
+The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
+TopMetal1 pins. Run 09 measured 0.115% on ``VDD`` and 0.113% on ``VSS`` at 77.8 mW (typical
+corner, sustained workload), with every strap held at the supply along its whole length. That
+assumption holds only where the chip's TopMetal2 stripes cross every strap at a pitch near the
+block's own. The drop of the chip's grid down to the straps adds to the block's, so the chip
+divides its budget between its grid and this level.
+
+Scan
+----
+
+There are eight scan chains of scan flops in mux-scan style, with the chains stitched by
+placement. Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``, so no chain crosses a clock
+domain, and each chain runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 25 MHz
+
+In shift mode the clock gates are held open and the SRAM enables are held low. ``test_mode``
+passes ``rst_n`` straight to the ``clk`` flops, bypassing the reset synchroniser, and the tester
+holds ``rst_n`` and ``hresetn`` inactive while it shifts. ``scan_en`` and ``test_mode`` are
+static in both modes and must settle before the first capture edge. The SRAM BIST ports are tied
+inactive inside the block, so the chip's memory BIST cannot reach the macros.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between ``clk`` and ``hclk`` lies inside the block: the settings word, which
+crosses from ``hclk`` to ``clk`` with a four-phase request and acknowledge through two-flop
+synchronisers, the status word, which crosses back in the same way, and the release of
+``rst_n`` through the reset synchroniser. The top must treat ``clk`` and ``hclk`` as asynchronous.
+No port of one clock is timed against the other, and the timing models have no arc between the
+two clocks.
+
+Each input must be driven from a register of its own clock, except ``rst_n``, which may come
+from any source. ``slot_strobe`` is a one-cycle pulse on ``clk`` and is registered at the pin.
+
+Software rules
+--------------
 
 After both resets are released and ``STATUS.SETTINGS_LOADED`` is set, software programs the block
 in this order:
 
 #. ``CTRL`` with the diversity mode, output shift and filter shift.
-#. ``FINGER_JOIN`` for every finger that may join a code while it runs.
+#. ``FINGER_JOIN`` for every finger that may join a code while it runs. A finger enabled while a
+   code runs takes its pair number from this register, so it must be written before
+   ``FINGER_EN``.
 #. ``PILOT2`` for slots 0 to 14, from the antenna-2 pilot pattern of the DPCH slot format
    (TS 25.211 section 5.3.2).
 #. ``DPCH_CFG`` and ``HS_CFG`` with the pairs per slot, the DPCH start slot and the pilot pairs.
 #. ``FINGER_EN``.
-#. ``SLOT_LOAD`` with the number of the slot that the next ``slot_strobe`` opens.
+#. ``SLOT_LOAD`` with the number of the slot that the next ``slot_strobe`` opens. Feedback
+   decisions and verification wait for it.
 #. ``CODE_START`` at a symbol boundary, timed so that the command reaches the ``clk`` side after
-   the earliest finger's last pair before the code's pair 0 and before that pair 0. HS-PDSCH codes
-   are started together, in one write, at an HS-PDSCH slot border.
+   the earliest finger's last pair before the code's pair 0 and before that pair 0. HS-PDSCH
+   codes are started together, in one write, at an HS-PDSCH slot border.
 
-A write reaches the ``clk`` side within the transfer time that ``interface.rst`` gives, which is
-far shorter than one pair at any spreading factor. After a ``clk`` reset alone software writes
-``SLOT_LOAD`` and ``CODE_START`` again, and nothing else is needed. After ``hresetn`` alone software
-writes ``CODE_STOP`` for every code and then runs the whole sequence.
+A write reaches the ``clk`` side within 20 ``hclk`` cycles, far shorter than one pair at any
+spreading factor. Commands written before ``SETTINGS_LOADED`` is set again after a reset are
+discarded. After a ``clk`` reset alone, software writes ``SLOT_LOAD`` and ``CODE_START`` again,
+and nothing else is needed, because codes stay stopped until they are started. After an
+``hresetn`` alone, software writes ``CODE_STOP`` for every code and then runs the whole sequence.
 
-Power
------
+A finger that stops delivering, and the disable of such a finger, follow the rules of the
+specification, section Release and drop rules.
 
-The block has the supply pins ``VDD`` and ``VSS`` on its TopMetal1 vertical straps, which run the
-full height of the core. The SRAM array supply is joined to ``VDD`` inside the block. The top must
-connect every TopMetal1 supply pin from its own TopMetal2 grid. TopMetal2 is free over the whole
-block, and the block uses no layer above TopMetal1. In the base outline the strip holds only the
-power grid, and the top level takes that area when it approves the final outline.
+North strip
+-----------
 
-The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. That share is for this level only. The drop of the chip's grid down to those pins
-adds to it, so the chip divides its own budget between its grid and this level.
-
-Scan
-----
-
-There are eight scan chains, ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out[0]`` to
-``scan_out[6]`` on ``clk`` and chain 7 on ``hclk``. In shift mode ``scan_en`` and ``test_mode``
-are high, the clock gates are held open and the SRAM enables are held low. ``test_mode`` also
-passes ``rst_n`` straight to the ``clk`` flops, bypassing the reset synchroniser. In functional
-mode both are low. The SRAM BIST ports are tied inactive inside the block, so the chip's memory
-BIST cannot reach the macros.
+In the base outline the strip along the north edge holds the block's power grid and nothing
+else, under a hard placement blockage. When the top level approves the final outline, it takes
+the strip and replaces every view of the base outline by that of the final outline. The final
+die is 2,292.00 x 1,254.96 um, the base die less the 177.66 um strip, and the pins on the west,
+south and east edges keep their coordinates. The TopMetal1 supply straps end at the new north
+edge. Each outline is signed off on its own layout, with its own views.
 
 Hand-off views
 --------------
 
-The planned deliverables for each outline are the GDS, a LEF abstract, Liberty timing models at
-the sign-off corners, the Verilog netlist, SPEF parasitics and the SDC constraints of the modes
-``func`` and ``shift``. The repository's Makefile is to build them from a clean checkout. None has
-been built yet, and figures that rest on the SRAM's abstract or Liberty model are estimates until
-the sign-off run.
+Each outline is delivered as the views below, which ``make views`` builds from the outline's
+signed-off routed database. The views folder of the repository holds the small ones, and
+sign-off proves each committed file equal to a rebuilt one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - the signed-off stream
+   * - abstract LEF
+     - signal pins on Metal2 (south) and Metal3 (west, east) with their gate and diffusion
+       antenna areas, supply pins on TopMetal1, obstructions over the whole die on Metal1 to
+       Metal5 with one track pitch of clearance round each pin, nothing on TopMetal2
+   * - netlist
+     - gate-level Verilog without supply pins, for timing and simulation at the top, and with
+       ``VDD`` and ``VSS`` on every cell, for LVS and power-aware simulation
+   * - SPEF
+     - parasitics at the slow (capacitance 1.12 times nominal), typical and fast (0.88 times)
+       corners, from the extraction that the block's routed timing uses
+   * - SDC
+     - the constraints of modes ``func`` and ``shift`` as signed off, with the reference pins
+       of the port budgets resolved
+   * - Liberty
+     - a timing model of each mode at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C) corners: setup and hold at every input, clock to output at every output,
+       capacitance at every pin, the clock insertion delay, and ``VDD`` and ``VSS`` as supply
+       pins
+
+Each model is written in an OpenROAD session with its own corner alone. With several corners
+loaded, every model takes the slow corner's clock to output, which hides hold misses at the top.
+The models are written without the driving cell of the block's constraints, because its delay
+would count twice at the top, but each input keeps the slew of that driving cell (an
+``sg13g2_buf_4``) into the block's own load. That slew matters at the clock pins, whose nets
+carry about 150 fF up to the first tree buffer. The check and hold values do not follow the slew
+that the top gives.
+
+``make check-views`` times each model in a top level that holds only the block, with the
+functional constraints, and compares every port's slack with that of the routed block with its
+own parasitics at the same corner. Without derates on either side, each input setup, input hold
+and clock to output must agree within 25 ps, which covers the slew at the first cell behind a
+port. The inputs meet it at every corner. Every clock to output of the models is 0.02 to 0.13 ns
+later than the block's, so the check fails there (see `Known limits`_). ``make
+check-views-fails`` runs the same check on a model whose setup at ``desp_valid`` was cut by
+0.3 ns, and passes only if the check reports that port. A negative difference in the table is
+pessimistic for setup at the top.
+
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 09*)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Clock to output
+     - With derates, worst
+   * - slow
+     - +0.002 to +0.024
+     - -0.024 to -0.002
+     - -0.128 to -0.032
+     - +0.24 setup, +0.16 hold
+   * - typical
+     - +0.002 to +0.018
+     - -0.018 to -0.002
+     - -0.087 to -0.026
+     - +0.15 setup, +0.10 hold
+   * - fast
+     - +0.005 to +0.016
+     - -0.016 to -0.005
+     - -0.059 to -0.021
+     - +0.11 setup, +0.06 hold
+
+Known limits
+------------
+
+* The models carry no on-chip variation. ``write_timing_model`` sets the 5% derates aside, so
+  with the derates of the block's constraints the model is optimistic on input setup and hold by
+  5% of the data path and the clock tree together, up to the figure of the last column above.
+  The top must keep that margin at the block's inputs. On clock to output the top's own derate
+  of the model's arc stands in for the block's.
+* The clock to output of the models is later than the block's by up to 0.13 ns at the slow
+  corner, 0.09 ns at the typical and 0.06 ns at the fast corner. That errs on the safe side for
+  setup at the top and against it for hold, so the top keeps that margin for hold at the
+  block's outputs. The cause lies in the load tables
+  that ``write_timing_model`` builds: at ``desp_ready`` (slow corner) the session that writes
+  the model times 3.00 ns from the clock pin, as the block does, and the model's table gives
+  3.09 ns at the same load.
+* A model holds the latest clock to output only. Where an output is reached by paths of very
+  different length (``ahb_rdata``), the earliest arrival is up to 4.7 ns (slow corner) and
+  1.6 ns (fast corner) before the model's, so hold at the top on those outputs is checked with
+  the netlist and SPEF, or with that figure as margin.
+* ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
+  bounds it with a one-period maximum delay instead, which a Liberty arc cannot hold, so the top
+  treats ``rst_n`` as asynchronous and times it in neither direction.
+* The abstract gives the gate and diffusion areas behind each pin, not the metal inside the
+  block, so the top's antenna check of a net across the edge is approximate.
+* IR drop was analysed with the supplies ideal at every TopMetal1 strap, not from a pad or bump
+  plan.
+* The rule for a finger that stops delivering is being changed (specification, section Release
+  and drop rules). Until that change is signed off, software disables such a finger within 511
+  pairs.
