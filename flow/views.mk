@@ -11,7 +11,7 @@ VIEWS_TCL := flow/views_open.tcl flow/open.tcl flow/settings.tcl $(wildcard cons
 VIEWS_COMMITTED := rake.lef rake.v.gz rake_pg.v.gz \
 	$(foreach mode,$(VIEW_MODES),rake_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),rake_$(mode)_$(corner).lib))
 
-.PHONY: views views-base views-final views-update-base views-update-final check-views check-views-fails
+.PHONY: views views-base views-final views-update-base views-update-final check-views check-views-final check-views-fails
 
 views: views-base views-final
 
@@ -34,7 +34,7 @@ build/views/$(1)/layout.done: $$(VIEWS_DB_$(1)).odb flow/views_layout.tcl $$(VIE
 	touch $$@
 
 build/views/$(1)/rake.lef: build/views/$(1)/layout.done scripts/views_lef.py
-	$(PYTHON_EXE) scripts/views_lef.py $$(@D)/abstract.lef $$(@D)/abstract_pins.txt $(SC_LEF) > $$@
+	$(PYTHON_EXE) scripts/views_lef.py $$(@D)/abstract.lef.raw $$(@D)/abstract_pins.txt $(SC_LEF) > $$@
 
 build/views/$(1)/%.v.gz: build/views/$(1)/layout.done
 	gzip -n -9 -c $$(@D)/$$*.v > $$@
@@ -63,7 +63,7 @@ define outline_model
 build/views/$(1)/rake_$(2)_$(3).lib: build/views/$(1)/input_slews_$(3).tcl flow/views_model.tcl scripts/views_lib.py $$(VIEWS_TCL)
 	VIEWS_DIR=$$(@D) VIEWS_DATABASE=$$(VIEWS_DB_$(1)).odb MODE=$(2) CORNER=$(3) \
 		$(OPENROAD) flow/views_model.tcl 2>&1 | tee $(FLOW)/logs/views_$(1)_model_$(2)_$(3).log
-	$(PYTHON_EXE) scripts/views_lib.py $$(@D)/rake_$(2)_$(3).raw.lib $(2) $(3) > $$@
+	$(PYTHON_EXE) scripts/views_lib.py $$(@D)/rake_$(2)_$(3).lib.raw $(2) $(3) > $$@
 endef
 
 $(foreach outline,base final,$(eval $(call outline_views,$(outline))) \
@@ -73,6 +73,9 @@ $(foreach outline,base final,$(eval $(call outline_views,$(outline))) \
 # the models' port timing against the flat routed design at each corner
 check-views: views-base
 	VIEWS_FLOW_SPEF=$(VIEWS_DB_base) scripts/check_views.sh base $(VIEWS_DB_base).odb
+
+check-views-final: views-final
+	scripts/check_views.sh final $(VIEWS_DB_final).odb
 
 # the same check on a copy of the slow model with one setup value cut by 0.3 ns
 check-views-fails: views-base

@@ -2,7 +2,7 @@ source flow/views_open.tcl
 read_db $env(VIEWS_DATABASE)
 set block [ord::get_db_block]
 
-write_abstract_lef -bloat_occupied_layers $views/abstract.lef
+write_abstract_lef -bloat_occupied_layers $views/abstract.lef.raw
 
 # what the abstract's fix-up needs: routing pitches and the cell pins on each port's net
 set out [open $views/abstract_pins.txt w]

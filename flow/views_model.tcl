@@ -16,4 +16,4 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name rake_${mode}_$corner -cell_name rake $views/rake_${mode}_$corner.raw.lib
+write_timing_model -library_name rake_${mode}_$corner -cell_name rake $views/rake_${mode}_$corner.lib.raw
