@@ -1,33 +1,16 @@
-# hand-off views of the base outline, committed from make views-update-base
+# hand-off views of the outline being signed off, committed from make views-update-VARIANT
 [[rebuilt]]
-committed = "views/base/*.lef"
-built = "build/views/base/*.lef"
+committed = "views/$variant/*.lef"
+built = "build/views/$variant/*.lef"
 
 [[rebuilt]]
-committed = "views/base/*.lib"
-built = "build/views/base/*.lib"
+committed = "views/$variant/*.lib"
+built = "build/views/$variant/*.lib"
 
 [[rebuilt]]
-committed = "views/base/*.sdc"
-built = "build/views/base/*.sdc"
+committed = "views/$variant/*.sdc"
+built = "build/views/$variant/*.sdc"
 
 [[rebuilt]]
-committed = "views/base/*.v.gz"
-built = "build/views/base/*.v.gz"
-
-# final outline
-[[rebuilt]]
-committed = "views/final/*.lef"
-built = "build/views/final/*.lef"
-
-[[rebuilt]]
-committed = "views/final/*.lib"
-built = "build/views/final/*.lib"
-
-[[rebuilt]]
-committed = "views/final/*.sdc"
-built = "build/views/final/*.sdc"
-
-[[rebuilt]]
-committed = "views/final/*.v.gz"
-built = "build/views/final/*.v.gz"
+committed = "views/$variant/*.v.gz"
+built = "build/views/$variant/*.v.gz"
