@@ -79,6 +79,7 @@ module rake #(
   logic [15:0]               drop_count;
   logic [15:0]               invalid_count;
   logic [15:0]               discard_count;
+  logic [16*12-1:0]          skip_count;
   logic [7:0]                frame_count;
 
   rake_regs #(
@@ -124,6 +125,7 @@ module rake #(
     .drop_count      (drop_count),
     .invalid_count   (invalid_count),
     .discard_count   (discard_count),
+    .skip_count      (skip_count),
     .frame_count     (frame_count)
   );
 
@@ -200,6 +202,7 @@ module rake #(
   logic [3:0]             rd_code;
   logic                   rd_pilot;
   logic                   rd_first;
+  logic                   rd_skip;
 
   rake_release #(
     .NUM_FINGERS (NUM_FINGERS)
@@ -232,11 +235,13 @@ module rake #(
     .rd_code       (rd_code),
     .rd_pilot      (rd_pilot),
     .rd_first      (rd_first),
+    .rd_skip       (rd_skip),
     .release_ready (release_ready),
     .release_hold  (release_hold),
     .code_run      (code_run),
     .drop_count    (drop_count),
-    .discard_count (discard_count)
+    .discard_count (discard_count),
+    .skip_count    (skip_count)
   );
 
   // deskew buffers
@@ -246,6 +251,7 @@ module rake #(
   logic [3:0]                cap_code;
   logic                      cap_pilot;
   logic                      cap_first;
+  logic                      cap_skip;
 
   rake_deskew #(
     .NUM_FINGERS (NUM_FINGERS)
@@ -263,12 +269,14 @@ module rake #(
     .rd_code   (rd_code),
     .rd_pilot  (rd_pilot),
     .rd_first  (rd_first),
+    .rd_skip   (rd_skip),
     .cap_valid (cap_valid),
     .cap_data  (cap_data),
     .cap_mask  (cap_mask),
     .cap_code  (cap_code),
     .cap_pilot (cap_pilot),
-    .cap_first (cap_first)
+    .cap_first (cap_first),
+    .cap_skip  (cap_skip)
   );
 
   // channel estimator
@@ -331,6 +339,7 @@ module rake #(
     .cap_code        (cap_code),
     .cap_pilot       (cap_pilot),
     .cap_first       (cap_first),
+    .cap_skip        (cap_skip),
     .lane_product    (lane_product),
     .div_mode        (div_mode),
     .out_shift       (out_shift),

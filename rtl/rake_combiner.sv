@@ -8,6 +8,7 @@ module rake_combiner #(
   input  logic [3:0]                cap_code,
   input  logic                      cap_pilot,
   input  logic                      cap_first,
+  input  logic                      cap_skip,
   input  logic [NUM_FINGERS*42-1:0] lane_product,
   input  logic [1:0]                div_mode,
   input  logic [3:0]                out_shift,
@@ -36,6 +37,7 @@ module rake_combiner #(
 
   // pair control, one entry per edge after capture
   logic [14:7] stage_valid;
+  logic [13:7] stage_skip;
   logic [14:7] stage_sttd;
   logic [14:7] stage_closed;
   logic [3:0]  stage_code [7:14];
@@ -138,6 +140,7 @@ module rake_combiner #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_skip <= '0;
       stage_sttd <= '0;
       stage_closed <= '0;
       stage_first <= 1'b0;
@@ -147,12 +150,14 @@ module rake_combiner #(
       end
     end else begin
       stage_valid[7] <= cap_valid;
+      stage_skip[7] <= cap_skip;
       stage_sttd[7] <= (div_mode == 2'd1);
       stage_closed[7] <= (div_mode == 2'd2);
       stage_code[7] <= cap_code;
       stage_first <= cap_first;
       stage_pilot <= cap_pilot;
       stage_valid[14:8] <= stage_valid[13:7];
+      stage_skip[13:8] <= stage_skip[12:7];
       stage_sttd[14:8] <= stage_sttd[13:7];
       stage_closed[14:8] <= stage_closed[13:7];
       for (int s = 8; s <= 14; s++) begin
@@ -201,15 +206,16 @@ module rake_combiner #(
   end
 
   // pair count gates, one per code
+  // A skipped row counts like a read one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_enable <= '0;
       dpch_enable <= 1'b0;
     end else begin
       for (int c = 0; c < 15; c++) begin
-        index_enable[c] <= cap_valid & (cap_code == 4'(c));
+        index_enable[c] <= (cap_valid | cap_skip) & (cap_code == 4'(c));
       end
-      dpch_enable <= cap_valid & (cap_code == 4'd15);
+      dpch_enable <= (cap_valid | cap_skip) & (cap_code == 4'd15);
     end
   end
 
@@ -268,7 +274,12 @@ module rake_combiner #(
   // verification requests
   // They go with the closed-loop sums of each pair, which the hold register carries one
   // cycle after the tree (edges 12 and 14), so that the weight unit sees them on the same
-  // cycles as the pairs see its weights.
+  // cycles as the pairs see its weights. A skipped row opens, closes and voids a field
+  // like a read one and adds nothing to it.
+  logic [13:9] stage_row;
+
+  assign stage_row = stage_valid[13:9] | stage_skip[13:9];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ver_close <= 1'b0;
@@ -278,12 +289,12 @@ module rake_combiner #(
       ver_decide <= 1'b0;
       ver_pattern <= '0;
     end else begin
-      ver_close <= stage_valid[9] & stage_closed[9] & stage_close_field[9];
-      ver_void <= stage_valid[9] & stage_void_field[9];
+      ver_close <= stage_row[9] & stage_closed[9] & stage_close_field[9];
+      ver_void <= stage_row[9] & stage_void_field[9];
       ver_acc <= (stage_valid[11] & stage_closed[11] & stage_dpch_pilot[11])
                | (stage_valid[13] & stage_closed[13] & stage_dpch_pilot[13]);
-      ver_start <= stage_valid[11] & stage_closed[11] & stage_dpch_pilot[11] & stage_field_start[11];
-      ver_decide <= stage_valid[13] & stage_closed[13] & stage_dpch_pilot[13] & stage_field_last[13];
+      ver_start <= stage_row[11] & stage_closed[11] & stage_dpch_pilot[11] & stage_field_start[11];
+      ver_decide <= stage_row[13] & stage_closed[13] & stage_dpch_pilot[13] & stage_field_last[13];
       ver_pattern <= (stage_valid[11] & stage_closed[11]) ? stage_pattern[11][1:0] : stage_pattern[13][3:2];
     end
   end
@@ -293,7 +304,7 @@ module rake_combiner #(
     if (!rst_n) begin
       run <= 1'b0;
     end else begin
-      run <= |stage_valid[12:7];
+      run <= |stage_valid[12:7] || |stage_skip[11:7];
     end
   end
 
@@ -380,7 +391,7 @@ module rake_combiner #(
       weight_live <= (stage_code[10] == 4'd15) || stage_hs_first[10];
       code_weight <= hs_weight[stage_code[10]];
       pair_weight <= weight_now;
-      if (stage_valid[11] && stage_code[11] != 4'd15 && stage_hs_first[11]) begin
+      if (stage_row[11] && stage_code[11] != 4'd15 && stage_hs_first[11]) begin
         hs_weight[stage_code[11]] <= w2_ver;
       end
     end

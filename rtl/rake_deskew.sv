@@ -16,13 +16,15 @@ module rake_deskew #(
   input  logic [3:0]                rd_code,
   input  logic                      rd_pilot,
   input  logic                      rd_first,
+  input  logic                      rd_skip,
 
   output logic                      cap_valid,
   output logic [NUM_FINGERS*32-1:0] cap_data,
   output logic [NUM_FINGERS-1:0]    cap_mask,
   output logic [3:0]                cap_code,
   output logic                      cap_pilot,
-  output logic                      cap_first
+  output logic                      cap_first,
+  output logic                      cap_skip
 );
 
   localparam int NF = NUM_FINGERS;
@@ -80,6 +82,7 @@ module rake_deskew #(
   // The mask, pilot and first marks come one edge after the read command, so the
   // mask register of the release, not a channel copy, enables the macros at edge 5.
   logic       valid_4;
+  logic       skip_4;
   logic [3:0] code_4;
 
   assign read_enable = rd_mask;
@@ -87,9 +90,11 @@ module rake_deskew #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_4 <= 1'b0;
+      skip_4 <= 1'b0;
       code_4 <= '0;
     end else begin
       valid_4 <= rd_valid;
+      skip_4 <= rd_skip;
       code_4 <= rd_code;
     end
   end
@@ -110,6 +115,7 @@ module rake_deskew #(
 
   // read command delay, edge 5
   logic          valid_5;
+  logic          skip_5;
   logic [NF-1:0] mask_5;
   logic [3:0]    code_5;
   logic          pilot_5;
@@ -118,12 +124,14 @@ module rake_deskew #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_5 <= 1'b0;
+      skip_5 <= 1'b0;
       mask_5 <= '0;
       code_5 <= '0;
       pilot_5 <= 1'b0;
       first_5 <= 1'b0;
     end else begin
       valid_5 <= valid_4;
+      skip_5 <= skip_4;
       mask_5 <= rd_mask;
       code_5 <= code_4;
       pilot_5 <= rd_pilot;
@@ -137,12 +145,14 @@ module rake_deskew #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cap_valid <= 1'b0;
+      cap_skip <= 1'b0;
       cap_mask <= '0;
       cap_code <= '0;
       cap_pilot <= 1'b0;
       cap_first <= 1'b0;
     end else begin
       cap_valid <= valid_5;
+      cap_skip <= skip_5;
       cap_mask <= mask_5;
       cap_code <= code_5;
       cap_pilot <= pilot_5;

@@ -49,6 +49,7 @@ module rake_regs #(
   input  logic [15:0]               drop_count,
   input  logic [15:0]               invalid_count,
   input  logic [15:0]               discard_count,
+  input  logic [16*12-1:0]          skip_count,
   input  logic [7:0]                frame_count
 );
 
@@ -74,6 +75,7 @@ module rake_regs #(
   } commands_t;
 
   typedef struct packed {
+    logic [16*12-1:0] skip_count;
     logic [7:0]  frame_count;
     logic [15:0] discard_count;
     logic [15:0] invalid_count;
@@ -102,6 +104,7 @@ module rake_regs #(
   localparam logic [9:0] INVALID_COUNT_INDEX = 10'h042;
   localparam logic [9:0] DISCARD_COUNT_INDEX = 10'h043;
   localparam logic [9:0] FRAME_INDEX         = 10'h044;
+  localparam logic [9:0] SKIP_INDEX          = 10'h050;
 
   localparam logic [31:0] ID_VALUE = {24'h5241_01, 8'(NUM_FINGERS)};
 
@@ -524,6 +527,7 @@ module rake_regs #(
   status_t status_current;
   status_t status_snapshot;
 
+  assign status_current.skip_count = skip_count;
   assign status_current.frame_count = frame_count;
   assign status_current.discard_count = discard_count;
   assign status_current.invalid_count = invalid_count;
@@ -609,6 +613,16 @@ module rake_regs #(
   // read data
   logic [31:0] status_word;
   logic [31:0] read_value;
+  logic [15:0] skip_hit;
+  logic [15:0][11:0] skip_copy;
+
+  assign skip_copy = status_copy.skip_count;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      skip_hit[c] = phase_addr == SKIP_INDEX + 10'(c);
+    end
+  end
 
   assign status_word = {4'd0, status_copy.slot_number, 1'b0, status_copy.fbi_last, status_copy.w2_ver, status_copy.w2_req, status_copy.slot_loaded, status_copy.settings_loaded, status_copy.code_run};
 
@@ -631,6 +645,9 @@ module rake_regs #(
     read_value |= {32{phase_addr == INVALID_COUNT_INDEX}} & {16'd0, status_copy.invalid_count};
     read_value |= {32{phase_addr == DISCARD_COUNT_INDEX}} & {16'd0, status_copy.discard_count};
     read_value |= {32{phase_addr == FRAME_INDEX}} & {24'd0, status_copy.frame_count};
+    for (int c = 0; c < 16; c++) begin
+      read_value |= {32{skip_hit[c]}} & {20'd0, skip_copy[c]};
+    end
   end
 
   assign ahb_rdata = read_value;

@@ -33,12 +33,14 @@ module rake_release #(
   output logic [3:0]                rd_code,
   output logic                      rd_pilot,
   output logic                      rd_first,
+  output logic                      rd_skip,
 
   output logic                      release_ready,
   output logic                      release_hold,
   output logic [15:0]               code_run,
   output logic [15:0]               drop_count,
-  output logic [15:0]               discard_count
+  output logic [15:0]               discard_count,
+  output logic [16*12-1:0]          skip_count
 );
 
   localparam int NF = NUM_FINGERS;
@@ -47,11 +49,12 @@ module rake_release #(
   logic [NF-1:0] enable_q;
   logic [NF-1:0] joining;
   logic          joining_any;
-  logic          any_enabled;
+  logic          leaving_any;
+  logic          left;
 
   assign joining = finger_en & ~enable_q;
   assign joining_any = joining != '0;
-  assign any_enabled = finger_en != '0;
+  assign leaving_any = (enable_q & ~finger_en) != '0;
 
   // per code state
   logic [15:0][9:0] read_pointer;
@@ -73,9 +76,11 @@ module rake_release #(
   logic [1:0]         late_both;
   logic [1:0]         overrun_both;
   logic [1:0]         window_both;
+  logic [1:0]         far_both;
   logic               late;
   logic               overrun;
   logic               window;
+  logic               far;
   logic               advance;
   logic               write;
 
@@ -108,14 +113,18 @@ module rake_release #(
     assign late_both[k] = value[9];
     assign overrun_both[k] = ~value[9] & (value[8:4] != '0);
     assign window_both[k] = value == 10'd16;
+    assign far_both[k] = ~value[9] & (value[8:5] == 4'hf);
   end
 
   assign late = late_both[lookup_read];
   assign overrun = overrun_both[lookup_read];
   assign window = window_both[lookup_read];
+  assign far = far_both[lookup_read];
 
-  // classes: stopped code, late, overrun, written
-  assign run_hit = (pair_code_select & code_run) != '0;
+  // classes: stopped code or retired finger, late, overrun, written
+  logic [NF-1:0] retired_lookup;
+
+  assign run_hit = (pair_code_select & code_run) != '0 && (pair_finger_select & retired_lookup) == '0;
   assign advance = pair_valid & run_hit;
   assign write = advance & ~late & ~overrun;
 
@@ -127,8 +136,9 @@ module rake_release #(
   logic [3:0]  scan_next;
   logic [15:0] refresh_select;
   logic [9:0]  refresh_pointer;
+  logic        read_step;
 
-  assign scan_next = rd_valid ? scan_code : scan_code + 4'd1;
+  assign scan_next = read_step ? scan_code : scan_code + 4'd1;
 
   always_comb begin
     refresh_pointer = '0;
@@ -251,6 +261,10 @@ module rake_release #(
   logic [NF-1:0]       refresh_passed;
   logic [NF-1:0]       refresh_ahead;
   logic [NF-1:0]       row_marks;
+  logic [NF-1:0][15:0] finger_retired;
+  logic [NF-1:0]       refresh_retired;
+  logic [NF-1:0][15:0][15:0] finger_written;
+  logic [15:0]         retire_code;
 
   for (genvar f = 0; f < NF; f++) begin : g_finger
     logic [15:0][9:0]  number;
@@ -340,8 +354,8 @@ module rake_release #(
     assign refresh_passed_both[1] = ~refresh_stepped[9] & (refresh_stepped[8:0] != '0);
     assign refresh_ahead_both[0] = ~refresh_now[9] & (refresh_now[8:2] != '0);
     assign refresh_ahead_both[1] = ~refresh_stepped[9] & (refresh_stepped[8:2] != '0);
-    assign refresh_passed[f] = refresh_passed_both[rd_valid];
-    assign refresh_ahead[f] = refresh_ahead_both[rd_valid];
+    assign refresh_passed[f] = refresh_passed_both[read_step];
+    assign refresh_ahead[f] = refresh_ahead_both[read_step];
     assign finger_passed[f] = passed;
     assign finger_ahead[f] = ahead;
 
@@ -429,6 +443,25 @@ module rake_release #(
         end
       end
     end
+
+    assign finger_written[f] = written;
+
+    // codes the finger is retired from, until it is enabled again or the code starts
+    // The finger has not passed the current row of such a code, so it holds no marks
+    // there.
+    logic [15:0] retired;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        retired <= '0;
+      end else begin
+        retired <= joining[f] ? 16'd0 : (retired | (retire_code & ~passed & {16{active}})) & ~code_start;
+      end
+    end
+
+    assign finger_retired[f] = retired;
+    assign retired_lookup[f] = (retired & pair_code_select) != '0;
+    assign refresh_retired[f] = (retired & refresh_copy) != '0;
   end
 
   // release check
@@ -439,19 +472,80 @@ module rake_release #(
   logic        fresh_backlog;
   logic [15:0] complete_next;
   logic [15:0] backlog;
+  logic [15:0] serving;
+  logic        fresh_serving;
 
   assign command = code_start | code_stop;
 
+  // a finger retired from a code counts as disabled for it
   always_comb begin
-    stored_complete = {16{any_enabled}};
-    stored_backlog = {16{any_enabled}};
-    fresh_complete = any_enabled;
-    fresh_backlog = any_enabled;
+    serving = '0;
+    fresh_serving = 1'b0;
+    stored_complete = '1;
+    stored_backlog = '1;
+    fresh_complete = 1'b1;
+    fresh_backlog = 1'b1;
     for (int f = 0; f < NF; f++) begin
-      stored_complete = stored_complete & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & finger_passed[f]));
-      stored_backlog = stored_backlog & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & finger_ahead[f]));
-      fresh_complete = fresh_complete & (~finger_en[f] | (enable_q[f] & refresh_passed[f]));
-      fresh_backlog = fresh_backlog & (~finger_en[f] | (enable_q[f] & refresh_ahead[f]));
+      serving = serving | ({16{finger_en[f]}} & ~({16{enable_q[f]}} & finger_retired[f]));
+      fresh_serving = fresh_serving | (finger_en[f] & ~(enable_q[f] & refresh_retired[f]));
+      stored_complete = stored_complete & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & (finger_retired[f] | finger_passed[f])));
+      stored_backlog = stored_backlog & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & (finger_retired[f] | finger_ahead[f])));
+      fresh_complete = fresh_complete & (~finger_en[f] | (enable_q[f] & (refresh_retired[f] | refresh_passed[f])));
+      fresh_backlog = fresh_backlog & (~finger_en[f] | (enable_q[f] & (refresh_retired[f] | refresh_ahead[f])));
+    end
+    stored_complete = stored_complete & serving;
+    stored_backlog = stored_backlog & serving;
+    fresh_complete = fresh_complete & fresh_serving;
+    fresh_backlog = fresh_backlog & fresh_serving;
+  end
+
+  // marks of each code's next row, registered with the complete flags
+  // The row of the code read at the last edge is one past its pointer, and a write
+  // command in flight lands at the next edge.
+  logic [15:0][15:0] row_any;
+  logic [15:0][3:0]  mark_row;
+  logic [15:0]       marked_next;
+  logic [15:0]       marked;
+
+  always_comb begin
+    row_any = '0;
+    for (int f = 0; f < NF; f++) begin
+      row_any = row_any | finger_written[f];
+    end
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_mark
+    logic [15:0] rows;
+
+    assign rows = row_any[c];
+    assign mark_row[c] = read_select[c] ? pointer_next[3:0] : pointer_row[c];
+    assign marked_next[c] = rows[mark_row[c]] | (write_code[c] & (wr_addr[3:0] == mark_row[c]));
+  end
+
+  // retirement
+  // A pair 480 or more ahead of its code's read pointer retires from that code every
+  // enabled finger that has not passed the current row. The flags of a code read at
+  // the last edge are refreshed in this cycle, so its retirement waits one cycle.
+  logic        far_pending;
+  logic [3:0]  far_code;
+  logic [15:0] far_select;
+  logic        far_wait;
+  logic        far_new;
+
+  assign far_new = advance & far & ((pair_code_select & command) == '0);
+  assign far_select = far_pending ? 16'b1 << far_code : 16'd0;
+  assign far_wait = (far_select & refresh_select) != '0;
+  assign retire_code = far_wait ? 16'd0 : far_select & ~command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      far_pending <= 1'b0;
+      far_code <= '0;
+    end else begin
+      far_pending <= far_new | (far_wait & ((far_select & command) == '0));
+      if (far_new) begin
+        far_code <= pair_code;
+      end
     end
   end
 
@@ -511,19 +605,45 @@ module rake_release #(
     end
   end
 
+  // skipping, from a disable or a retirement until the code starts again
+  logic [15:0] skipping;
+  logic [15:0] skippable;
+
+  assign skippable = complete & ~marked & skipping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skipping <= '0;
+    end else begin
+      skipping <= (skipping | {16{leaving_any}} | retire_code) & ~code_start;
+    end
+  end
+
   // code arbiter, round robin from the code after the last grant
+  // A skippable row takes a grant that moves the read pointer like a read, without
+  // read command, credit or read spacing. Its code is not granted again in the next
+  // cycle, while its complete flag is one read behind. DPCH skips keep the read
+  // spacing, because they pass their pilot and slot marks to the verification. A
+  // join or a disable holds off the grants for two cycles, until the flags and marks
+  // have followed it.
   logic [15:0] above_last;
   logic [1:0]  gap;
   logic [3:0]  credits;
+  logic        read_allowed;
   logic        grant_allowed;
+  logic [15:0] eligible;
   logic [15:0] eligible_above;
   logic [15:0] candidates;
   logic        conflict;
   logic [15:0] grant_above;
+  logic        grant_read;
+  logic        grant_spaced;
 
-  assign grant_allowed = gap == 2'd0 && credits != 4'd0 && !joining_any;
-  assign eligible_above = complete & above_last;
-  assign candidates = eligible_above != '0 ? eligible_above : complete;
+  assign read_allowed = gap == 2'd0 && credits != 4'd0;
+  assign grant_allowed = !joining_any && !leaving_any && !left;
+  assign eligible = (skippable & ~read_select & ~{gap != 2'd0, 15'd0}) | (complete & ~skippable & {16{read_allowed}});
+  assign eligible_above = eligible & above_last;
+  assign candidates = eligible_above != '0 ? eligible_above : eligible;
 
   // A command in the cycle of the grant cancels it when it names the granted code.
   // Commands come rarely and the next cycle grants from the updated complete flags,
@@ -548,6 +668,8 @@ module rake_release #(
 
   assign grant = conflict ? 16'd0 : grant_raw;
   assign grant_any = grant_raw != '0 && !conflict;
+  assign grant_read = (grant_raw & ~skippable) != '0;
+  assign grant_spaced = grant_read || grant_raw[15];
 
 
   // per code state
@@ -555,6 +677,7 @@ module rake_release #(
     if (!rst_n) begin
       code_run <= '0;
       complete <= '0;
+      marked <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
         if (code_stop[c]) begin
@@ -564,6 +687,7 @@ module rake_release #(
         end
       end
       complete <= complete_next;
+      marked <= marked_next;
     end
   end
 
@@ -584,6 +708,7 @@ module rake_release #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q <= '0;
+      left <= 1'b0;
       above_last <= '0;
       gap <= '0;
       credits <= 4'd10;
@@ -591,15 +716,18 @@ module rake_release #(
       refresh_select <= 16'd1;
     end else begin
       enable_q <= finger_en;
+      left <= leaving_any;
       if (grant_any) begin
         above_last <= grant_above;
+      end
+      if (grant_any && grant_spaced) begin
         gap <= div_mode == 2'd1 || div_mode == 2'd2 ? 2'd3 : 2'd1;
       end else if (gap != 2'd0) begin
         gap <= gap - 2'd1;
       end
-      if (grant_any && !credit_return) begin
+      if (grant_any && grant_read && !credit_return) begin
         credits <= credits - 4'd1;
-      end else if (credit_return && !grant_any) begin
+      end else if (credit_return && !(grant_any && grant_read)) begin
         credits <= credits + 4'd1;
       end
       scan_code <= scan_next;
@@ -628,11 +756,15 @@ module rake_release #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
+      rd_skip <= 1'b0;
+      read_step <= 1'b0;
       rd_addr <= '0;
       rd_code <= '0;
       read_select <= '0;
     end else begin
-      rd_valid <= grant_any;
+      rd_valid <= grant_any & grant_read;
+      rd_skip <= grant_any & ~grant_read;
+      read_step <= grant_any;
       rd_addr <= conflict ? 8'd0 : {grant_code, grant_row};
       rd_code <= conflict ? 4'd0 : grant_code;
       read_select <= grant;
@@ -713,6 +845,29 @@ module rake_release #(
     end
   end
 
+  // skip counters, one clock gate per code
+  for (genvar c = 0; c < 16; c++) begin : g_skip
+    logic        skip_clock;
+    logic [11:0] count;
+
+    rake_clock_gate u_skip_gate (
+      .clk     (clk),
+      .enable  (rd_skip & read_select[c]),
+      .scan_en (scan_en),
+      .gclk    (skip_clock)
+    );
+
+    always_ff @(posedge skip_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 12'd1;
+      end
+    end
+
+    assign skip_count[c*12 +: 12] = count;
+  end
+
   // internal checks
   assert property (@(posedge clk) !(wr_valid && rd_valid && wr_addr == rd_addr));
   assert property (@(posedge clk) !(rd_valid && $past(rd_valid)));
@@ -725,5 +880,7 @@ module rake_release #(
   assert property (@(posedge clk) (pair_finger_select & (pair_finger_select - 1'b1)) == '0);
   assert property (@(posedge clk) credits <= 4'd10);
   assert property (@(posedge clk) !(release_hold && (pair_valid || discard_pulse)));
+  assert property (@(posedge clk) !($past(rd_skip) && rd_mask != '0));
+  assert property (@(posedge clk) !(rd_valid && rd_skip));
 
 endmodule

@@ -211,7 +211,7 @@ module rake_weight #(
       field_q <= next_q;
       if (ver_void || slot_load || conclude) begin
         field_good <= 1'b0;
-      end else if (ver_acc && ver_start) begin
+      end else if (ver_start) begin
         field_good <= active;
       end else if (ver_acc && !active) begin
         field_good <= 1'b0;
