@@ -625,13 +625,16 @@ module rake_release #(
   // cycle, while its complete flag is one read behind. DPCH skips keep the read
   // spacing, because they pass their pilot and slot marks to the verification. A
   // join or a disable holds off the grants for two cycles, until the flags and marks
-  // have followed it.
+  // have followed it. Reads and DPCH skips go first when the spacing allows them, so
+  // that they take every slot of the spacing while the other codes skip.
   logic [15:0] above_last;
   logic [1:0]  gap;
   logic [3:0]  credits;
   logic        read_allowed;
   logic        grant_allowed;
   logic [15:0] eligible;
+  logic [15:0] eligible_spaced;
+  logic [15:0] pool;
   logic [15:0] eligible_above;
   logic [15:0] candidates;
   logic        conflict;
@@ -642,8 +645,10 @@ module rake_release #(
   assign read_allowed = gap == 2'd0 && credits != 4'd0;
   assign grant_allowed = !joining_any && !leaving_any && !left;
   assign eligible = (skippable & ~read_select & ~{gap != 2'd0, 15'd0}) | (complete & ~skippable & {16{read_allowed}});
-  assign eligible_above = eligible & above_last;
-  assign candidates = eligible_above != '0 ? eligible_above : eligible;
+  assign eligible_spaced = eligible & ~{1'b0, skippable[14:0]};
+  assign pool = eligible_spaced != '0 ? eligible_spaced : eligible;
+  assign eligible_above = pool & above_last;
+  assign candidates = eligible_above != '0 ? eligible_above : pool;
 
   // A command in the cycle of the grant cancels it when it names the granted code.
   // Commands come rarely and the next cycle grants from the updated complete flags,
