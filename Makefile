@@ -20,7 +20,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: signoff model release-bench release-equiv check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
+.PHONY: signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -171,6 +171,21 @@ release-bench:
 # the release proved equal to the frozen one, with the ingress finger select one-hot or zero
 release-equiv:
 	scripts/release_equiv.sh
+
+# the proofs must fail on a release with one flag term changed and on one whose skip
+# state a join sets
+EQUIV_CASES := build/equiv_cases
+
+release-equiv-fails:
+	mkdir -p $(EQUIV_CASES)
+	sed "s/(lookup_now\[1:0\] == 2'd3)/(lookup_now[1:0] == 2'd2)/" rtl/rake_release.sv > $(EQUIV_CASES)/flag_term.sv
+	! cmp -s rtl/rake_release.sv $(EQUIV_CASES)/flag_term.sv
+	! scripts/release_equiv.sh $(EQUIV_CASES)/flag_term.sv > $(EQUIV_CASES)/flag_term.log
+	grep '^RELEASE EQUIV FAIL: release differs' $(EQUIV_CASES)/flag_term.log
+	sed 's/{16{leaving_any}}/{16{leaving_any | joining_any}}/' rtl/rake_release.sv > $(EQUIV_CASES)/join_skips.sv
+	! cmp -s rtl/rake_release.sv $(EQUIV_CASES)/join_skips.sv
+	! scripts/release_equiv.sh $(EQUIV_CASES)/join_skips.sv > $(EQUIV_CASES)/join_skips.log
+	grep '^RELEASE EQUIV FAIL: skip or retirement state' $(EQUIV_CASES)/join_skips.log
 
 # each finger's release flags fed from its own pair numbers in the synthesised netlist
 check-lookup: $(FLOW)/1_synth.v

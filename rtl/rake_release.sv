@@ -631,24 +631,24 @@ module rake_release #(
   logic [1:0]  gap;
   logic [3:0]  credits;
   logic        read_allowed;
-  logic        grant_allowed;
+  logic        grant_open;
   logic [15:0] eligible;
   logic [15:0] eligible_spaced;
   logic [15:0] pool;
-  logic [15:0] eligible_above;
-  logic [15:0] candidates;
+  logic [15:0] pool_above;
+  logic [15:0] contenders;
   logic        conflict;
   logic [15:0] grant_above;
   logic        grant_read;
   logic        grant_spaced;
 
   assign read_allowed = gap == 2'd0 && credits != 4'd0;
-  assign grant_allowed = !joining_any && !leaving_any && !left;
+  assign grant_open = !joining_any && !leaving_any && !left;
   assign eligible = (skippable & ~read_select & ~{gap != 2'd0, 15'd0}) | (complete & ~skippable & {16{read_allowed}});
   assign eligible_spaced = eligible & ~{1'b0, skippable[14:0]};
   assign pool = eligible_spaced != '0 ? eligible_spaced : eligible;
-  assign eligible_above = pool & above_last;
-  assign candidates = eligible_above != '0 ? eligible_above : pool;
+  assign pool_above = pool & above_last;
+  assign contenders = pool_above != '0 ? pool_above : pool;
 
   // A command in the cycle of the grant cancels it when it names the granted code.
   // Commands come rarely and the next cycle grants from the updated complete flags,
@@ -659,7 +659,7 @@ module rake_release #(
     grant_code = '0;
     grant_above = '0;
     for (int c = 0; c < 16; c++) begin
-      grant_raw[c] = grant_allowed & candidates[c] & ((candidates & ((16'd1 << c) - 16'd1)) == '0);
+      grant_raw[c] = grant_open & contenders[c] & ((contenders & ((16'd1 << c) - 16'd1)) == '0);
     end
     for (int c = 0; c < 16; c++) begin
       if (grant_raw[c]) begin

@@ -30,7 +30,8 @@ cp "$release" "$work/gate.sv"
 cp "$ingress" "$work/rake_ingress.sv"
 cp "$root/rtl/rake_clock_gate.sv" "$root/tests/release/sg13g2_slgcp_1.sv" \
   "$root/tests/release/rake_release_frame.sv" "$root/tests/release/release_equiv.ys" \
-  "$root/tests/release/ingress_select.sby" "$root/tests/release/ingress_start.sv" "$work/"
+  "$root/tests/release/ingress_select.sby" "$root/tests/release/ingress_start.sv" \
+  "$root/tests/release/release_quiet.sby" "$root/tests/release/release_quiet.sv" "$work/"
 
 # ingress finger select one-hot or zero
 (cd "$work" && timeout "$limit" sby -f ingress_select.sby >sby.log 2>&1)
@@ -44,7 +45,20 @@ elif (( status != 0 )) || ! grep -q 'DONE (PASS' "$work/sby.log"; then
 fi
 echo "ingress finger select one-hot or zero: proved"
 
-# release against the frozen one
+# skip and retirement state held at reset while no finger is disabled and no pair
+# is 480 or more ahead of its read pointer
+(cd "$work" && timeout "$limit" sby -f release_quiet.sby >quiet.log 2>&1)
+status=$?
+grep -E 'summary: engine.*returned|DONE' "$work/quiet.log" | sed 's/^.*\] //'
+if (( status == 124 )); then
+  fail "skip state proof timed out after $limit s"
+elif (( status != 0 )) || ! grep -q 'DONE (PASS' "$work/quiet.log"; then
+  grep -E 'failed assertion|ERROR|error:' "$work/quiet.log" | head -10
+  fail "skip or retirement state leaves reset without a disable or a pair 480 ahead"
+fi
+echo "skip and retirement state at reset without a disable or a pair 480 ahead: proved"
+
+# release against the frozen one, with that state held at reset
 (cd "$work" && timeout "$limit" yosys -q -l equiv.log -s release_equiv.ys >/dev/null 2>&1)
 status=$?
 grep -m 2 -E '^ *(Found [0-9]+ \$equiv cells|Of those cells)' "$work/equiv.log"

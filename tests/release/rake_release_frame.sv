@@ -45,6 +45,12 @@ module rake_release_frame #(
   // value and zero, and nothing else.
   logic [NUM_FINGERS-1:0] pair_finger_select;
 
+  // skip outputs, which the frozen release does not have
+`ifdef RELEASE_SKIP
+  logic                   rd_skip;
+  logic [16*12-1:0]       skip_count;
+`endif
+
   for (genvar f = 0; f < NUM_FINGERS; f++) begin : g_select
     assign pair_finger_select[f] = pair_pick == 4'(f);
   end
