@@ -147,10 +147,15 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        time. A lag of 512 pairs or more also wraps the 10-bit pair numbers, and the code's pair
        count then moves by 1,024 against the slot borders.
      - serious
-     - None yet. The specification only requires software to disable a finger before it lags by
-       512 pairs (2.1 ms at spreading factor 16), which bounds the wrap but still allows 511 zero
-       rows a code. Skipping rows that every remaining finger dropped is the planned fix.
-     - open, no test yet
+     - After a disable, a complete row that holds no pair of an enabled finger is skipped: the
+       read pointer passes it without a read or an output pair, the code's slot count advances
+       over it, and it is counted in ``SKIP_COUNT``. A pair 480 or more ahead of its read pointer
+       retires from the code the fingers that have not passed its current row, which then count
+       as disabled for it, so no lag wraps the pair numbers. ``desp_ready`` is low for at most
+       8,600 cycles after a disable or a retirement.
+     - ``test=finger_silent``, ``test=disable_lag511``, unit bench ``test=late_disable`` and
+       ``test=silent_wrap``; ``make release-equiv`` proves the release unchanged while no finger
+       is disabled and no pair is 480 ahead
    * - R2-6
      - A leading finger's pair for a row that was complete but not yet read was dropped. With 15
        codes completing together, codes 12 to 14 were read after the leading finger's next pair

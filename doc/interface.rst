@@ -150,6 +150,8 @@ order.
      - accumulated by the channel estimator
    * - code stopped (see `Codes`_)
      - discarded, counted in ``DISCARD_COUNT``
+   * - finger retired from the code (see `Release and combining`_)
+     - discarded, counted in ``DISCARD_COUNT``; the pair number does not advance
    * - late: the finger's pair number is below the code's read pointer
      - discarded, counted in ``DISCARD_COUNT``; the pair number still advances
    * - held: the finger's pair number is exactly 16 above the code's read pointer and the row at the
@@ -158,7 +160,9 @@ order.
        pair number advances. While a pair is held, no later pair is classified or lost, and pairs
        accepted after it are classified in their order of acceptance once it has been written.
    * - overrun: the finger's pair number is 16 or more above the code's read pointer
-     - dropped, counted in ``DROP_COUNT``; the pair number still advances
+     - dropped, counted in ``DROP_COUNT``; the pair number still advances. At 480 or more above
+       the read pointer the pair also retires from the code the enabled fingers that have not
+       passed its current row.
    * - otherwise
      - written to the finger's buffer at row ``{code, pair number mod 16}``; the pair number advances
 
@@ -177,18 +181,37 @@ waiting pair whose code is started, or whose finger is enabled, before it is cla
 the old run or to the finger before its join. It is discarded and counted in ``DISCARD_COUNT``.
 
 Pair numbers and read pointers are 10-bit counters compared modulo 1024, with the difference
-taken as a signed 10-bit number. A finger that leads the read pointer by more than 511 pairs is
-therefore seen as late. Software must disable a finger that falls that far out of step.
+taken as a signed 10-bit number. The retirement at a lead of 480 keeps every enabled finger's
+lead below 512, so no pair number is seen as late because of a lag, however long a finger stays
+silent.
 
 Release and combining
 ~~~~~~~~~~~~~~~~~~~~~
 
 A row of a running code is complete when at least one finger is enabled and every enabled finger's
-pair number for that code is above the row's pair number. With no finger enabled nothing is read. Complete rows are read in pair order within a code and round-robin between
-codes, one row every four cycles or more (every two or more without diversity). The read advances
-the code's read pointer and frees the row in every finger's buffer. A row is combined from the
-fingers that wrote it and are still enabled when it is read. A row with no such finger is delivered
-as zeros. A disabled finger leaves the release check immediately.
+pair number for that code is above the row's pair number. With no finger enabled nothing is read.
+Complete rows are read in pair order within a code and round-robin between codes, one row every
+four cycles or more (every two or more without diversity). The read advances the code's read
+pointer and frees the row in every finger's buffer. A row is combined from the fingers that wrote
+it and are still enabled when it is read. A disabled finger leaves the release check immediately,
+and no row is granted in the cycle the disable reaches the ``clk`` side or in the next.
+
+From a disable of any finger, or a retirement from the code, until the code is started again, a
+complete row at the read pointer that no enabled finger wrote is skipped. The skip advances the
+read pointer in place of a read, produces no pair on the east port and needs no output credit. It
+is counted in ``SKIP_COUNT[c]``. Skips of the HS-PDSCH codes need no read spacing, and a code is
+skipped at most every other cycle. DPCH skips keep the read spacing. A skipped row counts towards
+``HS_PAIRS`` and ``DPCH_PAIRS`` as a read row does, its pilot mark moves the pilot field as a read
+pilot pair's does, and it adds nothing to the field's sum Z. Without a disable or retirement a row
+that no enabled finger wrote, which only a join above the read pointer of a code with no other
+finger leaves, is read and delivered as zeros.
+
+When a pair is 480 or more ahead of its code's read pointer, every enabled finger that has not
+passed the code's current row is retired from the code. A retired finger leaves the code's
+release check, its pairs for the code are discarded, and the code skips as after a disable. The
+retirement ends when software disables the finger and enables it again, which loads its
+``FINGER_JOIN`` number, or when the code is started. After a disable or a retirement ``desp_ready`` is low for at most 8,600
+cycles with ``comb_ready`` high (see the specification, Release and drop rules).
 
 The 16 rows of a code cover a skew of 512 chips at spreading factor 16. A pair that arrives for
 the code's current row while that row is complete but still waits for its read is held rather than
@@ -452,8 +475,15 @@ completes without wait states. Bits not listed read as zero.
      - RO
      - 0
      - [7:0] frame counter, wrapping
+   * - 0x140 + 4c
+     - ``SKIP_COUNT[c]``
+     - RO
+     - 0
+     - [11:0] rows of code c (0 to 15) skipped after a disable or a retirement, wrapping
 
-``FINGER_JOIN`` has ``NUM_FINGERS`` entries. ``CODE_START``, ``CODE_STOP`` and ``SLOT_LOAD``
+``FINGER_JOIN`` has ``NUM_FINGERS`` entries. ``SKIP_COUNT`` is 12 bits wide, which holds the
+skips of one disable or retirement of a code (at most 486) with room to spare, and bits 31:12 read
+as zero. ``CODE_START``, ``CODE_STOP`` and ``SLOT_LOAD``
 read as zero. Their writes are commands that are carried out once.
 
 Settings and status transfer
@@ -483,6 +513,16 @@ Requests meeting on one resource
      - the dropped pair is not written; the row read keeps its earlier pair, and the dropping finger's row is combined without it when its turn comes
    * - finger disable and a read of a row it wrote
      - a row read at or after the cycle the disable reaches the ``clk`` side excludes the finger; rows read before include it
+   * - finger disable and a grant
+     - no grant in the cycle the disable reaches the ``clk`` side or in the next, so a row that only the disabled finger wrote is skipped, never read as zeros
+   * - skip and a write to the skipped row
+     - cannot occur: every enabled finger has passed a complete row, and a write command in flight to it counts as written
+   * - skip and a pair held for the skipped row
+     - the skip frees the row like a read, and the held pair is written in the next cycle
+   * - retiring pair and a start or stop of its code
+     - no retirement; the pair counts as an overrun of the old run
+   * - retirement and a read of the code in the cycle before
+     - the retirement waits one cycle, until the code's flags follow the read
    * - AHB write and a settings transfer
      - the write lands in the register at once; the ``clk`` copy takes it with the next transfer, never with half a word
    * - start command and pairs of that code in the write pipeline

@@ -131,16 +131,53 @@ A pair whose pair number is 16 or more ahead of the read pointer would overwrite
 not been read. Where that row is the code's current row and is complete, the read will come
 without further input, so the pair is held at the lookup and ``desp_ready`` falls until the row
 has been read (R2-6). Otherwise the pair is dropped and counted, and the row is combined later
-without that finger. A pair
-whose pair number is behind the read pointer arrives after its row was read and is discarded. A
-disabled finger leaves the release check in the cycle its disable reaches the ``clk`` side.
+without that finger. A pair whose pair number is behind the read pointer arrives after its row
+was read and is discarded. A disabled finger leaves the release check in the cycle its disable
+reaches the ``clk`` side, and the grants are held off in that cycle and the next, until the row
+marks have followed the disable.
+
+A finger that stops delivering holds every code's read pointer, and the other fingers drop their
+pairs once they lead it by 16 or more. When it is disabled, every row it held up becomes complete
+at once. From a disable of any finger until a code is started again, a complete row at the code's
+read pointer that holds no pair of an enabled finger is skipped (R2-5). Its grant advances the
+read pointer and frees the row as a read does, but issues no read command, needs no read spacing
+or credit and sends nothing to the east port, and the row is counted in the code's
+``SKIP_COUNT``. DPCH skips keep the read spacing. A skipped row advances the code's slot count
+(``HS_PAIRS``, ``DPCH_PAIRS``) and the pilot field position as a read row does, so slot borders
+stay aligned, and it adds nothing to a pilot field's sum. Rows that a remaining finger wrote are
+read and combined from that finger as before. Without a disable no row is skipped, even a row
+below a join number that no other finger serves, which is read as zeros.
+
+Pair numbers are compared modulo 1024 as signed 10-bit differences, so a lead of 512 or more
+would be seen as late. A pair whose pair number is 480 or more ahead of its code's read pointer
+therefore retires from that code every enabled finger that has not passed the code's current
+row. A retired finger leaves the code's release check as a disabled finger does, its later pairs
+for the code are discarded and counted in ``DISCARD_COUNT``, and the code skips rows as after a
+disable. The retirement ends when the finger is enabled again with its join number, or when the
+code is started. The retiring pair is an overrun, and the code's remaining fingers then lead its
+read pointer by four or more, so ``desp_ready`` falls within four cycles of the pair's lookup.
+No lead gets past about 485, and no pair number wraps against the read pointer at any lag. A
+finger that joined less than 40 cycles before a retirement of a code may be retired with the
+lagging ones, because its release flags are not yet settled.
 
 ``desp_ready`` falls while any running code holds four or more complete rows that have not been
 read, while a pair is held, and while the output credits are used up. There are ten credits
 after reset, one for each place in the output queue and its output register. A grant takes one
 and a pair taken on the east port returns one. Reads need no further input, so these conditions
-clear by themselves and the west port cannot deadlock. ``desp_ready`` never falls because one
-finger runs ahead of the others past the skew window. Such a finger drops pairs instead.
+clear by themselves and the west port cannot deadlock. ``desp_ready`` does not fall because one
+finger runs ahead of the others past the skew window. Such a finger drops pairs instead, until it
+leads by 480 and retires the others.
+
+After a disable or a retirement ``desp_ready`` stays low while the rows that became complete at
+once are read and skipped. A code then holds at most 486 complete rows, 480 below the
+retirement threshold and those accepted before ``desp_ready`` falls. At most 16 of them, the skew
+window, hold pairs of remaining fingers and are read. Reads take the slots of the read spacing
+first, and skips of the other codes fill the cycles between them at one a cycle. With 16 running
+codes in STTD or closed-loop mode and ``comb_ready`` high, 1,024 cycles of reads (16 rows of 16
+codes, four cycles apart) and 7,520 skips (470 rows of 16 codes) pass every row, so
+``desp_ready`` is low for at most 8,600 cycles (62.2 us) after the disable reaches the ``clk``
+side or after the retiring pair. A single code is granted at most every other cycle, which bounds
+one code alone at about 1,000 cycles.
 
 The 16 rows of a code hold 16 pairs of 32 chips each at spreading factor 16, a skew window of
 512 chips. When all 16 codes complete together, the last is read 64 cycles (under two chips)
@@ -172,8 +209,9 @@ pilot verification are held off after every ``clk`` reset until that strobe, bec
 the feedback bit depends on the slot number (R2-4).
 
 A DPCH pair uses the verified weight decided from the last complete pilot field before it. Each
-HS-PDSCH code counts ``HS_PAIRS`` pairs to a slot from its own start and latches the verified
-weight at every such border, so its weight changes only where the base station can change it.
+HS-PDSCH code counts ``HS_PAIRS`` pairs to a slot from its own start, skipped rows included, and
+latches the verified weight at every such border, so its weight changes only where the base
+station can change it.
 The requested weight stands in for the verified one until a pilot field has been verified
 (R2-3).
 
