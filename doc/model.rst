@@ -33,7 +33,10 @@ The model is reduced to the smallest size at which requests still meet on every 
      - 2
    * - pair number and read pointer modulus
      - 1024
-     - 8
+     - 16
+   * - lead of a pair that retires the lagging fingers
+     - 480
+     - 3
    * - backlog at which ``desp_ready`` falls
      - 4
      - 1
@@ -44,10 +47,10 @@ The model is reduced to the smallest size at which requests still meet on every 
      - 4, or 2 without diversity
      - 4, and 2 in a second run
 
-The signed-difference rule of the contract holds at the reduced modulus because no enabled finger
-leads the read pointer of a running code by more than three pairs or trails it by more than one,
-inside the range of -4 to 3. An invariant checks this bound. Pair numbers that wrap past half the
-modulus would only show the case that software must avoid by disabling the finger.
+Pair numbers are compared as signed differences in the range of -8 to 7. A finger may run ahead
+of the read pointer until its next pair would lead by 7, one pair short of a wrap, so the model
+reaches every lead that the retirement has to stop. Two invariants hold every enabled finger that
+is not retired between one pair behind and six pairs ahead of the read pointer.
 
 The pipeline is the one in the specification, with no bypass that the contract does not state.
 
@@ -60,15 +63,19 @@ The pipeline is the one in the specification, with no bypass that the contract d
    * - 0
      - pair taken into the ingress register when ``desp_ready`` was high
    * - 1
-     - pair classified in the contract's order (finger disabled, code stopped, late, overrun, written),
-       pair number advanced for every pair of an enabled finger on a running code, row-written bit
-       set and write command registered
+     - pair classified in the contract's order (finger disabled, code stopped, finger retired, late,
+       overrun, written), pair number advanced for every pair of a serving finger on a running
+       code, row-written bit set and write command registered; a pair three or more ahead retires
+       from its code every serving finger that has not passed the read pointer
    * - 2
      - channel write register, complete flags registered from the state after edge 1
    * - 3
      - SRAM port A write, grant of one code whose flag is set (round-robin, spacing and a free credit
        required), read pointer advanced, row-written bits of the row cleared, read command
-       registered with the mask of enabled fingers that wrote the row
+       registered with the mask of enabled fingers that wrote the row. Without a read, a code
+       whose flag is set and whose row no enabled finger wrote is skipped if a disable or a
+       retirement armed it, with no spacing or credit and not at the edge after its own grant.
+       The skip goes down the read pipeline without reading the SRAMs.
    * - 4
      - channel read register
    * - 5
@@ -82,8 +89,10 @@ Commands arrive at any edge, one per edge: code start, code stop, finger enable,
 and finger enable together with a code start. A finger enabled while a code runs is given a join
 pair number from one below to one above the read pointer, separately for each running code. A
 start clears the code's read pointer, pair numbers and row-written bits. A finger may offer a pair
-of any code at any edge, including pairs of a disabled finger or a stopped code, and may run one
-pair beyond the window so that overruns occur.
+of any code at any edge, including pairs of a disabled finger or a stopped code, and may run ahead
+of the read pointer as described above. A finger is enabled only while no serving finger of a
+running code leads its read pointer by three or more, which is the specification's rule that a
+join number lies less than the retirement lead behind the other fingers.
 
 Fields that carry no meaning in a state are undefined, so that states differing only in them are
 merged. These are the pair numbers of disabled fingers and stopped codes, the read pointer of a
@@ -110,12 +119,12 @@ Properties
      - every finger in a read's mask returns the pair number of the row that was granted
    * - ``rows of a code read in pair order``
      - assertion
-     - the first read after a start is pair 0, and every later read of the code is the previous one
-       plus one
+     - the first read or skip after a start is pair 0, and every later read or skip of the code is
+       the previous one plus one
    * - ``granted row is complete``
      - assertion
-     - at the grant the code runs, at least one finger is enabled and every enabled finger's pair
-       number is above the row's pair number
+     - at a grant or skip the code runs, at least one finger serves it and every serving finger's
+       pair number is above the row's pair number
    * - ``a masked finger wrote the row after it joined``
      - assertion
      - a finger is in a read's mask only if it wrote the row since it was last enabled
@@ -123,10 +132,20 @@ Properties
      - assertion
      - a complete row, with no command in between, waits at most 5 edges that have a free credit
        (2 at two-cycle spacing, 7 with two credits)
-   * - ``pair numbers stay in the signed range``
+   * - ``a skipped row holds no pair of an enabled finger``
+     - assertion
+     - at a skip, no serving finger has written the row since it joined, holds the row's pair in
+       its SRAM or has a write to the row in flight
+   * - ``no row without a pair is read after a disable``
+     - assertion
+     - a code armed by a disable or a retirement is read only with a non-empty mask
+   * - ``the read pointer never passes an enabled finger's pair number``
      - invariant
-     - every enabled finger on a running code is between one pair behind and three pairs ahead of
-       the read pointer
+     - every serving finger on a running code is at most one pair behind the read pointer
+   * - ``no pair number wraps against the read pointer``
+     - invariant
+     - every serving finger on a running code leads the read pointer by at most six pairs, one
+       short of what the environment allows
    * - ``a read follows once commands end``
      - liveness
      - in the drain run, from every state with a running code and an enabled finger, a state
@@ -148,8 +167,9 @@ Runs
 ----
 
 ``make -C model model`` generates both configurations with rumur, compiles them with
-``cc -O2 -mcx16``, runs the release run with a limit of 240 s and the drain run with 120 s, and
+``cc -O2 -mcx16``, runs the release run with a limit of 900 s and the drain run with 600 s, and
 fails on any error or time-out. The checker uses four threads. Products go to ``build/model``.
+The figures below are from the model with skip and retirement, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -161,39 +181,19 @@ fails on any error or time-out. The checker uses four threads. Products go to ``
      - Time
      - Result
    * - release run, one credit, spacing 4
-     - 1,106,544
-     - 21,605,605
-     - 159 s
+     - 2,912,497
+     - 50,634,922
+     - 440 s
      - no error
    * - drain run, one credit, spacing 4
-     - 332,417
-     - 1,061,785
-     - 47 s
-     - no error
-   * - release run, one credit, spacing 2
-     - 1,059,777
-     - 20,966,832
-     - 155 s
-     - no error
-   * - drain run, one credit, spacing 2
-     - 305,157
-     - 993,746
-     - 52 s
-     - no error
-   * - release run, two credits, spacing 4
-     - 2,223,276
-     - 64,782,810
-     - 464 s
-     - no error
-   * - drain run, two credits, spacing 4
-     - 668,072
-     - 3,100,184
-     - 148 s
+     - 1,496,183
+     - 3,900,862
+     - 173 s
      - no error
 
-The whole ``model`` target takes about four minutes with compilation. The two-credit and two-cycle
-runs exceed the time limit or change the checked constants, so they are not part of the target.
-They were run by editing the constants.
+The whole ``model`` target takes about eleven minutes with compilation. Before skip and
+retirement were added, at modulus 8, the model was also run with spacing 2 and with two credits
+by editing the constants, without error. Those runs have not been repeated on the present model.
 
 Decisions
 ---------
@@ -225,13 +225,24 @@ must take the same one or show that its own is equivalent.
   the mask.
 * The backlog of a code is the smallest lead of its enabled fingers over the read pointer, counted
   as zero for a finger that is late.
+* A disable arms skipping for every running code and a retirement for its own code, until the code
+  is started. A row is skippable when no enabled finger's row-written bit is set for it. A read
+  takes precedence over a skip at the same edge, and no code is granted or skipped at the edge
+  after its own grant or skip, while its complete flag is one grant behind.
+* A retirement takes effect at the edge of the retiring pair's lookup, from the pair numbers after
+  that edge. The RTL takes it one edge later from its release flags, and one more edge later for a
+  code read at the retiring edge. A retired finger's pairs for the code are discarded, and an
+  enable or a start of the code ends the retirement.
 
 Findings
 --------
 
 The contract read literally gives three counterexamples. ``make -C model findings`` sets each of
 the constants ``GUARD_FLAGS``, ``CLEAR_ON_DISABLE`` and ``NEED_FINGER`` back to the literal reading
-in turn and passes only while the counterexample still appears.
+in turn and passes only while the counterexample still appears. It does the same for
+``SKIP_ROWS`` and ``RETIREMENT``, the fix of review row R2-5: without the skip a row that no
+enabled finger wrote is read after a disable (2,308 states), and without the retirement a finger
+leads the read pointer by seven pairs, where the next pair would wrap (163,361 states).
 
 Finding 1, serious. The complete flags are registered at edge 2 from the state after edge 1, so
 they are one cycle old at the grant. Pair numbers only grow in traffic, and a grant spacing of two
@@ -359,7 +370,9 @@ Checks shown to fail
 
 Every check was made to fail by one deliberate fault at a time, in copies of the model that are not
 kept. The states are those explored until the error, a number that varies from run to run
-because four threads share the search.
+because four threads share the search. The table is from the model before skip and retirement
+were added, at modulus 8. Its last but one row concerns the invariant that the two lead
+invariants have replaced, which ``RETIREMENT`` in the findings target now shows failing.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +445,11 @@ What the model leaves out
   nor checked.
 * Both resets and the settings transfer are left out. Commands arrive as single-edge pulses at any
   edge, one per edge.
-* Joins lie at most one pair from the read pointer, and fingers run at most one pair beyond the
-  window.
+* Joins lie at most one pair from the read pointer, and only while no finger leads by the
+  retirement lead, so the effect of repeated joins far behind a leading finger is not explored.
+* The RTL holds the grants off for two cycles after a disable and keeps the read spacing for DPCH
+  skips. The model grants at the edge after a disable and has no DPCH, and the slot counts and
+  pilot marks that a skip passes on are not modelled.
 * Deadlock is checked only from states that commands reach before traffic starts, in the drain
   run.
 * The hold of a pair for a complete row that waits for its read (review row R2-6) was added to

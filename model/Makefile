@@ -15,9 +15,9 @@ model:
 	cc -O2 -mcx16 -o $(out)/release $(out)/release.c
 	rumur --threads $(threads) --output $(out)/drain.c $(out)/drain.m
 	cc -O2 -mcx16 -o $(out)/drain $(out)/drain.c
-	timeout 240 $(out)/release > $(out)/release.log || { tail -80 $(out)/release.log; exit 1; }
+	timeout 900 $(out)/release > $(out)/release.log || { tail -80 $(out)/release.log; exit 1; }
 	grep -E "No error found|states, " $(out)/release.log
-	timeout 120 $(out)/drain > $(out)/drain.log || { tail -80 $(out)/drain.log; exit 1; }
+	timeout 600 $(out)/drain > $(out)/drain.log || { tail -80 $(out)/drain.log; exit 1; }
 	grep -E "No error found|states, " $(out)/drain.log
 
 # each literal reading of the contract must still give its counterexample
@@ -36,6 +36,8 @@ findings:
 	$(call literal,GUARD_FLAGS,stale_flags,granted row is complete)
 	$(call literal,CLEAR_ON_DISABLE,kept_rows,a masked finger wrote the row after it joined)
 	$(call literal,NEED_FINGER,no_finger,granted row is complete)
+	$(call literal,SKIP_ROWS,zero_rows,no row without a pair is read after a disable)
+	$(call literal,RETIREMENT,no_retirement,no pair number wraps against the read pointer)
 
 clean:
 	rm -rf $(out)

@@ -6,12 +6,18 @@ const
   -- two codes only: the arbiter hands the turn to the other code, and a join has ja and jb
   CODES : 2;
   ROWS : 2;
-  MODULUS : 8;
+  MODULUS : 16;
   SPACING : 4;
   BACKLOG : 1;
   CREDITS : 1;
   JOIN_BELOW : 1;
   JOIN_ABOVE : 1;
+
+  -- a pair this far ahead of the read pointer retires the fingers that have not passed
+  -- it; fingers may run ahead until one pair short of half the modulus
+  RETIRE : ROWS + 1;
+  SEND_LIMIT : MODULUS / 2 - 1;
+  LEAD_LIMIT : MODULUS / 2 - 2;
 
   -- edges a complete row may wait with a credit free; a single credit stays out for at
   -- least one edge after every grant, which shortens the bound
@@ -21,6 +27,8 @@ const
   GUARD_FLAGS : true;
   CLEAR_ON_DISABLE : true;
   NEED_FINGER : true;
+  SKIP_ROWS : true;
+  RETIREMENT : true;
 
   -- true for the drain run: commands first, then pairs only
   SETUP_FIRST : false;
@@ -58,12 +66,15 @@ type
     row : row_t;
     pair : pair_t;
     first : boolean;
+    skip : boolean;
     mask : array [finger_t] of boolean;
   end;
 
 var
   finger_en : array [finger_t] of boolean;
   code_run : array [code_t] of boolean;
+  retired : array [finger_t] of array [code_t] of boolean;
+  skipping : array [code_t] of boolean;
   progress : array [finger_t] of array [code_t] of pair_t;
   read_ptr : array [code_t] of pair_t;
   fresh : array [code_t] of boolean;
@@ -105,6 +116,22 @@ begin
   return false;
 end;
 
+-- enabled and not retired from the code
+function serving(f : finger_t; c : code_t) : boolean;
+begin
+  return finger_en[f] & !retired[f][c];
+end;
+
+function any_serving(c : code_t) : boolean;
+begin
+  for f : finger_t do
+    if serving(f, c) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function any_code() : boolean;
 begin
   for c : code_t do
@@ -115,11 +142,11 @@ begin
   return false;
 end;
 
--- every enabled finger has passed the read pointer
+-- every serving finger has passed the read pointer
 function passed(c : code_t) : boolean;
 begin
   for f : finger_t do
-    if finger_en[f] then
+    if serving(f, c) then
       if lead(progress[f][c], read_ptr[c]) <= 0 then
         return false;
       end;
@@ -134,7 +161,7 @@ begin
   if !code_run[c] then
     return false;
   end;
-  if !any_finger() then
+  if !any_serving(c) then
     return false;
   end;
   return passed(c);
@@ -146,7 +173,7 @@ begin
   if !code_run[c] then
     return false;
   end;
-  if NEED_FINGER & !any_finger() then
+  if NEED_FINGER & !any_serving(c) then
     return false;
   end;
   return passed(c);
@@ -157,7 +184,7 @@ var
   least : backlog_t;
   d : lead_t;
 begin
-  if !any_finger() then
+  if !any_serving(c) then
     if NEED_FINGER then
       return 0;
     else
@@ -166,7 +193,7 @@ begin
   end;
   least := MODULUS;
   for f : finger_t do
-    if finger_en[f] then
+    if serving(f, c) then
       d := lead(progress[f][c], read_ptr[c]);
       if d < 0 then
         least := 0;
@@ -237,11 +264,23 @@ begin
   return true;
 end;
 
--- a join offset only for a running code, so that no two rules do the same
+-- a join offset only for a running code, so that no two rules do the same; a finger
+-- joins no further behind an enabled finger than the retirement lead
 function joins_allowed(f : finger_t; c : code_t; ja : join_t; jb : join_t) : boolean;
 begin
   if finger_en[f] then
     return false;
+  end;
+  for k : code_t do
+    if code_run[k] then
+      for g : finger_t do
+        if serving(g, k) then
+          if lead(progress[g][k], read_ptr[k]) >= RETIRE then
+            return false;
+          end;
+        end;
+      end;
+    end;
   end;
   if !code_run[c] & ja != 0 then
     return false;
@@ -320,10 +359,49 @@ begin
   end;
 end;
 
+-- a code granted at the last edge, whose complete flag is one grant behind
+function just_granted(c : code_t) : boolean;
+begin
+  if rd_cmd.valid then
+    if rd_cmd.code = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- after a disable or retirement, a row that no enabled finger wrote is skipped
+function skippable(c : code_t) : boolean;
+begin
+  if !SKIP_ROWS | !skipping[c] then
+    return false;
+  end;
+  for f : finger_t do
+    if finger_en[f] & written[f][c][read_ptr[c] % ROWS] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function any_served() : boolean;
+begin
+  for c : code_t do
+    if code_run[c] then
+      if any_serving(c) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure clock(code_cmd : boolean; cmd_code : code_t; finger_cmd : boolean; ret : boolean);
 var
   hit : array [code_t] of boolean;
   granted : boolean;
+  skipped : boolean;
+  empty : boolean;
   gcode : code_t;
   grow : row_t;
   new_rd : read_t;
@@ -339,9 +417,9 @@ begin
     hit[k] := code_cmd & k = cmd_code;
   end;
 
-  -- sram port b read, edge 5
+  -- sram port b read, edge 5; a skip reads nothing
   if rd_chan.valid then
-    if wr_chan.valid then
+    if wr_chan.valid & !rd_chan.skip then
       if wr_chan.code = rd_chan.code & wr_chan.row = rd_chan.row then
         error "write and read of one row in one cycle";
       end;
@@ -373,16 +451,30 @@ begin
     sram[wr_chan.finger][wr_chan.code][wr_chan.row] := wr_chan.pair;
   end;
 
-  -- arbiter grant, edge 3
+  -- arbiter grant, edge 3; reads first, skips without spacing or credit
   granted := false;
+  skipped := false;
   if gap = SPACING - 1 & credits > 0 then
-    if complete[turn] then
+    if complete[turn] & !skippable(turn) & !just_granted(turn) then
       granted := true;
       gcode := turn;
     else
       for k : code_t do
-        if !granted & complete[k] then
+        if !granted & complete[k] & !skippable(k) & !just_granted(k) then
           granted := true;
+          gcode := k;
+        end;
+      end;
+    end;
+  end;
+  if !granted then
+    if complete[turn] & skippable(turn) & !just_granted(turn) then
+      skipped := true;
+      gcode := turn;
+    else
+      for k : code_t do
+        if !skipped & complete[k] & skippable(k) & !just_granted(k) then
+          skipped := true;
           gcode := k;
         end;
       end;
@@ -390,7 +482,7 @@ begin
   end;
   undefine new_rd;
   new_rd.valid := false;
-  if granted then
+  if granted | skipped then
     if !row_complete(gcode) then
       error "granted row is complete";
     end;
@@ -400,17 +492,49 @@ begin
     new_rd.row := grow;
     new_rd.pair := read_ptr[gcode];
     new_rd.first := fresh[gcode];
+    new_rd.skip := skipped;
     for k : finger_t do
-      new_rd.mask[k] := finger_en[k] & written[k][gcode][grow];
+      new_rd.mask[k] := granted & finger_en[k] & written[k][gcode][grow];
       if new_rd.mask[k] & !member[k][gcode][grow] then
         error "a masked finger wrote the row after it joined";
+      end;
+      if skipped & serving(k, gcode) then
+        if member[k][gcode][grow] then
+          error "a skipped row holds no pair of an enabled finger";
+        end;
+        if !isundefined(sram[k][gcode][grow]) then
+          if sram[k][gcode][grow] = read_ptr[gcode] then
+            error "a skipped row holds no pair of an enabled finger";
+          end;
+        end;
+        if wr_cmd.valid then
+          if wr_cmd.finger = k & wr_cmd.code = gcode & wr_cmd.row = grow then
+            error "a skipped row holds no pair of an enabled finger";
+          end;
+        end;
+        if wr_chan.valid then
+          if wr_chan.finger = k & wr_chan.code = gcode & wr_chan.row = grow then
+            error "a skipped row holds no pair of an enabled finger";
+          end;
+        end;
+      end;
+    end;
+    if granted & skipping[gcode] then
+      empty := true;
+      for k : finger_t do
+        if new_rd.mask[k] then
+          empty := false;
+        end;
+      end;
+      if empty then
+        error "no row without a pair is read after a disable";
       end;
     end;
   end;
 
   -- complete rows wait for a bounded time, not counting edges without a credit
   for k : code_t do
-    if !code_cmd & !finger_cmd & row_complete(k) & !(granted & gcode = k) then
+    if !code_cmd & !finger_cmd & row_complete(k) & !((granted | skipped) & gcode = k) then
       if credits > 0 then
         if waiting[k] = WAIT_LIMIT then
           error "complete row granted in time";
@@ -447,7 +571,7 @@ begin
   if ingress.valid then
     pf := ingress.finger;
     pc := ingress.code;
-    if finger_en[pf] & code_run[pc] & !hit[pc] then
+    if serving(pf, pc) & code_run[pc] & !hit[pc] then
       classify := true;
       d := lead(progress[pf][pc], read_ptr[pc]);
       if d >= 0 & d < ROWS then
@@ -461,25 +585,39 @@ begin
   end;
 
   -- read pointer and freed row
-  if granted then
+  if granted | skipped then
     read_ptr[gcode] := (read_ptr[gcode] + 1) % MODULUS;
     fresh[gcode] := false;
     for k : finger_t do
       written[k][gcode][grow] := false;
       member[k][gcode][grow] := false;
     end;
-    credits := credits - 1;
-    gap := 0;
     for k : code_t do
       if k != gcode then
         turn := k;
       end;
     end;
+  end;
+  if granted then
+    credits := credits - 1;
+    gap := 0;
   elsif gap < SPACING - 1 then
     gap := gap + 1;
   end;
   if ret then
     credits := credits + 1;
+  end;
+
+  -- retirement of the fingers that have not passed the current row
+  if classify & RETIREMENT & d >= RETIRE then
+    for k : finger_t do
+      if k != pf & serving(k, pc) then
+        if lead(progress[k][pc], read_ptr[pc]) <= 0 then
+          retired[k][pc] := true;
+          skipping[pc] := true;
+        end;
+      end;
+    end;
   end;
 
   -- pair number update
@@ -509,6 +647,10 @@ begin
   code_run[c] := true;
   read_ptr[c] := 0;
   fresh[c] := true;
+  skipping[c] := false;
+  for k : finger_t do
+    retired[k][c] := false;
+  end;
   for k : finger_t do
     if finger_en[k] then
       progress[k][c] := 0;
@@ -524,6 +666,7 @@ end;
 procedure stop_code(c : code_t);
 begin
   code_run[c] := false;
+  skipping[c] := false;
   for k : finger_t do
     for r : row_t do
       written[k][c][r] := false;
@@ -537,6 +680,7 @@ procedure enable_finger(f : finger_t; c : code_t; ja : join_t; jb : join_t; with
 begin
   finger_en[f] := true;
   for k : code_t do
+    retired[f][k] := false;
     if code_run[k] then
       if with_start & k = c then
         progress[f][k] := 0;
@@ -554,6 +698,10 @@ procedure disable_finger(f : finger_t);
 begin
   finger_en[f] := false;
   for k : code_t do
+    retired[f][k] := false;
+    if code_run[k] then
+      skipping[k] := true;
+    end;
     for r : row_t do
       if CLEAR_ON_DISABLE then
         written[f][k][r] := false;
@@ -569,11 +717,11 @@ begin
   ingress.valid := false;
 end;
 
--- ingress register, edge 0; fingers stay within one pair beyond the window
+-- ingress register, edge 0; fingers stay one pair short of half the modulus ahead
 procedure accept(sf : finger_t; sc : code_t);
 begin
-  if finger_en[sf] & code_run[sc] then
-    if lead(next_pair[sf][sc], read_ptr[sc]) > ROWS then
+  if serving(sf, sc) & code_run[sc] then
+    if lead(next_pair[sf][sc], read_ptr[sc]) >= SEND_LIMIT then
       no_pair();
       return;
     end;
@@ -581,7 +729,7 @@ begin
   ingress.valid := true;
   ingress.finger := sf;
   ingress.code := sc;
-  if finger_en[sf] & code_run[sc] then
+  if serving(sf, sc) & code_run[sc] then
     ingress.pair := next_pair[sf][sc];
     next_pair[sf][sc] := (next_pair[sf][sc] + 1) % MODULUS;
   else
@@ -594,14 +742,18 @@ begin
   -- fields without meaning are undefined
   for k : finger_t do
     for m : code_t do
-      if !finger_en[k] | !code_run[m] then
+      if !serving(k, m) | !code_run[m] then
         undefine progress[k][m];
         undefine next_pair[k][m];
+      end;
+      if !code_run[m] then
+        retired[k][m] := false;
       end;
     end;
   end;
   for m : code_t do
     if !code_run[m] then
+      skipping[m] := false;
       undefine read_ptr[m];
       undefine fresh[m];
       waiting[m] := 0;
@@ -635,6 +787,7 @@ begin
   for f : finger_t do
     finger_en[f] := false;
     for c : code_t do
+      retired[f][c] := false;
       undefine progress[f][c];
       undefine next_pair[f][c];
       for r : row_t do
@@ -646,6 +799,7 @@ begin
   end;
   for c : code_t do
     code_run[c] := false;
+    skipping[c] := false;
     undefine read_ptr[c];
     undefine fresh[c];
     undefine last_read[c];
@@ -822,15 +976,13 @@ ruleset ret : boolean do
   end;
 end;
 
-function leads_bounded() : boolean;
-var
-  d : lead_t;
+-- no enabled finger behind the read pointer by more than a join allows
+function pointer_behind() : boolean;
 begin
   for f : finger_t do
     for c : code_t do
-      if finger_en[f] & code_run[c] then
-        d := lead(progress[f][c], read_ptr[c]);
-        if d < -JOIN_BELOW | d > ROWS + 1 then
+      if serving(f, c) & code_run[c] then
+        if lead(progress[f][c], read_ptr[c]) < -JOIN_BELOW then
           return false;
         end;
       end;
@@ -839,8 +991,26 @@ begin
   return true;
 end;
 
-invariant "pair numbers stay in the signed range"
+-- every lead at least one pair short of what the environment allows, so none wraps
+function leads_bounded() : boolean;
+begin
+  for f : finger_t do
+    for c : code_t do
+      if serving(f, c) & code_run[c] then
+        if lead(progress[f][c], read_ptr[c]) > LEAD_LIMIT then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "the read pointer never passes an enabled finger's pair number"
+  pointer_behind();
+
+invariant "no pair number wraps against the read pointer"
   leads_bounded();
 
 liveness "a read follows once commands end"
-  !quiet | rd_chan.valid | !(any_code() & any_finger());
+  !quiet | rd_chan.valid | !any_served();
