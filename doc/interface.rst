@@ -380,7 +380,8 @@ Starting a running code restarts it. Pairs of a stopped code are discarded.
 A finger that is enabled while a code runs joins it at an absolute pair number: its pair number is
 set to ``FINGER_JOIN.HS`` for codes 0 to 14 and to ``FINGER_JOIN.DPCH`` for code 15, so its next
 pair of the code must be that pair of the code, counted from the code's start. Rows below that pair
-number are combined without the finger. A finger enabled together with a start, or while the code is
+number are combined without the finger. A join number must lie less than 480 pairs behind the
+code's other enabled fingers, because only then does the retirement keep every lead below 512. A finger enabled together with a start, or while the code is
 stopped, starts at pair 0.
 
 Registers

@@ -156,9 +156,12 @@ for the code are discarded and counted in ``DISCARD_COUNT``, and the code skips 
 disable. The retirement ends when the finger is enabled again with its join number, or when the
 code is started. The retiring pair is an overrun, and the code's remaining fingers then lead its
 read pointer by four or more, so ``desp_ready`` falls within four cycles of the pair's lookup.
-No lead gets past about 485, and no pair number wraps against the read pointer at any lag. A
-finger that joined less than 40 cycles before a retirement of a code may be retired with the
-lagging ones, because its release flags are not yet settled.
+No lead gets past about 485, and no pair number wraps against the read pointer at any lag. This
+holds while every join number lies less than 480 pairs behind the code's other enabled fingers.
+A finger that joins further behind is retired only by the leading finger's next pair, and the
+leading finger gains a few pairs each time, so repeated joins that far behind could use up the
+margin. A finger that joined less than 40 cycles before a retirement of a code may be retired
+with the lagging ones, because its release flags are not yet settled.
 
 ``desp_ready`` falls while any running code holds four or more complete rows that have not been
 read, while a pair is held, and while the output credits are used up. There are ten credits

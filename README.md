@@ -55,6 +55,16 @@ tests/release/reference holds a copy. The split adds
 the outline is kept. Any other change to the RTL needs a reason from a report, a review finding
 or a failing test.
 
+Review row R2-5 changes the release after a disable and at a lead of 480 pairs: complete rows
+that no enabled finger wrote are skipped and counted in `SKIP_COUNT`, and a pair 480 ahead of its
+read pointer retires the lagging fingers from its code, so no lag wraps the pair numbers.
+`make release-equiv` proves the release equal to the frozen one in every run without a disable
+and without a pair 480 ahead, with the new state held at reset, and proves that it stays there in
+such runs. The change adds 3,892 synthesised cells (58,973 against 55,081 from the same flow on
+the RTL before it) and 57,414 um2 of synthesised cell area (4.0%), mostly the row marks that the
+skip looks up, the retirement flags and the skip counters with their status transfer. It has not
+been placed, so its effect on the outline and the placed count is not measured.
+
 ## What is closed and what is open
 
 Closed: the full-size RTL of every unit at `NUM_FINGERS` = 6 and its freeze, with the hold that
@@ -69,8 +79,8 @@ pin slew of two registers that the tree builder hung on a distant net; slew and 
 an SRAM read address and on long register outputs; the SRAM clock leads, three outside their
 window after routing; IR drop with the supplies at a pad or bump plan rather than at every pin
 shape; the ECO's detailed routing, which did not converge on a saved database, so
-the ECO keeps the routed database when its routing leaves violations; review row R2-5; the placed
-cell count; the second outline.
+the ECO keeps the routed database when its routing leaves violations; placement and timing of the
+release with the fix of review row R2-5; the placed cell count; the second outline.
 
 ## Tools
 
@@ -94,7 +104,8 @@ select and, for the model, the Debian package rumur.
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make release-bench` | unit bench of the release for the model's counterexamples and the hold (Verilator) |
-| `make release-equiv` | proves the release equal to the frozen one and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
+| `make release-equiv` | proves the release equal to the frozen one while no finger is disabled and no pair is 480 ahead, and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
+| `make release-equiv-fails` | the proofs on a release with one flag term changed and on one whose skip state a join arms, which must fail |
 | `make check-lookup` | each finger's release flags depend on its own pair numbers only, in the synthesised netlist |
 | `make model` | the Murphi model of the release protocol (outside CI) |
 | `signoff run signoff/rake.toml --only design,bench` | the testbench |
@@ -104,7 +115,7 @@ Each check that the project writes was seen to fail on a bad input: the floorpla
 moved to the north edge, the chain check and the shift simulation on a broken chain, the target
 check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the release
 bench on the RTL without its fixes, the equivalence proof on a release with one flag term
-changed, and the lookup check on the frozen netlist. CI runs all but the target check, which
+changed and on one whose skip state a join arms, and the lookup check on the frozen netlist. CI runs all but the target check, which
 needs the routed database.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
