@@ -155,7 +155,7 @@ row. A retired finger leaves the code's release check as a disabled finger does,
 for the code are discarded and counted in ``DISCARD_COUNT``, and the code skips rows as after a
 disable. The retirement ends when the finger is enabled again with its join number, or when the
 code is started. The retiring pair is an overrun, and the code's remaining fingers then lead its
-read pointer by four or more, so ``desp_ready`` falls within four cycles of the pair's lookup.
+read pointer by four or more, so ``desp_ready`` falls within five cycles of the pair's lookup.
 No lead gets past about 485, and no pair number wraps against the read pointer at any lag. This
 holds while every join number lies less than 480 pairs behind the code's other enabled fingers.
 A finger that joins further behind is retired only by the leading finger's next pair, and the
