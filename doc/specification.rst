@@ -32,7 +32,7 @@ Cell counts are planning estimates at eight fingers, before placement.
      - 1,000
    * - ``rake_release``
      - pair numbers, read pointers, drop and late checks, row lookup and write command, release
-       check, code arbiter, read command, output credits
+       check, skip and retirement, code arbiter, read command, output credits
      - 3,500
    * - ``rake_deskew``
      - channel write and read registers, read capture registers, one ``rake_sram`` per finger

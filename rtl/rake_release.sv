@@ -138,6 +138,7 @@ module rake_release #(
   logic [9:0]  refresh_pointer;
   logic        read_step;
 
+  assign read_step = rd_valid | rd_skip;
   assign scan_next = read_step ? scan_code : scan_code + 4'd1;
 
   always_comb begin
@@ -762,14 +763,12 @@ module rake_release #(
     if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_skip <= 1'b0;
-      read_step <= 1'b0;
       rd_addr <= '0;
       rd_code <= '0;
       read_select <= '0;
     end else begin
       rd_valid <= grant_any & grant_read;
       rd_skip <= grant_any & ~grant_read;
-      read_step <= grant_any;
       rd_addr <= conflict ? 8'd0 : {grant_code, grant_row};
       rd_code <= conflict ? 4'd0 : grant_code;
       read_select <= grant;
