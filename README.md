@@ -60,8 +60,8 @@ that no enabled finger wrote are skipped and counted in `SKIP_COUNT`, and a pair
 read pointer retires the lagging fingers from its code, so no lag wraps the pair numbers.
 `make release-equiv` proves the release equal to the frozen one in every run without a disable
 and without a pair 480 ahead, with the new state held at reset, and proves that it stays there in
-such runs. The change adds 3,892 synthesised cells (58,973 against 55,081 from the same flow on
-the RTL before it) and 57,414 um2 of synthesised cell area (4.0%), mostly the row marks that the
+such runs. The change adds 3,594 synthesised cells (58,675 against 55,081 from the same flow on
+the RTL before it) and 54,645 um2 of synthesised cell area (3.8%), mostly the row marks that the
 skip looks up, the retirement flags and the skip counters with their status transfer. It has not
 been placed, so its effect on the outline and the placed count is not measured.
 
