@@ -207,10 +207,10 @@ that no enabled finger wrote, which only a join above the read pointer of a code
 finger leaves, is read and delivered as zeros.
 
 When a pair is 480 or more ahead of its code's read pointer, every enabled finger that has not
-passed the code's current row is retired from the code. A retired finger leaves the code's
-release check, its pairs for the code are discarded, and the code skips as after a disable. The
-retirement ends when software disables the finger and enables it again, which loads its
-``FINGER_JOIN`` number, or when the code is started. After a disable or a retirement ``desp_ready`` is low for at most 8,600
+passed the code's current row is retired from the code. A retired finger leaves the code's release
+check, its pairs for the code are discarded, and the code skips as after a disable. The retirement
+ends when software disables the finger and enables it again, which loads its ``FINGER_JOIN`` number,
+or when the code is started. After a disable or a retirement ``desp_ready`` is low for at most 8,600
 cycles with ``comb_ready`` high (see the specification, Release and drop rules).
 
 The 16 rows of a code cover a skew of 512 chips at spreading factor 16. A pair that arrives for
@@ -380,9 +380,9 @@ Starting a running code restarts it. Pairs of a stopped code are discarded.
 A finger that is enabled while a code runs joins it at an absolute pair number: its pair number is
 set to ``FINGER_JOIN.HS`` for codes 0 to 14 and to ``FINGER_JOIN.DPCH`` for code 15, so its next
 pair of the code must be that pair of the code, counted from the code's start. Rows below that pair
-number are combined without the finger. A join number must lie less than 480 pairs behind the
-code's other enabled fingers, because only then does the retirement keep every lead below 512. A finger enabled together with a start, or while the code is
-stopped, starts at pair 0.
+number are combined without the finger. A join number must lie less than 480 pairs behind the code's
+other enabled fingers, because only then does the retirement keep every lead below 512. A finger
+enabled together with a start, or while the code is stopped, starts at pair 0.
 
 Registers
 ---------
@@ -482,10 +482,10 @@ completes without wait states. Bits not listed read as zero.
      - 0
      - [11:0] rows of code c (0 to 15) skipped after a disable or a retirement, wrapping
 
-``FINGER_JOIN`` has ``NUM_FINGERS`` entries. ``SKIP_COUNT`` is 12 bits wide, which holds the
-skips of one disable or retirement of a code (at most 486) with room to spare, and bits 31:12 read
-as zero. ``CODE_START``, ``CODE_STOP`` and ``SLOT_LOAD``
-read as zero. Their writes are commands that are carried out once.
+``FINGER_JOIN`` has ``NUM_FINGERS`` entries. ``SKIP_COUNT`` is 12 bits wide, which holds the skips
+of one disable or retirement of a code (at most 486) with room to spare, and bits 31:12 read as
+zero. ``CODE_START``, ``CODE_STOP`` and ``SLOT_LOAD`` read as zero. Their writes are commands that
+are carried out once.
 
 Settings and status transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
