@@ -36,12 +36,12 @@
       "+test=skew510",
       "+test=skew_drop",
       "+test=finger_toggle",
-      "+test=bursts",
-      "+test=stall",
-      "+test=tags_ahb",
+      "+test=bursts,stall",
+      "+test=tags_ahb,slots",
       "+test=resets",
-      "+test=slots",
-      "+test=workload"
+      "+test=workload",
+      "+test=finger_silent",
+      "+test=disable_lag511"
     ]
   },
   "spec": "doc/interface.rst",

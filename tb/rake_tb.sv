@@ -55,6 +55,7 @@ package rake_bench_pkg;
   localparam logic [11:0] INVALID_COUNT = 12'h108;
   localparam logic [11:0] DISCARD_COUNT = 12'h10C;
   localparam logic [11:0] FRAME = 12'h110;
+  localparam logic [11:0] SKIP_COUNT = 12'h140;
   localparam int DATA_RANDOM = 0;
   localparam int DATA_STTD = 1;
   localparam int DATA_NODIV = 2;
@@ -178,6 +179,30 @@ package rake_bench_pkg;
     real         decode_worst_deg = 0.0;
     bit          weight_trace = 0;
     string       weight_log [16];
+
+    // late disable and retirement
+    // A finger that leads a code's read pointer by RETIRE_LEAD pairs retires the fingers that
+    // have not passed the code's current row. READY_BOUND is the longest desp_ready low time
+    // allowed after a disable or a retirement.
+    int          retire_lead = 480;
+    longint      ready_bound = 2048;
+    bit          retired [16][16];
+    longint      retire_cycle [16];
+    longint      retire_base [16];
+    longint      retire_written [16];
+    longint      retirements = 0;
+    bit          retire_undecided [16];
+    longint      skip_sure [16];
+    longint      skip_maybe [16];
+    longint      settled_skips [16];
+    longint      empty_rows [16];
+    longint      empty_total = 0;
+    longint      zero_outputs = 0;
+    longint      mismatches = 0;
+    bit          ready_watch = 0;
+    longint      watch_low_run = 0;
+    longint      watch_low_longest = 0;
+    longint      watch_low_total = 0;
 
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
@@ -311,6 +336,13 @@ package rake_bench_pkg;
       return fen_now[f] ? 1 : 0;
     endfunction
 
+    // a retired finger has left the code's release check
+    function int member_state(int f, int c);
+      if (retired[f][c])
+        return 0;
+      return enable_state(f);
+    endfunction
+
     function int unsigned enabled_mask();
       int unsigned mask;
       mask = 0;
@@ -325,7 +357,7 @@ package rake_bench_pkg;
       longint low;
       low = FAR;
       for (int f = 0; f < nf; f++)
-        if (enable_state(f) != 0 && pn[f][c] < low)
+        if (member_state(f, c) != 0 && pn[f][c] < low)
           low = pn[f][c];
       return low;
     endfunction
@@ -335,7 +367,7 @@ package rake_bench_pkg;
       longint high;
       high = FAR;
       for (int f = 0; f < nf; f++)
-        if (enable_state(f) == 1 && pn[f][c] < high)
+        if (member_state(f, c) == 1 && pn[f][c] < high)
           high = pn[f][c];
       return high;
     endfunction
@@ -372,6 +404,91 @@ package rake_bench_pkg;
         end
         done_mark[c]++;
       end
+    endfunction
+
+    // 0: no finger still in the code's release check wrote the row, 1: only undecided ones, 2: a finger surely did
+    function int row_writers(int c, longint n);
+      row_rec row;
+      int     result;
+      int     member;
+      if (!rows.exists(row_key(c, n)))
+        return 0;
+      row = rows[row_key(c, n)];
+      result = 0;
+      for (int f = 0; f < nf; f++) begin
+        member = member_state(f, c);
+        if (row.state[f] == WRITTEN && member == 1)
+          return 2;
+        if (row.state[f] != NONE && member != 0)
+          result = 1;
+      end
+      return result;
+    endfunction
+
+    // Upper bound of the read pointer for the lookup. Right after a retirement the pointer
+    // can only pass the rows that a remaining finger wrote, one a grant and grants at least
+    // two cycles apart, so it is still near the row where the retirement found it.
+    function longint read_bound(int c, longint at_edge);
+      longint grants;
+      grants = (at_edge - retire_cycle[c]) / 2 + 1;
+      if (retire_cycle[c] >= 0 && grants < retire_written[c] && retire_base[c] + grants < rp_high[c])
+        return retire_base[c] + grants;
+      return rp_high[c];
+    endfunction
+
+    // retirement of the fingers that have not passed the code's current row, once an enabled
+    // finger leads that row by retire_lead pairs
+    function void check_retire(int c, longint at_edge);
+      longint low;
+      longint high;
+      longint written;
+      int unsigned behind;
+      bit     undecided;
+      bit     sure;
+      bit     unsure;
+      if (!code_run[c])
+        return;
+      low = next_row[c];
+      high = read_bound(c, at_edge);
+      behind = 0;
+      undecided = 0;
+      sure = 0;
+      unsure = 0;
+      for (int f = 0; f < nf; f++) begin
+        if (member_state(f, c) != 0 && pn[f][c] <= high) begin
+          if (pn[f][c] <= low)
+            behind |= 1 << f;
+          else
+            undecided = 1;
+        end
+        if (member_state(f, c) == 1) begin
+          if (pn[f][c] - high >= retire_lead)
+            sure = 1;
+          else if (pn[f][c] - low >= retire_lead)
+            unsure = 1;
+        end
+      end
+      if (behind == 0 && !undecided || !sure && !unsure)
+        return;
+      if (unsure || undecided) begin
+        if (!retire_undecided[c])
+          fail($sformatf("bench: retirement in code %0d undecided (read pointer between %0d and %0d)", c, low, high));
+        retire_undecided[c] = 1;
+        return;
+      end
+      written = 0;
+      while (written < 16 && row_writers(c, low + written) == 2)
+        written++;
+      for (int f = 0; f < nf; f++)
+        if (behind[f])
+          retired[f][c] = 1;
+      retire_cycle[c] = at_edge;
+      retire_base[c] = low;
+      retire_written[c] = written;
+      retirements++;
+      refresh_read_bound(c);
+      if (retirements <= 20)
+        note($sformatf("fingers %0h retired from code %0d at row %0d", behind, c, low));
     endfunction
 
     function void on_accept(item_t it, longint at_edge);
@@ -414,6 +531,10 @@ package rake_bench_pkg;
         discard_sure++;
         return;
       end
+      if (retired[f][c]) begin
+        discard_sure++;
+        return;
+      end
       if (state == 2 && fen_now[f])
         fail($sformatf("bench: pair of finger %0d while its enable is in flight", f));
       accepted_buffered++;
@@ -434,7 +555,7 @@ package rake_bench_pkg;
         row.applied = it.applied;
       end
       low = next_row[c];
-      high = rp_high[c];
+      high = read_bound(c, at_edge);
       if (state == 2) begin
         // finger on its way out: the pair may be discarded or kept
         discard_maybe++;
@@ -469,6 +590,7 @@ package rake_bench_pkg;
       end
       first_done = done_mark[c];
       mark_complete(c, at_edge);
+      check_retire(c, at_edge);
 
       // a row completed behind a pair that may be held meets a row waiting for the release
       if (waiting)
@@ -510,6 +632,7 @@ package rake_bench_pkg;
       int          st;
       int          windex;
       bit          matched;
+      bit          disable_race;
       bit          pilot;
       sums_t       s;
       sums_t       used_sums;
@@ -522,8 +645,42 @@ package rake_bench_pkg;
       cplx_t       y0;
       cplx_t       y1;
       outputs++;
+      if (data == 0)
+        zero_outputs++;
       n = next_row[c];
       refresh_read_bound(c);
+
+      // rows that the bench has already taken as skipped come out as zero pairs
+      if (data == 0 && settled_skips[c] > 0) begin
+        settled_skips[c]--;
+        empty_row(c, -1);
+        return;
+      end
+
+      // a row that no finger still in the release check wrote is skipped, not read
+      while (n < rp_high[c]) begin
+        state = row_writers(c, n);
+        if (state == 0) begin
+          if (data == 0) begin
+            empty_row(c, n);
+            skip_sure[c]++;
+            rows.delete(row_key(c, n));
+            next_row[c]++;
+            return;
+          end
+          skip_sure[c]++;
+        end
+        else if (state == 1 && div_mode != 2 && !row_fits(c, n, data)) begin
+          skip_maybe[c]++;
+        end
+        else begin
+          break;
+        end
+        rows.delete(row_key(c, n));
+        n++;
+        next_row[c] = n;
+      end
+
       if (n >= rp_high[c]) begin
         if (zero_rows_ok && data == 0) begin
           extra_zero_rows++;
@@ -538,9 +695,10 @@ package rake_bench_pkg;
       row = rows.exists(row_key(c, n)) ? rows[row_key(c, n)] : null;
       must = 0;
       may = 0;
+      disable_race = 0;
       for (int f = 0; f < nf; f++) begin
         st = (row == null) ? NONE : row.state[f];
-        state = enable_state(f);
+        state = member_state(f, c);
         pair_data[f] = (row == null) ? 32'd0 : row.data[f];
         if (st == WRITTEN && state == 1)
           must |= 1 << f;
@@ -548,6 +706,9 @@ package rake_bench_pkg;
           may |= 1 << f;
           may_list.push_back(f);
         end
+        // a row granted in the cycle the disable lands loses the finger's mark and is read as zeros
+        if (st != NONE && state == 2)
+          disable_race = 1;
       end
       for (int f = nf; f < MAX_FINGERS; f++)
         pair_data[f] = 0;
@@ -583,9 +744,14 @@ package rake_bench_pkg;
       end
       checks++;
       compared++;
-      if (!matched)
-        fail($sformatf("code %0d row %0d: expected %012h (fingers %0h, %0h undecided, weight %0d), seen %012h",
-                       c, n, first_expect, must, may, windex, data));
+      if (!matched) begin
+        mismatches++;
+        fail($sformatf("code %0d row %0d: expected %012h (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
+                       c, n, first_expect, must, may, windex, data, wrap_hint(c, n, must, windex, data)));
+      end
+      else if (used == 0 && !disable_race) begin
+        empty_row(c, n);
+      end
       if (used == fen_reg && used != 0)
         rows_all_fingers++;
       if (div_mode == 2 && c == 15 && pilot && model.slot_loaded)
@@ -622,6 +788,67 @@ package rake_bench_pkg;
       next_row[c]++;
     endfunction
 
+    // a row read out although no finger still in the release check wrote it
+    function void empty_row(int c, longint n);
+      checks++;
+      empty_rows[c]++;
+      empty_total++;
+      if (empty_rows[c] == 1)
+        fail($sformatf("code %0d row %0d read out as a zero pair although no remaining finger wrote it", c, n));
+    endfunction
+
+    // a row that carries the pairs of a number 1,024 or 2,048 away shows wrapped pair numbers
+    function string wrap_hint(int c, longint n, int unsigned mask, int windex, logic [47:0] data);
+      logic [31:0] pair_data [MAX_FINGERS];
+      longint      other;
+      if (mask == 0 || mismatches > 40)
+        return "";
+      for (int k = -2; k <= 2; k++) begin
+        other = n + 1024 * k;
+        if (k == 0 || !rows.exists(row_key(c, other)))
+          continue;
+        for (int f = 0; f < MAX_FINGERS; f++)
+          pair_data[f] = f < nf ? rows[row_key(c, other)].data[f] : 32'd0;
+        if (combine(div_mode, out_shift, windex, model.sums(div_mode, mask, pair_data)) == data)
+          return $sformatf(", the pairs of row %0d", other);
+      end
+      return "";
+    endfunction
+
+    // whether some choice of the undecided fingers gives the data, outside closed-loop mode
+    function bit row_fits(int c, longint n, logic [47:0] data);
+      row_rec      row;
+      int unsigned must;
+      int          may_list [$];
+      int unsigned mask;
+      bit          race;
+      logic [31:0] pair_data [MAX_FINGERS];
+      row = rows.exists(row_key(c, n)) ? rows[row_key(c, n)] : null;
+      must = 0;
+      race = 0;
+      for (int f = 0; f < MAX_FINGERS; f++)
+        pair_data[f] = (row == null || f >= nf) ? 32'd0 : row.data[f];
+      for (int f = 0; f < nf; f++) begin
+        if (row == null)
+          continue;
+        if (row.state[f] == WRITTEN && member_state(f, c) == 1)
+          must |= 1 << f;
+        else if (row.state[f] != NONE && member_state(f, c) != 0)
+          may_list.push_back(f);
+        if (row.state[f] != NONE && member_state(f, c) == 2)
+          race = 1;
+      end
+      for (int subset = 0; subset < (1 << may_list.size()); subset++) begin
+        mask = must;
+        for (int i = 0; i < may_list.size(); i++)
+          if (subset[i])
+            mask |= 1 << may_list[i];
+        if ((mask != 0 || race) && combine(div_mode, out_shift, 0, model.sums(div_mode, mask, pair_data)) == data)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function bit ready_next();
       case (ready_mode)
         READY_LOW: return 0;
@@ -648,6 +875,7 @@ package rake_bench_pkg;
             if (mask[f]) begin
               model.enable_finger(f);
               for (int c = 0; c < 16; c++) begin
+                retired[f][c] = 0;
                 pn[f][c] = code_run[c] ? ((c == 15) ? join_dpch[f] : join_hs[f]) : 0;
                 // the join rule leaves the finger out of every row below its pair number
                 foreach (rows[key])
@@ -673,6 +901,10 @@ package rake_bench_pkg;
               next_row[c] = 0;
               rp_high[c] = 0;
               done_mark[c] = 0;
+              retire_cycle[c] = -1;
+              settled_skips[c] = 0;
+              for (int f = 0; f < 16; f++)
+                retired[f][c] = 0;
               if (c == 15)
                 model.dpch_started();
             end
@@ -974,13 +1206,16 @@ package rake_bench_pkg;
       end
     endfunction
 
-    function void report();
+    // the verdict of the run is printed by the module once every test has run
+    function bit report();
       $display("NOTE: test %s: %0d cycles, %0d pairs accepted, %0d rows compared, %0d checks",
                test_name, cycle, accepted, compared, checks);
+      if (mismatches != 0 || empty_total != 0)
+        $display("NOTE: test %s: %0d rows differ from the expected pairs, %0d rows read out empty", test_name, mismatches, empty_total);
       if (errors == 0 && checks > 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+        return 1;
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+      return 0;
     endfunction
 
     function new(virtual rake_tb_if ports);
@@ -1016,6 +1251,17 @@ package rake_bench_pkg;
       end
       if (!vif.desp_ready)
         ready_low_cycles++;
+      if (ready_watch && vif.rst_n) begin
+        if (!vif.desp_ready) begin
+          watch_low_run++;
+          watch_low_total++;
+          if (watch_low_run > watch_low_longest)
+            watch_low_longest = watch_low_run;
+        end
+        else begin
+          watch_low_run = 0;
+        end
+      end
       if (vif.desp_valid && vif.desp_ready) begin
         on_accept(current, cycle);
         have_current = 0;
@@ -1306,10 +1552,19 @@ package rake_bench_pkg;
         next_row[c] = 0;
         rp_high[c] = 0;
         done_mark[c] = 0;
-        for (int f = 0; f < 16; f++)
+        retire_cycle[c] = -1;
+        settled_skips[c] = 0;
+        for (int f = 0; f < 16; f++) begin
           pn[f][c] = 0;
+          retired[f][c] = 0;
+        end
       end
       rows.delete();
+      for (int c = 0; c < 16; c++) begin
+        skip_sure[c] = 0;
+        skip_maybe[c] = 0;
+        empty_rows[c] = 0;
+      end
       discard_sure = 0;
       discard_maybe = 0;
       drop_sure = 0;
@@ -1880,6 +2135,259 @@ package rake_bench_pkg;
       end
       check(rows_all_fingers > 0, "no row combined from all three fingers");
       check_status("finger_toggle");
+    endtask
+
+    // desp_ready watch, from a disable or from the start of a run-ahead
+    task watch_start();
+      ready_watch = 1;
+      watch_low_run = 0;
+      watch_low_longest = 0;
+      watch_low_total = 0;
+    endtask
+
+    task watch_end(string where);
+      ready_watch = 0;
+      $display("NOTE: %s: desp_ready low for %0d cycles, longest stretch %0d cycles (bound %0d)",
+               where, watch_low_total, watch_low_longest, ready_bound);
+      check(watch_low_longest <= ready_bound,
+            $sformatf("%s: desp_ready low for %0d cycles in a row, bound %0d", where, watch_low_longest, ready_bound));
+    endtask
+
+    // rows that the release must have skipped by now, taken off the head of every code
+    function void settle_skips();
+      for (int c = 0; c < 16; c++) begin
+        refresh_read_bound(c);
+        while (code_run[c] && next_row[c] < rp_high[c] && row_writers(c, next_row[c]) == 0) begin
+          skip_sure[c]++;
+          settled_skips[c]++;
+          rows.delete(row_key(c, next_row[c]));
+          next_row[c]++;
+        end
+      end
+    endfunction
+
+    task check_skips(string where);
+      logic [31:0] value;
+      string       table_line;
+      int          wrong;
+      settle();
+      wrong = 0;
+      table_line = "";
+      for (int c = 0; c < 16; c++) begin
+        reg_read(SKIP_COUNT + 12'(4 * c), value);
+        table_line = {table_line, $sformatf(" %0d/%0d", value, skip_sure[c])};
+        if (!(value[31:16] == 0 && inside_range(longint'(value[15:0]), skip_sure[c] % 65536, skip_sure[c] % 65536 + skip_maybe[c])))
+          wrong++;
+        check(value[31:16] == 0 && inside_range(longint'(value[15:0]), skip_sure[c] % 65536, skip_sure[c] % 65536 + skip_maybe[c]),
+              $sformatf("%s: SKIP_COUNT[%0d] %0d, expected %0d to %0d", where, c, value, skip_sure[c], skip_sure[c] + skip_maybe[c]));
+      end
+      $display("NOTE: %s: SKIP_COUNT read/expected per code:%s; %0d codes wrong", where, table_line, wrong);
+    endtask
+
+    // Fingers run ahead of a silent finger on the given codes at line rate. The release counts
+    // pairs, not time, so a lead of a frame needs the pairs of a frame but not its duration.
+    // The traffic pauses after the row in which the lead reaches retire_lead, and the rows read
+    // and skipped there are settled before more pairs come.
+    task run_ahead(int unsigned fingers, int unsigned codes, longint first, longint count, longint silent_row);
+      longint cut;
+      cut = silent_row + retire_lead;
+      if (first < cut && first + count > cut) begin
+        send_rows(fingers, codes, first, cut - first);
+        wait_sent();
+        wait_cycles(2 * int'(ready_bound) + 2000);
+        settle_skips();
+        check_all_delivered($sformatf("lead of %0d pairs", retire_lead));
+        send_rows(fingers, codes, cut, first + count - cut);
+      end
+      else begin
+        send_rows(fingers, codes, first, count);
+      end
+      wait_sent();
+    endtask
+
+    // disable of the silent finger: longest desp_ready low time, zero pairs read out and rows skipped
+    task late_disable(int unsigned remaining, string where);
+      longint zero_mark;
+      longint output_mark;
+      longint empty_mark;
+      longint skip_mark;
+      zero_mark = zero_outputs;
+      output_mark = outputs;
+      empty_mark = empty_total;
+      skip_mark = 0;
+      for (int c = 0; c < 16; c++)
+        skip_mark += skip_sure[c];
+      watch_start();
+      reg_write(FINGER_EN, remaining);
+      wait_cycles(2 * int'(ready_bound) + 2000);
+      while (vif.comb_valid || !vif.desp_ready)
+        @(posedge vif.clk);
+      settle_skips();
+      watch_end(where);
+      for (int c = 0; c < 16; c++)
+        skip_mark -= skip_sure[c];
+      $display("NOTE: %s: %0d pairs out, %0d of them zero, %0d rows read out that no remaining finger wrote, %0d rows to skip",
+               where, outputs - output_mark, zero_outputs - zero_mark, empty_total - empty_mark, -skip_mark);
+    endtask
+
+    // Closed-loop mode 1 with estimates that keep the requested weight. The weight is 0 up to
+    // here, so every row has used weight 0 whichever border latched it.
+    task closed_loop_on();
+      reg_write(CTRL, 32'h0000_0062);
+      settle();
+      data_mode = DATA_CLOSED;
+      sym_amp = 2;
+      noise_amp = 0;
+      decode_limit_deg = 0.0;
+      for (int f = 0; f < 16; f++)
+        ch2[f] = cmul(ch1[f], model.requested() == 0 ? cx(1, -1) : cx(-1, 1));
+      estimate_slot(3, 2);
+      check(model.requested() == 0, "bench: closed-loop mode started with another weight than 0");
+      applied_weight = model.requested();
+    endtask
+
+    // A feedback decision in the middle of an HS-PDSCH slot changes the weight that the code
+    // takes at its next border. A border counted off by any number of pairs then shows in the
+    // combined data of the rows between the two, which run a whole slot past the border.
+    task border_check(int c, inout longint n, input int unsigned fingers);
+      longint border;
+      int     old_weight;
+      bit     bit_now;
+      longint mismatch_mark;
+      mismatch_mark = mismatches;
+      border = ((n + 40 + hs_pairs) / hs_pairs) * hs_pairs;
+      send_rows(fingers, 1 << c, n, border - 40 - n);
+      wait_idle();
+      old_weight = model.requested();
+      bit_now = (model.slot_number % 15 + 1) % 15 % 2 == 0 ? model.w_even : model.w_odd;
+      for (int f = 0; f < 16; f++)
+        ch2[f] = cmul(ch1[f], bit_now ? cx(1, -1) : cx(-1, 1));
+      estimate_slot(3, 2);
+      check(model.requested() != old_weight, $sformatf("bench: the feedback decision left weight %0d unchanged", old_weight));
+      applied_weight = model.requested();
+      send_rows(fingers, 1 << c, border - 40, 40 + hs_pairs);
+      wait_idle();
+      $display("NOTE: code %0d: weight %0d to %0d at the border of pair %0d, rows %0d to %0d compared, %0d differ",
+               c, old_weight, model.requested(), border, n, border + hs_pairs - 1, mismatches - mismatch_mark);
+      n = border + hs_pairs;
+    endtask
+
+    // Finger 5 stops delivering. The specification allowed the disable up to a lag of 511
+    // pairs, where 511 rows a code completed at once; past retire_lead the finger is retired.
+    // The second run lags 479 pairs, just short of retirement, on all 16 codes, the worst case
+    // of the disable: 16 rows a code to read and 463 to skip.
+    task test_disable_lag511();
+      int unsigned all;
+      int unsigned rest;
+      longint silent_row;
+      longint n0;
+      longint n14;
+      all = 32'h3F;
+      rest = 32'h1F;
+      silent_row = 8;
+      configure(1, 6, 0, all);
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      random_channels(all, 20);
+      estimate_slot(3, 2);
+      start_codes(16'hFFFF);
+      data_mode = DATA_RANDOM;
+      send_rows(all, 16'hFFFF, 0, silent_row);
+      wait_idle();
+
+      // lag 511
+      watch_start();
+      run_ahead(rest, 16'hFFFF, silent_row, 511, silent_row);
+      watch_end("lag 511, before the disable");
+      late_disable(rest, "disable at lag 511");
+      send_rows(rest, 16'hFFFF, silent_row + 511, 4);
+      wait_idle(40000);
+      check_all_delivered("disable at lag 511");
+      check_counters("disable at lag 511");
+      check_skips("disable at lag 511");
+
+      // lag 479, after a restart with all six fingers
+      start_codes(16'hFFFF);
+      reg_write(FINGER_EN, all);
+      settle();
+      estimate_slot(3, 2);
+      send_rows(all, 16'hFFFF, 0, silent_row);
+      wait_idle();
+      watch_start();
+      run_ahead(rest, 16'hFFFF, silent_row, 479, silent_row);
+      watch_end("lag 479, before the disable");
+      late_disable(rest, "disable at lag 479");
+      send_rows(rest, 16'hFFFF, silent_row + 479, 4);
+      wait_idle(40000);
+      check_all_delivered("disable at lag 479");
+      check_counters("disable at lag 479");
+      check_skips("disable at lag 479");
+
+      // slot borders of two codes past the 463 skipped rows
+      n0 = silent_row + 479 + 4;
+      n14 = n0;
+      closed_loop_on();
+      border_check(0, n0, rest);
+      border_check(14, n14, rest);
+      check_all_delivered("disable_lag511");
+      check_counters("disable_lag511");
+      check_skips("disable_lag511");
+      check(empty_total == 0, $sformatf("%0d rows read out as zero pairs that no remaining finger wrote", empty_total));
+    endtask
+
+    // STTD at spreading factor 16 with 15 HS-PDSCH codes and six fingers. Finger 5 stops
+    // delivering and is disabled a frame (10 ms, 2,400 pairs a code) later. To fit the run
+    // time, the other fingers go on for the whole frame on codes 0, 7 and 14 only, and stop
+    // 40 pairs ahead on the other twelve, which keeps a lag of more than two wraps of the
+    // 10-bit pair numbers on three codes and a backlog of rows to read and skip on all.
+    task test_finger_silent();
+      int unsigned all;
+      int unsigned rest;
+      int unsigned codes;
+      int unsigned far_codes;
+      longint silent_row;
+      longint far_lag;
+      longint near_lag;
+      longint n0;
+      longint n3;
+      all = 32'h3F;
+      rest = 32'h1F;
+      codes = 16'h7FFF;
+      far_codes = 16'h4081;
+      silent_row = 8;
+      far_lag = 2400;
+      near_lag = 40;
+      configure(1, 6, 0, all);
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      random_channels(all, 20);
+      estimate_slot(3, 2);
+      start_codes(codes);
+      data_mode = DATA_RANDOM;
+      send_rows(all, codes, 0, silent_row);
+      wait_idle();
+
+      watch_start();
+      run_ahead(rest, codes, silent_row, near_lag, silent_row);
+      run_ahead(rest, far_codes, silent_row + near_lag, far_lag - near_lag, silent_row);
+      watch_end("finger 5 silent for 2,400 pairs");
+      late_disable(rest, "disable after 2,400 pairs");
+      send_rows(rest, codes & ~far_codes, silent_row + near_lag, 4);
+      send_rows(rest, far_codes, silent_row + far_lag, 4);
+      wait_idle(40000);
+      check_all_delivered("finger_silent");
+      check_counters("finger_silent");
+      check_skips("finger_silent");
+
+      // slot borders of a code that ran the frame ahead and of one that did not
+      n0 = silent_row + far_lag + 4;
+      n3 = silent_row + near_lag + 4;
+      closed_loop_on();
+      border_check(0, n0, rest);
+      border_check(3, n3, rest);
+      check_all_delivered("finger_silent, closed loop");
+      check_counters("finger_silent, closed loop");
+      check(empty_total == 0, $sformatf("%0d rows read out as zero pairs that no remaining finger wrote", empty_total));
     endtask
 
     task test_bursts();
@@ -2570,6 +3078,8 @@ package rake_bench_pkg;
     task run();
       if (test_name == "skew510" || test_name == "skew_drop")
         watchdog_cycles = 300000;
+      if (test_name == "disable_lag511" || test_name == "finger_silent")
+        watchdog_cycles = 600000;
       bring_up();
       case (test_name)
         "sttd": test_sttd();
@@ -2584,6 +3094,8 @@ package rake_bench_pkg;
         "resets": test_resets();
         "slots": test_slots();
         "workload": test_workload();
+        "disable_lag511": test_disable_lag511();
+        "finger_silent": test_finger_silent();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -2691,20 +3203,38 @@ module rake_tb;
       ports.comb_ready <= bench.ready_now;
       if (bench.cycle == bench.watchdog_cycles) begin
         bench.fail($sformatf("watchdog: test %s still running after %0d cycles", bench.test_name, bench.watchdog_cycles));
-        bench.report();
+        void'(bench.report());
         $finish;
       end
     end
   end
 
+  // +test=a,b runs the tests one after the other, each from both resets with a new bench
   initial begin
-    bench = new(ports);
-    if (!$value$plusargs("period_ns=%f", bench.clk_period))
-      bench.clk_period = 7.233;
-    if (!$value$plusargs("test=%s", bench.test_name))
-      bench.test_name = "workload";
-    bench.run();
-    bench.report();
+    string names;
+    string tests [$];
+    int    start;
+    bit    passed;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    passed = 1;
+    foreach (tests[i]) begin
+      bench = new(ports);
+      if (!$value$plusargs("period_ns=%f", bench.clk_period))
+        bench.clk_period = 7.233;
+      bench.test_name = tests[i];
+      bench.run();
+      if (!bench.report())
+        passed = 0;
+    end
+    if (passed)
+      $display("BENCH PASS");
     $finish;
   end
 
