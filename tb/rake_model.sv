@@ -358,6 +358,12 @@ package rake_model_pkg;
       return hs_index[code];
     endfunction
 
+    // A skipped row counts towards the slot borders like a read one. It carries no pilot
+    // mark, because no remaining finger wrote it, so on the DPCH it closes an open field.
+    function void skip_row(int code, longint n, int hs_pairs);
+      void'(row_weight(code, n, 0, hs_pairs));
+    endfunction
+
     function void pilot_row(longint n, sums_t s, int dpch_pairs, int start_slot, int pilot_pairs,
                             logic [15:0] pattern_of_slot[15]);
       int          slot;

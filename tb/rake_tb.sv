@@ -186,6 +186,7 @@ package rake_bench_pkg;
     // allowed after a disable or a retirement.
     int          retire_lead = 480;
     longint      ready_bound = 2048;
+    int          skip_bits = 12;
     bit          retired [16][16];
     longint      retire_cycle [16];
     longint      retire_base [16];
@@ -436,9 +437,9 @@ package rake_bench_pkg;
       return rp_high[c];
     endfunction
 
-    // retirement of the fingers that have not passed the code's current row, once an enabled
-    // finger leads that row by retire_lead pairs
-    function void check_retire(int c, longint at_edge);
+    // retirement of the fingers that have not passed the code's current row, by a pair that
+    // is retire_lead or more ahead of that row
+    function void check_retire(int c, longint n, longint at_edge);
       longint low;
       longint high;
       longint written;
@@ -461,13 +462,11 @@ package rake_bench_pkg;
           else
             undecided = 1;
         end
-        if (member_state(f, c) == 1) begin
-          if (pn[f][c] - high >= retire_lead)
-            sure = 1;
-          else if (pn[f][c] - low >= retire_lead)
-            unsure = 1;
-        end
       end
+      if (n - high >= retire_lead)
+        sure = 1;
+      else if (n - low >= retire_lead)
+        unsure = 1;
       if (behind == 0 && !undecided || !sure && !unsure)
         return;
       if (unsure || undecided) begin
@@ -590,7 +589,7 @@ package rake_bench_pkg;
       end
       first_done = done_mark[c];
       mark_complete(c, at_edge);
-      check_retire(c, at_edge);
+      check_retire(c, n, at_edge);
 
       // a row completed behind a pair that may be held meets a row waiting for the release
       if (waiting)
@@ -676,6 +675,8 @@ package rake_bench_pkg;
         else begin
           break;
         end
+        if (div_mode == 2)
+          model.skip_row(c, n, hs_pairs);
         rows.delete(row_key(c, n));
         n++;
         next_row[c] = n;
@@ -1164,6 +1165,12 @@ package rake_bench_pkg;
       return value >= low && value <= high;
     endfunction
 
+    // a wrapping 16-bit counter against the range of its expected count
+    function bit inside_count(longint value, longint low, longint high);
+      return high - low >= 65535 || inside_range(value, low % 65536, low % 65536 + high - low)
+             || inside_range(value + 65536, low % 65536, low % 65536 + high - low);
+    endfunction
+
     // every row that all enabled fingers have sent has come out
     function void check_all_delivered(string where);
       longint low;
@@ -1640,10 +1647,10 @@ package rake_bench_pkg;
       logic [31:0] value;
       settle();
       reg_read(DROP_COUNT, value);
-      check(inside_range(value[15:0], drop_sure, drop_sure + drop_maybe) && value[31:16] == 0,
+      check(inside_count(value[15:0], drop_sure, drop_sure + drop_maybe) && value[31:16] == 0,
             $sformatf("%s: DROP_COUNT %0d, expected %0d to %0d", where, value, drop_sure, drop_sure + drop_maybe));
       reg_read(DISCARD_COUNT, value);
-      check(inside_range(value[15:0], discard_sure, discard_sure + discard_maybe) && value[31:16] == 0,
+      check(inside_count(value[15:0], discard_sure, discard_sure + discard_maybe) && value[31:16] == 0,
             $sformatf("%s: DISCARD_COUNT %0d, expected %0d to %0d", where, value, discard_sure, discard_sure + discard_maybe));
       reg_read(INVALID_COUNT, value);
       check(value == (invalid_sent & 16'hFFFF), $sformatf("%s: INVALID_COUNT %0d, expected %0d", where, value, invalid_sent));
@@ -2160,6 +2167,8 @@ package rake_bench_pkg;
         while (code_run[c] && next_row[c] < rp_high[c] && row_writers(c, next_row[c]) == 0) begin
           skip_sure[c]++;
           settled_skips[c]++;
+          if (div_mode == 2)
+            model.skip_row(c, next_row[c], hs_pairs);
           rows.delete(row_key(c, next_row[c]));
           next_row[c]++;
         end
@@ -2170,27 +2179,32 @@ package rake_bench_pkg;
       logic [31:0] value;
       string       table_line;
       int          wrong;
+      longint      modulus;
+      bit          fits;
       settle();
       wrong = 0;
       table_line = "";
+      modulus = longint'(1) << skip_bits;
       for (int c = 0; c < 16; c++) begin
         reg_read(SKIP_COUNT + 12'(4 * c), value);
         table_line = {table_line, $sformatf(" %0d/%0d", value, skip_sure[c])};
-        if (!(value[31:16] == 0 && inside_range(longint'(value[15:0]), skip_sure[c] % 65536, skip_sure[c] % 65536 + skip_maybe[c])))
+        fits = longint'(value) < modulus
+               && (inside_range(longint'(value), skip_sure[c] % modulus, skip_sure[c] % modulus + skip_maybe[c])
+                   || inside_range(longint'(value) + modulus, skip_sure[c] % modulus, skip_sure[c] % modulus + skip_maybe[c]));
+        if (!fits)
           wrong++;
-        check(value[31:16] == 0 && inside_range(longint'(value[15:0]), skip_sure[c] % 65536, skip_sure[c] % 65536 + skip_maybe[c]),
-              $sformatf("%s: SKIP_COUNT[%0d] %0d, expected %0d to %0d", where, c, value, skip_sure[c], skip_sure[c] + skip_maybe[c]));
+        check(fits, $sformatf("%s: SKIP_COUNT[%0d] %0d, expected %0d to %0d", where, c, value, skip_sure[c], skip_sure[c] + skip_maybe[c]));
       end
       $display("NOTE: %s: SKIP_COUNT read/expected per code:%s; %0d codes wrong", where, table_line, wrong);
     endtask
 
     // Fingers run ahead of a silent finger on the given codes at line rate. The release counts
     // pairs, not time, so a lead of a frame needs the pairs of a frame but not its duration.
-    // The traffic pauses after the row in which the lead reaches retire_lead, and the rows read
-    // and skipped there are settled before more pairs come.
+    // The traffic pauses after the first row retire_lead ahead of the silent finger, and the
+    // rows read and skipped there are settled before more pairs come.
     task run_ahead(int unsigned fingers, int unsigned codes, longint first, longint count, longint silent_row);
       longint cut;
-      cut = silent_row + retire_lead;
+      cut = silent_row + retire_lead + 1;
       if (first < cut && first + count > cut) begin
         send_rows(fingers, codes, first, cut - first);
         wait_sent();
