@@ -10,7 +10,15 @@ root=${1:-$(dirname "$0")/..}
 root=$(cd "$root" 2>/dev/null && pwd) || fail "no repository at ${1:-$(dirname "$0")/..}"
 build_limit=${RELEASE_BUILD_TIMEOUT:-600}
 run_limit=${RELEASE_RUN_TIMEOUT:-30}
-tests=(restart_flags join_flags stop_flags rejoin_rows rejoin_flags hold_row hold_stop hold_disable hold_join_behind hold_join_ahead)
+tests=(restart_flags join_flags stop_flags rejoin_rows rejoin_flags hold_row hold_stop hold_disable hold_join_behind hold_join_ahead
+  late_disable silent_wrap)
+# review row R2-5: the frozen release must fail these, on the lines given
+frozen_fails=(
+  "late_disable:rows read that no remaining finger wrote"
+  "late_disable:skip count of code 0 is 0, expected 284"
+  "silent_wrap:code 0: 4 reads and 0 skips"
+  "silent_wrap:without a pair to write"
+)
 
 # tools
 for tool in verilator timeout make; do
@@ -20,11 +28,12 @@ done
 # sources
 bench=$root/tests/release/rake_release_tb.sv
 rtl=("$root/rtl/rake_release.sv" "$root/rtl/rake_clock_gate.sv")
+frozen=$root/tests/release/reference/rake_release.sv
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
 
-for file in "$bench" "${rtl[@]}" "${models[@]}"; do
+for file in "$bench" "${rtl[@]}" "$frozen" "${models[@]}"; do
   [[ -f $file ]] || fail "missing $file"
 done
 
@@ -61,6 +70,30 @@ for test in "${tests[@]}"; do
   elif (( status != 0 )) || ! grep -q "^RELEASE TEST $test PASS" "$work/$test.log"; then
     grep -q "^RELEASE TEST $test " "$work/$test.log" || echo "RELEASE TEST $test FAIL (no verdict, exit status $status)"
     failed+=("$test")
+  fi
+done
+
+# the frozen release against the R2-5 tests, which must fail there
+timeout "$build_limit" verilator --binary --timing --assert -j 2 --build-jobs 2 -DFUNCTIONAL -DRELEASE_FROZEN \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  --top-module rake_release_tb --Mdir "$work/frozen" -o release_bench \
+  "$bench" "$frozen" "$root/rtl/rake_clock_gate.sv" "${models[@]}" >"$work/frozen_build.log" 2>&1
+if (( $? != 0 )); then
+  grep -E '%Error|error:' "$work/frozen_build.log" | head -20
+  failed+=("frozen build")
+fi
+for entry in "${frozen_fails[@]}"; do
+  test=${entry%%:*}
+  line=${entry#*:}
+  log=$work/frozen_$test.log
+  [[ -f $log ]] || timeout "$run_limit" "$work/frozen/release_bench" "+test=$test" >"$log" 2>&1
+  if grep -q "^RELEASE TEST $test FAIL" "$log" && grep -q "^FAIL .*$line" "$log"; then
+    echo "FROZEN RELEASE $test fails as it must: $(grep -m1 "^FAIL .*$line" "$log")"
+    [[ $entry == "${frozen_fails[0]}" || $test != "${previous:-}" ]] && grep -m1 '^late release' "$log"
+    previous=$test
+  else
+    echo "FROZEN RELEASE $test FAIL: no failure '$line' on the frozen release"
+    failed+=("frozen $test")
   fi
 done
 

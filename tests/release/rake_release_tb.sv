@@ -4,6 +4,7 @@ module rake_release_tb;
 
   localparam int NF = 8;
   localparam int LAST_EDGE = 200;
+  localparam int MAX_EDGE = 4400;
   localparam int SETTLE_EDGES = 20;
   localparam int SHIFTS = 24;
 
@@ -44,6 +45,14 @@ module rake_release_tb;
   wire  [15:0]          code_run;
   wire  [15:0]          drop_count;
   wire  [15:0]          discard_count;
+  wire                  rd_skip;
+  wire  [16*12-1:0]     skip_count;
+
+  // the frozen release has no skips
+`ifdef RELEASE_FROZEN
+  assign rd_skip = 1'b0;
+  assign skip_count = '0;
+`endif
 
   rake_release #(.NUM_FINGERS(NF)) dut (
     .clk                (clk),
@@ -77,6 +86,10 @@ module rake_release_tb;
     .release_ready      (release_ready),
     .release_hold       (release_hold),
     .code_run           (code_run),
+`ifndef RELEASE_FROZEN
+    .rd_skip            (rd_skip),
+    .skip_count         (skip_count),
+`endif
     .drop_count         (drop_count),
     .discard_count      (discard_count)
   );
@@ -104,6 +117,11 @@ module rake_release_tb;
   int          number [NF][16];
   bit          wrote [NF][16][16];
   bit          enabled [NF];
+  bit          retired [NF][16];
+  bit          skipping [16];
+  int          skips [16];
+  int          reads [16];
+  int          empty_reads;
   logic [31:0] shadow [NF][256];
 
   // held pair and counters, from the contract
@@ -122,15 +140,23 @@ module rake_release_tb;
   int          hold_end_edge;
 
   // outputs by edge
-  bit          wr_at [LAST_EDGE+4];
-  logic [3:0]  wr_finger_at [LAST_EDGE+4];
-  logic [7:0]  wr_addr_at [LAST_EDGE+4];
-  logic [31:0] wr_data_at [LAST_EDGE+4];
-  bit          rd_at [LAST_EDGE+4];
-  logic [7:0]  rd_addr_at [LAST_EDGE+4];
-  logic [NF-1:0] rd_mask_at [LAST_EDGE+4];
-  logic [NF-1:0] mask_expected [LAST_EDGE+4];
-  int          pair_expected [LAST_EDGE+4];
+  bit          wr_at [MAX_EDGE+4];
+  logic [3:0]  wr_finger_at [MAX_EDGE+4];
+  logic [7:0]  wr_addr_at [MAX_EDGE+4];
+  logic [31:0] wr_data_at [MAX_EDGE+4];
+  bit          rd_at [MAX_EDGE+4];
+  logic [7:0]  rd_addr_at [MAX_EDGE+4];
+  logic [NF-1:0] rd_mask_at [MAX_EDGE+4];
+  logic [NF-1:0] mask_expected [MAX_EDGE+4];
+  int          pair_expected [MAX_EDGE+4];
+
+  // late disable and retirement
+  localparam int RETIRE_LEAD = 480;
+  localparam int READY_BOUND = 2048;
+  int    last_edge;
+  int    watch_from;
+  int    ready_low_run;
+  int    ready_low_longest;
 
   string test;
   int    shift;
@@ -142,7 +168,7 @@ module rake_release_tb;
   endtask
 
   function automatic logic [31:0] tag(int finger, int code, int pair);
-    return {4'ha, 4'(finger), 4'(code), 10'(pair), 10'd0};
+    return {4'ha, 4'(finger), 4'(code), 20'(pair)};
   endfunction
 
   // stimulus
@@ -172,6 +198,10 @@ module rake_release_tb;
 
   task automatic queue_pairs(int finger, int code, int count, int earliest);
     for (int k = 0; k < count; k++) offers.push_back('{finger, code, earliest + k, 1'b0, 8'h00});
+  endtask
+
+  task automatic queue_spaced(int finger, int code, int count, int earliest, int spacing);
+    for (int k = 0; k < count; k++) offers.push_back('{finger, code, earliest + spacing * k, 1'b0, 8'h00});
   endtask
 
   task automatic queue_after_read(int finger, int code, logic [7:0] address);
@@ -320,6 +350,43 @@ module rake_release_tb;
         credit_return = e == 130;
         offer_queued(e);
       end
+      "late_disable": begin
+        // finger 1 goes silent after pair 3; finger 0 runs 300 pairs ahead on code 0 and
+        // 40 on code 1, below retirement, and finger 1 is disabled at edge 400
+        if (e == 1) begin
+          code_start = 16'h0003;
+          finger_en = 8'h03;
+          for (int k = 0; k < 4; k++)
+            for (int c = 0; c < 2; c++)
+              for (int f = 0; f < 2; f++) queue_pairs(f, c, 1, 2);
+          queue_pairs(0, 0, 300, 2);
+          queue_pairs(0, 1, 40, 2);
+          queue_pairs(0, 0, 8, 1400);
+          queue_pairs(0, 1, 8, 1400);
+        end
+        if (e == 400) begin
+          finger_en = 8'h01;
+          watch_from = e;
+        end
+        credit_return = e > 4 && rd_at[e-4];
+        offer_queued(e);
+      end
+      "silent_wrap": begin
+        // finger 1 goes silent after pair 3 and is never disabled; finger 0 runs on to
+        // pair 1103, over a wrap of the 10-bit pair numbers, and pauses after pair 484,
+        // the first 480 ahead
+        if (e == 1) begin
+          code_start = 16'h0001;
+          finger_en = 8'h03;
+          for (int k = 0; k < 4; k++)
+            for (int f = 0; f < 2; f++) queue_pairs(f, 0, 1, 2);
+          queue_pairs(0, 0, 481, 2);
+          queue_spaced(0, 0, 619, 1600, 4);
+        end
+        if (e == 480) watch_from = e;
+        credit_return = e > 4 && rd_at[e-4];
+        offer_queued(e);
+      end
       default: ;
     endcase
   endtask
@@ -328,7 +395,7 @@ module rake_release_tb;
     bit any_enabled;
     any_enabled = 1'b0;
     for (int f = 0; f < NF; f++) begin
-      if (enabled[f]) begin
+      if (enabled[f] && !retired[f][code]) begin
         any_enabled = 1'b1;
         if (number[f][code] <= pointer[code]) return 1'b0;
       end
@@ -348,6 +415,11 @@ module rake_release_tb;
     bit       stop;
     logic [NF-1:0] mask;
 
+    if (watch_from > 0 && n >= watch_from) begin
+      ready_low_run = release_ready ? 0 : ready_low_run + 1;
+      if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
+    end
+
     wr_at[n] = wr_valid;
     wr_finger_at[n] = wr_finger;
     wr_addr_at[n] = wr_addr;
@@ -366,19 +438,31 @@ module rake_release_tb;
     if (wr_valid && rd_valid && wr_addr == rd_addr)
       fail(n, $sformatf("write and read of row %02h in one cycle", rd_addr));
 
-    // grant at edge n, checked against the state after edge n-1
-    if (rd_valid) begin
+    // grant or skip at edge n, checked against the state after edge n-1
+    if (rd_valid || rd_skip === 1'b1) begin
       code = int'(rd_addr[7:4]);
       any_enabled = 1'b0;
       complete = run[code];
       mask = '0;
       for (int f = 0; f < NF; f++) begin
-        if (enabled[f]) begin
+        if (enabled[f] && !retired[f][code]) begin
           any_enabled = 1'b1;
           if (number[f][code] <= pointer[code]) complete = 1'b0;
           mask[f] = wrote[f][code][pointer[code] % 16];
         end
       end
+      if (rd_valid && rd_skip === 1'b1)
+        fail(n, $sformatf("read and skip of %02h at one edge", rd_addr));
+      // after a disable or a retirement, a row that no remaining finger wrote is skipped
+      if (rd_valid && skipping[code] && mask == '0) begin
+        empty_reads++;
+        if (empty_reads <= 3)
+          fail(n, $sformatf("read of row %02h, pair %0d, which no remaining finger wrote", rd_addr, pointer[code]));
+      end
+      if (rd_skip === 1'b1 && !(skipping[code] && mask == '0))
+        fail(n, $sformatf("skip of row %02h, pair %0d, with marks %02h", rd_addr, pointer[code], mask));
+    end
+    if (rd_valid || rd_skip === 1'b1) begin
       if (!run[code])
         fail(n, $sformatf("read of stopped code %0d", code));
       else if (!(complete && any_enabled))
@@ -451,10 +535,16 @@ module rake_release_tb;
       code = int'(pair_code);
       if (held)
         fail(n, $sformatf("pair of finger %0d offered while a pair is held", pair_finger));
-      if (!run[code]) begin
+      if (!run[code] || retired[pair_finger][code]) begin
         discards++;
       end else if (enabled[pair_finger]) begin
         distance = number[pair_finger][code] - pointer[code];
+        // a pair RETIRE_LEAD or more ahead retires the fingers that have not passed the row
+        if (distance >= RETIRE_LEAD && distance < 512 && !code_start[code] && !code_stop[code]) begin
+          for (int f = 0; f < NF; f++)
+            if (enabled[f] && finger_en[f] && number[f][code] <= pointer[code]) retired[f][code] = 1'b1;
+          skipping[code] = 1'b1;
+        end
         if (distance < 0) begin
           discards++;
         end else if (code_start[code] || code_stop[code]) begin
@@ -482,12 +572,14 @@ module rake_release_tb;
       end
     end
 
-    // reference: grant
-    if (rd_valid) begin
+    // reference: grant or skip
+    if (rd_valid || rd_skip === 1'b1) begin
       code = int'(rd_addr[7:4]);
       row = pointer[code] % 16;
       for (int f = 0; f < NF; f++) wrote[f][code][row] = 1'b0;
       pointer[code]++;
+      if (rd_valid) reads[code]++;
+      else skips[code]++;
     end
 
     if (wr_valid && !write_expected)
@@ -501,6 +593,8 @@ module rake_release_tb;
       if (start) begin
         run[c] = 1'b1;
         pointer[c] = 0;
+        skipping[c] = 1'b0;
+        for (int f = 0; f < NF; f++) retired[f][c] = 1'b0;
         for (int f = 0; f < NF; f++) begin
           number[f][c] = 0;
           for (int r = 0; r < 16; r++) wrote[f][c][r] = 1'b0;
@@ -513,6 +607,8 @@ module rake_release_tb;
       if (finger_en[f] != enabled[f]) begin
         for (int c = 0; c < 16; c++) begin
           for (int r = 0; r < 16; r++) wrote[f][c][r] = 1'b0;
+          if (finger_en[f]) retired[f][c] = 1'b0;
+          else skipping[c] = 1'b1;
           if (finger_en[f]) begin
             if (!run[c] || code_start[c])
               number[f][c] = 0;
@@ -573,6 +669,30 @@ module rake_release_tb;
   task automatic expect_write(int n, int finger, logic [7:0] address);
     if (!(wr_at[n] && wr_finger_at[n] == 4'(finger) && wr_addr_at[n] == address))
       fail(n, $sformatf("no write of finger %0d to %02h", finger, address));
+  endtask
+
+  // pointers, reads and skips of codes 0 and 1, the skip counters, no row read that no
+  // remaining finger wrote, and the longest release_ready low stretch after the disable
+  // or the retirement
+  task automatic late_checks(int pointers[2], int read_counts[2], int skip_counts[2], int drop_total);
+    for (int c = 0; c < 2; c++) begin
+      if (pointer[c] != pointers[c])
+        fail(last_edge, $sformatf("code %0d passed %0d pairs, expected %0d", c, pointer[c], pointers[c]));
+      if (reads[c] != read_counts[c] || skips[c] != skip_counts[c])
+        fail(last_edge, $sformatf("code %0d: %0d reads and %0d skips, expected %0d and %0d", c, reads[c], skips[c],
+                                  read_counts[c], skip_counts[c]));
+      if (skip_count[c*12 +: 12] !== 12'(skip_counts[c]))
+        fail(last_edge, $sformatf("skip count of code %0d is %0d, expected %0d", c, skip_count[c*12 +: 12], skip_counts[c]));
+    end
+    if (empty_reads != 0)
+      fail(last_edge, $sformatf("%0d rows read that no remaining finger wrote", empty_reads));
+    if (ready_low_longest > READY_BOUND)
+      fail(last_edge, $sformatf("release_ready low for %0d edges in a row, bound %0d", ready_low_longest, READY_BOUND));
+    if (drop_count != 16'(drop_total) || drops != drop_total)
+      fail(last_edge, $sformatf("DROP_COUNT %0d, reference %0d, expected %0d", drop_count, drops, drop_total));
+    $display("late release %s: pointers %0d %0d, reads %0d %0d, skips %0d %0d, skip counts %0d %0d, %0d empty reads, release_ready low %0d edges in a row",
+             test, pointer[0], pointer[1], reads[0], reads[1], skips[0], skips[1], skip_count[11:0], skip_count[23:12],
+             empty_reads, ready_low_longest);
   endtask
 
   // held pairs, counters and the edge at which the hold ended
@@ -652,6 +772,8 @@ module rake_release_tb;
         expect_reads(0, 1, rows, masks, 1'b0);
         expect_holds(1, '{8'h0a}, 0, 0, 0, 0);
       end
+      "late_disable": late_checks('{312, 52}, '{28, 28}, '{284, 24}, 308);
+      "silent_wrap": late_checks('{1104, 0}, '{639, 0}, '{465, 0}, 465);
       default: fail(0, $sformatf("unknown test '%s'", test));
     endcase
   endtask
@@ -671,8 +793,21 @@ module rake_release_tb;
     credit_return = 1'b0;
     probe_enable = 1'b0;
 
+    last_edge = test == "late_disable" ? 1600 : test == "silent_wrap" ? 4200 : LAST_EDGE;
+    if (test == "late_disable" || test == "silent_wrap") shifts = 1;
+
     for (shift = 0; shift < shifts; shift++) begin
       rst_n = 1'b0;
+      watch_from = 0;
+      ready_low_run = 0;
+      ready_low_longest = 0;
+      empty_reads = 0;
+      for (int c = 0; c < 16; c++) begin
+        skipping[c] = 1'b0;
+        skips[c] = 0;
+        reads[c] = 0;
+        for (int f = 0; f < NF; f++) retired[f][c] = 1'b0;
+      end
       finger_en = '0;
       join_hs = '0;
       join_dpch = '0;
@@ -694,7 +829,7 @@ module rake_release_tb;
       hold_end_edge = 0;
       join_edge = 0;
       offers.delete();
-      for (int n = 0; n < LAST_EDGE + 4; n++) begin
+      for (int n = 0; n < MAX_EDGE + 4; n++) begin
         wr_at[n] = 1'b0;
         rd_at[n] = 1'b0;
       end
@@ -704,7 +839,7 @@ module rake_release_tb;
       rst_n = 1'b1;
 
       // edges before edge 1 let the refresh scan settle after reset
-      for (int n = -SETTLE_EDGES; n <= LAST_EDGE + 1; n++) begin
+      for (int n = -SETTLE_EDGES; n <= last_edge + 1; n++) begin
         @(posedge clk);
         @(negedge clk);
         if (n >= 1) begin
