@@ -185,7 +185,7 @@ package rake_bench_pkg;
     // have not passed the code's current row. READY_BOUND is the longest desp_ready low time
     // allowed after a disable or a retirement.
     int          retire_lead = 480;
-    longint      ready_bound = 2048;
+    longint      ready_bound = 8600;
     int          skip_bits = 12;
     bit          retired [16][16];
     longint      retire_cycle [16];

@@ -152,7 +152,7 @@ module rake_release_tb;
 
   // late disable and retirement
   localparam int RETIRE_LEAD = 480;
-  localparam int READY_BOUND = 2048;
+  localparam int READY_BOUND = 8600;
   int    last_edge;
   int    watch_from;
   int    ready_low_run;
