@@ -61,11 +61,16 @@ proc scale_wire_capacitance {} {
 # Routed timing on the same extraction as sign-off's: the kit's rules, the capacitance
 # raised by 12% at the slow corner and lowered by 12% at the fast one. extract_parasitics
 # alone does not annotate the timer, so each corner's SPEF is written and read back.
+# adjust_rc scales from its last factor, even across a new extraction, so each corner's
+# factor is given relative to the one before.
 proc read_routed_parasitics {name} {
   define_process_corner -ext_model_index 0 X
+  set applied 1.0
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    adjust_rc -cc_factor $factor -gndc_factor $factor
+    set step [expr {$factor / $applied}]
+    adjust_rc -cc_factor $step -gndc_factor $step
+    set applied $factor
     write_spef build/flow/${name}_$corner.spef
     read_spef -corner $corner build/flow/${name}_$corner.spef
   }
