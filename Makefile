@@ -94,6 +94,8 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
+include flow/outline.mk
+
 scan-chains: $(FLOW)/3_4_scan_chains.odb
 cts: $(FLOW)/4_2_cts_repair.odb
 route: $(FLOW)/5_3_route.odb
