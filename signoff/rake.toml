@@ -1,10 +1,8 @@
-include = "signoff/rake.limits.toml"
+include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
