@@ -155,6 +155,7 @@ signoff: $(FLOW)/6_final.gds
 	SCAN_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_chains.tcl
 	scripts/scan_shift.sh 6_final
 	signoff run signoff/rake.toml
+	$(MAKE) --no-print-directory signoff-final
 
 clean-flow:
 	rm -rf $(FLOW)
