@@ -73,9 +73,7 @@ foreach inst [$block getInsts] {
   incr fill_removed
 }
 foreach fill [$block getFills] {
-  set box [odb::new_Rect 0 0 0 0]
-  $fill getRect $box
-  if {[$box yMax] > $line} {
+  if {[[$fill getRect] yMax] > $line} {
     odb::dbFill_destroy $fill
     incr fill_removed
   }
