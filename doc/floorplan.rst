@@ -148,6 +148,43 @@ the array, ``VSS!``), and Metal5 straps (2 um wide, a pair every 20 um) cross th
 and join the TopMetal1 straps above. ``VDD!`` and ``VDDARRAY!`` are both on ``VDD``. The grid
 covers the strip too. Nothing is drawn on TopMetal2.
 
+Final outline
+-------------
+
+The final outline is cut from the base's final database by ``make outline``, which writes it
+beside the base as ``7_final_outline.odb`` with its DEF and GDS. The north edges of the die and
+of the core move down by the strip, 47 rows or 177.66 um, so the core ends on the strip line and
+the die keeps its 11.34 um margin above it. The strip's rows, its placement blockage, the rails
+and via stacks above the strip line and any fill in the strip are removed. The netlist, the
+placement, the clock tree, the signal routing and the signal pins are those of the base. The
+stage stops if a cell other than fill, a signal wire or a signal pin lies in the strip.
+
+The cut crosses the grid, which is repaired as follows:
+
+* The TopMetal1 straps, and with them the supply pins, end where pdngen ends straps at a core
+  edge. The rail on the new core edge is VSS, so a VSS strap ends 0.63 um above the core, over
+  its TopVia1 on that rail, and a VDD strap 0.22 um above it, at the outer edge of the rail.
+* The rail on the strip line keeps its full width and its via stacks as the north edge of the
+  grid. Over the SRAM halos it has no row below it.
+* Routing tracks and global-routing cells at or above the new die edge are dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Final outline
+   * - die
+     - 2,292.00 x 1,254.96 um, 2,876,368 um2
+   * - core
+     - 2,271.84 x 1,232.28 um, 326 rows
+   * - frozen netlist and SRAMs over the final core
+     - 54.8%
+   * - routed cells and SRAMs over the final core, fill left out
+     - 64.0%
+
+The routed figure includes the clock trees, the repair buffers and the ties.
+
 Routing layers
 --------------
 
@@ -166,3 +203,18 @@ edge or layer or above the strip line, when a flop has no scan twin, when the ro
 tracks differ from the above, or when anything lies on TopMetal2. ``make check-floorplan-fails``
 runs it on the same database with ``desp_valid`` moved to the north edge
 (``tests/cases/north_pin.tcl``) and passes only if the check fails.
+
+``make check-outline`` runs ``scripts/check_outline.tcl`` on the base's and the final outline's
+databases. It fails when the final die and core are not the base's less the strip, when the
+frozen cell area and the SRAMs fill the final core at other than 55% within 0.5 points, when a
+signal pin differs in layer, place or size between the outlines or a supply pin other than at its
+north end, when a pin lies outside the final die, or when a cell other than fill, a signal wire
+or a signal pin lies in the base's strip. ``make check-outline-fails`` passes only if the check
+fails on a pin moved by one track (``tests/cases/moved_outline_pin.tcl``), on a cell and a wire
+in the strip (``tests/cases/filled_strip.tcl``) and on a final outline cut 30 rows too low
+(``tests/cases/short_core.tcl``).
+
+The final outline is signed off as the variant ``final`` of the sign-off configuration
+(``signoff run signoff/rake.toml -D variant=final``) under the same limits, with its own goal on
+the die area. Its layout is held to the base's final database in everything but the outline and
+the supply nets. ``make signoff`` builds and signs off both outlines.

@@ -87,11 +87,14 @@ select and, for the model, the Debian package rumur.
 | `make place` | synthesis, floorplan, SRAMs, pins, scan flops, power grid, ties, placement into `build/flow/` |
 | `make scan-chains` | eight scan chains stitched by placement |
 | `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, ECO, final database and GDS |
-| `make signoff` | everything from a clean checkout to GDS, the project's own checks on it, and the full sign-off run (hours) |
+| `make outline` | the final outline, cut from the final database, and its GDS |
+| `make signoff` | everything from a clean checkout to GDS in both outlines, the project's own checks on them, and the full sign-off runs (hours) |
 | `make reports` | slack, cell counts and the layout picture of the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan rules |
 | `make check-chains`, `make scan-shift` | traces the chains in the database; shifts a pattern through every chain of the gate netlist (Icarus) |
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
+| `make check-outline` | final outline against the base: die and core, utilisation, pins, the base's empty strip |
+| `signoff run signoff/rake.toml -D variant=final` | sign-off of the final outline |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make release-bench` | unit bench of the release for the model's counterexamples and the hold (Verilator) |
 | `make release-equiv` | proves the release equal to the frozen one and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
@@ -102,10 +105,11 @@ select and, for the model, the Debian package rumur.
 
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
 moved to the north edge, the chain check and the shift simulation on a broken chain, the target
-check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the release
+check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the outline
+check on a moved pin, a cell and a wire in the strip and a core cut too low, the release
 bench on the RTL without its fixes, the equivalence proof on a release with one flag term
-changed, and the lookup check on the frozen netlist. CI runs all but the target check, which
-needs the routed database.
+changed, and the lookup check on the frozen netlist. CI runs all but the target and outline
+checks, which need the routed database.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
 the floorplan derivation, integration notes, the model's findings and the review table.
