@@ -106,10 +106,10 @@ foreach net [$block getNets] {
 
 # power grid
 # Rails, via stacks and via pads above the strip line go. The rail on the line stays whole,
-# with its vias, since it is the north edge of the final grid; over the SRAM halos it now
-# has no row below it, which leaves it a short, connected stub. Straps are cut where pdngen
-# ends them at a core edge: the outer edge of the last rail, or of the via on it where the
-# strap's own net has one there. Nothing on the line itself reaches half a row above it.
+# with its vias, since it is the north edge of the final grid. Over the SRAM halos it now has
+# no row below it and is left as a stub held by its vias. Straps are cut where pdngen ends
+# them at a core edge, which is the outer edge of the last rail, or of the via on it where
+# the strap's own net has one there. Nothing on the line itself reaches half a row above it.
 set grid_top $line
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
