@@ -14,3 +14,18 @@ rake,setup_slack_ns,-0.108857
 rake,synth_cells,55075
 rake,timed_endpoints,53140
 rake,wire_length_um,3.95905e+06
+rake-final,bench_accepted_pairs_per_cycle,1
+rake-final,bench_latency_cycles,16
+rake-final,cell_area_um2,1.21286e+06
+rake-final,core_area_um2,2.79954e+06
+rake-final,die_area_um2,2.87637e+06
+rake-final,excepted_endpoints,16940
+rake-final,exceptions,10
+rake-final,hold_slack_ns,0.002962
+rake-final,max_delays_ns,7.233
+rake-final,period_ns,7.233
+rake-final,power_mw,77.7901
+rake-final,setup_slack_ns,-0.108857
+rake-final,synth_cells,55075
+rake-final,timed_endpoints,53140
+rake-final,wire_length_um,3.95905e+06
