@@ -61,16 +61,19 @@ proc scale_wire_capacitance {} {
 # Routed timing on the same extraction as sign-off's: the kit's rules, the capacitance
 # raised by 12% at the slow corner and lowered by 12% at the fast one. extract_parasitics
 # alone does not annotate the timer, so each corner's SPEF is written and read back.
-# adjust_rc scales from its last factor, even across a new extraction, so each corner's
-# factor is given relative to the one before.
+# adjust_rc scales a fresh extraction by its argument over the argument of its last call in
+# the session (a second call at 0.88 after 1.12 gave 0.79 of nominal), so each argument is
+# the wanted factor times the last one.
+if {![info exists ::rc_last_argument]} {
+  set ::rc_last_argument 1.0
+}
 proc read_routed_parasitics {name} {
   define_process_corner -ext_model_index 0 X
-  set applied 1.0
   foreach {corner factor} {slow 1.12 fast 0.88} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    set step [expr {$factor / $applied}]
-    adjust_rc -cc_factor $step -gndc_factor $step
-    set applied $factor
+    set argument [expr {$factor * $::rc_last_argument}]
+    adjust_rc -cc_factor $argument -gndc_factor $argument
+    set ::rc_last_argument $argument
     write_spef build/flow/${name}_$corner.spef
     read_spef -corner $corner build/flow/${name}_$corner.spef
   }
