@@ -20,7 +20,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: signoff model release-bench release-equiv check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails early clean-flow flow-from-scratch
+.PHONY: signoff model release-bench release-equiv check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -70,6 +70,7 @@ $(eval $(call stage,5_2_fill,5_1_grt.odb,fill))
 $(eval $(call stage,5_3_route,5_2_fill.odb,detail_route))
 $(eval $(call stage,5_4_eco,5_3_route.odb,eco))
 $(eval $(call stage,6_final,5_4_eco.odb,final))
+$(FLOW)/5_4_eco.odb: $(call sums,scripts/router_wires.tcl)
 
 # layout stream: the routed DEF merged with the cells' and SRAMs' layouts
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is
@@ -135,6 +136,16 @@ check-targets-fails: $(FLOW)/6_final.odb
 	grep '^FAIL: base die' $(FLOW)/logs/targets_bad_outline.log
 	! TARGETS_CASE=tests/cases/late_sram_clock.tcl $(OPENROAD) scripts/check_targets.tcl > $(FLOW)/logs/targets_late_sram_clock.log
 	grep '^FAIL: .*B_CLK' $(FLOW)/logs/targets_late_sram_clock.log
+
+# stored wires in the form that the detailed router reads back, as the next ECO needs them
+check-router-wires: $(FLOW)/5_4_eco.odb
+	$(OPENROAD) scripts/check_router_wires.tcl
+
+# the check must fail on the wires that extraction writes back
+check-router-wires-fails: $(FLOW)/5_3_route.odb
+	mkdir -p $(FLOW)/logs
+	! WIRES_DATABASE=$(FLOW)/5_3_route.odb WIRES_CASE=tests/cases/extracted_wires.tcl $(OPENROAD) scripts/check_router_wires.tcl > $(FLOW)/logs/router_wires_extracted.log
+	grep '^FAIL: .* vias in [0-9]* nets that the router would read onto the wrong layer' $(FLOW)/logs/router_wires_extracted.log
 
 check-floorplan: $(FLOW)/3_3_place_dp.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

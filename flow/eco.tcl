@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
+source scripts/router_wires.tcl
 file mkdir build/flow/reports
 open_stage 5_3_route
 set_propagated_clock [all_clocks]
@@ -8,7 +9,25 @@ set block [ord::get_db_block]
 set eco_setup_reserve 1.0
 
 # timing on the routed wires
+# Extraction re-encodes every net's wire as connected paths, and the router reads a via in
+# the middle of such a path onto the wrong layer (run 09: 235,706 vias in 66,726 nets, over
+# 600,000 violations after its first pass). Each wire is copied into the net's global wire
+# before extraction and put back after it, in the one-shape-a-path form that the router
+# wrote.
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    [odb::dbWire_create $net 1] append [$net getWire]
+  }
+}
 read_routed_parasitics 5_3_route
+foreach net [$block getNets] {
+  set copy [$net getGlobalWire]
+  if {$copy ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $copy
+    odb::dbWire_destroy $copy
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -55,6 +74,7 @@ if {[dict size $misses] == 0} {
 }
 
 remove_fillers
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_route -start_incremental
 set count 0
 set skipped 0
@@ -115,26 +135,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router misreads stored wires that end in an extended point (DRT-1010, non-orthogonal
-# wire) when it starts from a saved database, so those nets are routed again as well.
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      dict set touched [$net getName] $net
-      incr extended
-      break
-    }
-  }
-}
-utl::info FLW 85 "$extended nets with extended wire points"
-
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -143,24 +143,38 @@ dict for {name net} $touched {
 utl::info FLW 80 "[dict size $touched] nets routed again"
 global_route -end_incremental
 
-# The router has not converged on a saved database here (runs 07 and 09: over 600,000
-# violations after its first pass, and run 09's test stopped on DRT-0206, pins not
-# visited). If it stops or leaves violations after its passes, the routed database is kept
-# unchanged and the hold misses are left to sign-off.
-set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-set failed [catch {
-  detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1 -droute_end_iter 3
-} message]
-set report build/flow/reports/eco_drc.rpt
-if {$failed || ![file exists $report] || [file size $report] > 0} {
-  utl::warn FLW 87 "ECO routing failed or left violations ([lindex [split $message \n] 0]): the routed database is kept, with [dict size $misses] hold misses"
+# A routing run that stops or leaves violations keeps the routed database unchanged, and
+# the hold misses are left to sign-off.
+proc keep_routed_database {reason} {
+  utl::warn FLW 87 "ECO routing failed ($reason): the routed database is kept, with [dict size $::misses] hold misses"
   file copy -force build/flow/5_3_route.odb build/flow/5_4_eco.odb
   exit
 }
+
+# The router keeps its stored wires through its first three passes and reroutes them only
+# where later passes find violations, so it may need more passes than a first route.
+proc route_touched_nets {} {
+  set report build/flow/reports/eco_drc.rpt
+  file delete $report
+  if {[catch {
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+  } message]} {
+    keep_routed_database [lindex [split $message \n] 0]
+  }
+  if {[drt::detailed_route_num_drvs] != 0 || [file size $report] > 0} {
+    keep_routed_database "[drt::detailed_route_num_drvs] violations left"
+  }
+}
+
+lassign [misread_vias] vias nets
+if {$vias > 0} {
+  keep_routed_database "the router would read $vias vias in $nets nets onto the wrong layer"
+}
+route_touched_nets
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
+  route_touched_nets
   incr round
 }
 
@@ -168,10 +182,9 @@ while {[check_antennas] && $round < 3} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+write_db build/flow/5_4_eco.odb
 
 read_routed_parasitics 5_4_eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db build/flow/5_4_eco.odb
