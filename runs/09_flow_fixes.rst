@@ -7,7 +7,7 @@ repair at global route, scan port names without brackets and routed timing on si
 extraction. The stages up to the clock tree were those of commit 8d3ead0; the repair after the
 tree ran from commit d7e4da6, global routing onwards from commit 3d89ab1, at 8 threads. The ECO
 found one hold miss and its routing did not converge, so the final stage and the GDS were made
-from the routed database as it was. ``signoff run signoff/rake.toml --record`` then ran every
+from the routed database as it was (see ECO routing below for the cause, found later). ``signoff run signoff/rake.toml --record`` then ran every
 check in both modes at the three corners.
 
 .. image:: 09_routed.png
@@ -71,6 +71,81 @@ read -0.11 ns in the ECO's session on sign-off's extraction and -0.109 ns in sig
 release's clock gate enables, flag inputs and refresh copies, which made up run 07's 318
 endpoints, no longer fail.
 
+ECO routing
+-----------
+
+The ECO inserted one delay cell for a hold miss of less than 1 ps in its session, which
+sign-off does not see. Its routing ended its first pass with 637,799 violations, and a second
+run on a copy of the routed database kept about 638,000 for four passes and then stopped on
+``DRT-0206`` (pins not visited). The router's first pass held the routed database's wire
+length, but on other layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed database (um)
+     - ECO, first pass, before the fix (um)
+     - ECO, first pass, after the fix (um)
+   * - Metal2
+     - 843,051
+     - 624,627
+     - 843,026
+   * - Metal3
+     - 1,417,339
+     - 1,519,375
+     - 1,417,371
+   * - Metal4
+     - 596,330
+     - 622,666
+     - 596,370
+   * - Metal5
+     - 1,102,332
+     - 1,192,922
+     - 1,102,306
+
+``extract_parasitics``, which the ECO runs for its timing before the edits, writes every wire
+back as connected paths (1,095,651 paths in the routed database, 162,954 after it). The router
+writes one segment or via a path and, reading a stored wire, takes the layer after each via
+from the layer that began the path. In the rewritten wires 235,706 vias in 66,726 nets lead
+onto another layer than that, so their wires were read onto the wrong layers and shorted. The
+fill, the guides (621,177 read, as many as in the routing stage) and the thread count played no
+part: ``drt::check_drc`` reads the stored wires clean with and without the fill, and a run
+with the fill in place during routing left the same 1,023 violations after its first pass.
+
+The ECO now copies each wire into its net's global wire before that extraction and puts it
+back after it, checks that no stored wire would be misread before it routes, and writes its
+database before the closing extraction. ``make check-router-wires`` checks the form of the
+ECO's stored wires, and ``make check-router-wires-fails`` shows the check failing on the routed
+database after extraction. The nets with extended wire points are no longer routed again:
+``DRT-1010`` did not appear. On run 09's database at 4 threads, with 2 nets routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+     - Time (min:s)
+   * - pin access, track assignment
+     -
+     - 7:48, 0:31
+   * - 0, 1, 2 (stored wires kept)
+     - 1,023, 1,008, 1,007
+     - 6:32, 6:09, 3:12
+   * - 3
+     - 8
+     - 3:16
+   * - 4, 5 (guides), 6 (stubborn tiles)
+     - 1, 1, 0
+     - 0:00, 0:00, 1:29
+
+Detailed routing took 20:41 and the stage 34 minutes on a loaded machine. The 1,023 violations
+of the first pass (701 Metal1 and 302 Metal2 spacing, 16 on Metal3) lie between stored wires
+all over the die, which the router leaves alone in its first three passes. Their cause is not
+known. The antenna check found no violation, and the database read in a session of its own
+gives -0.11 ns of setup (TNS -0.17 ns) and no hold miss, against -0.11 ns and -0.00 ns
+before the ECO.
+
 What is left
 ------------
 
@@ -82,9 +157,7 @@ What is left
 - Slew and capacitance at an SRAM read address and on long register outputs.
 - SRAM clock leads of 0.29 to 0.82 ns at the slow corner on sign-off's extraction: three of the
   six SRAMs are outside the 0.3 to 0.7 ns window of the target check.
-- The ECO inserted one delay cell for a hold miss of less than 1 ps in its session, which
-  sign-off does not see. Its routing again ended its first pass with 637,799 violations and was
-  stopped. Run again on a copy of the routed database, it kept about 638,000 violations for four
-  passes and then stopped on ``DRT-0206`` (pins not visited). The ECO now keeps the routed
-  database when its routing fails or leaves violations, so that the stages still reach the GDS;
-  that fallback was written after this test and has not yet run to its end.
+- The ECO's closing timing read, the second extraction in its session, reads the slow corner's
+  wire capacitance 13.6% high (849.1 pF in all against 747.2 pF for the same database in a
+  session of its own), and so reports -0.61 ns of setup where the database has -0.11 ns.
+  The final stage and sign-off read each database once.

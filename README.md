@@ -68,9 +68,8 @@ Open: setup (-0.109 ns at two endpoints in run 09), for which no setup ECO is ma
 pin slew of two registers that the tree builder hung on a distant net; slew and capacitance on
 an SRAM read address and on long register outputs; the SRAM clock leads, three outside their
 window after routing; IR drop with the supplies at a pad or bump plan rather than at every pin
-shape; the ECO's detailed routing, which did not converge on a saved database, so
-the ECO keeps the routed database when its routing leaves violations; review row R2-5; the placed
-cell count; the second outline.
+shape; the ECO's closing timing read, which reads the slow corner's wire capacitance too high
+in the ECO's session; review row R2-5; the placed cell count; the second outline.
 
 ## Tools
 
@@ -92,6 +91,7 @@ select and, for the model, the Debian package rumur.
 | `make check-floorplan` | holds the placed design to the floorplan rules |
 | `make check-chains`, `make scan-shift` | traces the chains in the database; shifts a pattern through every chain of the gate netlist (Icarus) |
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
+| `make check-router-wires` | the ECO's stored wires are in the form that the detailed router reads back |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make release-bench` | unit bench of the release for the model's counterexamples and the hold (Verilator) |
 | `make release-equiv` | proves the release equal to the frozen one and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
