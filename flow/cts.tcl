@@ -313,8 +313,8 @@ for {set round 0} {$round < 3} {incr round} {
     foreach entry [lrange $ordered $half end] {
       lappend second [lindex $entry 1]
     }
-    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_near]
-    set copy_net [odb::dbNet_create $block ${name}_near]
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_near$round]
+    set copy_net [odb::dbNet_create $block ${name}_near$round]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $upper
     [$copy findITerm X] connect $copy_net
