@@ -20,7 +20,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: supply-tm2 signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -148,6 +148,12 @@ check-router-wires-fails: $(FLOW)/5_3_route.odb
 	mkdir -p $(FLOW)/logs
 	! WIRES_DATABASE=$(FLOW)/5_3_route.odb WIRES_CASE=tests/cases/extracted_wires.tcl $(OPENROAD) scripts/check_router_wires.tcl > $(FLOW)/logs/router_wires_extracted.log
 	grep '^FAIL: .* vias in [0-9]* nets that the router would read onto the wrong layer' $(FLOW)/logs/router_wires_extracted.log
+
+# feed points of a chip TopMetal2 grid for the IR drop study, signoff run ... -D supply=tm2
+SUPPLY_PITCH ?= 200
+supply-tm2: $(FLOW)/6_final.odb
+	SUPPLY_DATABASE=$< SUPPLY_PITCH=$(SUPPLY_PITCH) SUPPLY_OUTPUT=signoff/rake.supply-tm2.toml \
+	  $(OPENROAD) scripts/tm2_sources.tcl
 
 check-floorplan: $(FLOW)/3_3_place_dp.odb
 	$(OPENROAD) scripts/check_floorplan.tcl

@@ -1,8 +1,9 @@
-include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml"]
+include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml", "signoff/rake.supply-$supply.toml"]
 design = "design.json"
 
 [vars]
 variant = "base"
+supply = "pins"
 
 [[mode]]
 name = "func"
