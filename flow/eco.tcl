@@ -66,9 +66,55 @@ proc setup_slack {pin} {
   return $worst
 }
 
+# electrical misses on the routed wires
+# The repair on the global routes left a few slew and capacitance misses after routing (run
+# 09: three SRAM read addresses and six outputs), which repair_design on the routed
+# parasitics did not take up. Each such net gets a stronger driver: a smaller buffer becomes
+# the largest, and any other driver gets a buffer beside its output pin.
+proc electrical_nets {} {
+  set nets [dict create]
+  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc strengthen_driver {net index} {
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_16
+    utl::info FLW 88 "[$inst getName] sized from $master to sg13g2_buf_16 for [$net getName]"
+    return
+  }
+  set box [$driver getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+  utl::info FLW 89 "[$net getName] gets a buffer beside [$inst getName]/[[$driver getMTerm] getName]"
+}
+
+set electrical [electrical_nets]
+
+# setup misses on the routed wires
+# Cells on the failing paths are sized up or have their inputs swapped, with no new buffers,
+# so the routed parasitics of every net stay valid for the timer (run 09's database: -0.109
+# to +0.007 ns by 3 resized cells and 2 swaps).
+set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack_max 0.0 \
+  -group_path_count 100000 -endpoint_path_count 1]]
+
 set misses [hold_misses]
-if {[dict size $misses] == 0} {
-  utl::info FLW 84 "no hold misses on the routed wires: the routed database is kept as it is"
+if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0} {
+  utl::info FLW 84 "no hold, setup or electrical misses on the routed wires: the routed database is kept as it is"
   write_db build/flow/5_4_eco.odb
   exit
 }
@@ -76,6 +122,21 @@ if {[dict size $misses] == 0} {
 remove_fillers
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_route -start_incremental
+
+set index 0
+dict for {name net} $electrical {
+  strengthen_driver $net $index
+  incr index
+}
+utl::info FLW 86 "[dict size $electrical] nets with slew or capacitance misses strengthened"
+
+if {$setup_misses > 0} {
+  repair_timing -setup -setup_margin 0.03 -sequence "sizeup,swap" -verbose
+}
+
+# hold again after the sizing, which speeds paths up
+set misses [hold_misses]
+
 set count 0
 set skipped 0
 dict for {name slack} $misses {
@@ -153,17 +214,43 @@ proc keep_routed_database {reason} {
 
 # The router keeps its stored wires through its first three passes and reroutes them only
 # where later passes find violations, so it may need more passes than a first route.
+# Where a few violations are left, the wires of the nets they name are taken out and the
+# router runs again (run 09's database: one Metal1 spacing miss beside a resized buffer was
+# left after ten passes).
 proc route_touched_nets {} {
   set report build/flow/reports/eco_drc.rpt
-  file delete $report
-  if {[catch {
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
-  } message]} {
-    keep_routed_database [lindex [split $message \n] 0]
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    file delete $report
+    if {[catch {
+      detailed_route -output_drc $report -verbose 1 -droute_end_iter 10
+    } message]} {
+      keep_routed_database [lindex [split $message \n] 0]
+    }
+    if {[drt::detailed_route_num_drvs] == 0 && [file size $report] == 0} {
+      return
+    }
+    set names [dict create]
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+    }
+    close $file
+    set destroyed 0
+    foreach name [dict keys $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::warn FLW 79 "[drt::detailed_route_num_drvs] violations left, $destroyed nets named in them routed again"
+    if {$destroyed == 0} {
+      break
+    }
   }
-  if {[drt::detailed_route_num_drvs] != 0 || [file size $report] > 0} {
-    keep_routed_database "[drt::detailed_route_num_drvs] violations left"
-  }
+  keep_routed_database "[drt::detailed_route_num_drvs] violations left"
 }
 
 lassign [misread_vias] vias nets
