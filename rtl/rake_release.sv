@@ -479,6 +479,10 @@ module rake_release #(
   assign command = code_start | code_stop;
 
   // a finger retired from a code counts as disabled for it
+  // The retirement folds into the enable, which keeps it off the flag terms.
+  logic [NF-1:0][15:0] serving_finger;
+  logic [NF-1:0]       fresh_finger;
+
   always_comb begin
     serving = '0;
     fresh_serving = 1'b0;
@@ -487,12 +491,14 @@ module rake_release #(
     fresh_complete = 1'b1;
     fresh_backlog = 1'b1;
     for (int f = 0; f < NF; f++) begin
-      serving = serving | ({16{finger_en[f]}} & ~({16{enable_q[f]}} & finger_retired[f]));
-      fresh_serving = fresh_serving | (finger_en[f] & ~(enable_q[f] & refresh_retired[f]));
-      stored_complete = stored_complete & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & (finger_retired[f] | finger_passed[f])));
-      stored_backlog = stored_backlog & ({16{~finger_en[f]}} | ({16{enable_q[f]}} & (finger_retired[f] | finger_ahead[f])));
-      fresh_complete = fresh_complete & (~finger_en[f] | (enable_q[f] & (refresh_retired[f] | refresh_passed[f])));
-      fresh_backlog = fresh_backlog & (~finger_en[f] | (enable_q[f] & (refresh_retired[f] | refresh_ahead[f])));
+      serving_finger[f] = {16{finger_en[f]}} & ~({16{enable_q[f]}} & finger_retired[f]);
+      fresh_finger[f] = finger_en[f] & ~(enable_q[f] & refresh_retired[f]);
+      serving = serving | serving_finger[f];
+      fresh_serving = fresh_serving | fresh_finger[f];
+      stored_complete = stored_complete & (~serving_finger[f] | ({16{enable_q[f]}} & finger_passed[f]));
+      stored_backlog = stored_backlog & (~serving_finger[f] | ({16{enable_q[f]}} & finger_ahead[f]));
+      fresh_complete = fresh_complete & (~fresh_finger[f] | (enable_q[f] & refresh_passed[f]));
+      fresh_backlog = fresh_backlog & (~fresh_finger[f] | (enable_q[f] & refresh_ahead[f]));
     end
     stored_complete = stored_complete & serving;
     stored_backlog = stored_backlog & serving;
@@ -627,29 +633,50 @@ module rake_release #(
   // spacing, because they pass their pilot and slot marks to the verification. A
   // join or a disable holds off the grants for two cycles, until the flags and marks
   // have followed it. Reads and DPCH skips go first when the spacing allows them, so
-  // that they take every slot of the spacing while the other codes skip.
+  // that they take every slot of the spacing while the other codes skip. The spaced
+  // rows and the other skips are arbitrated side by side, so that the spacing and
+  // credit terms only choose between the two picks at the end of the grant path.
   logic [15:0] above_last;
   logic [1:0]  gap;
   logic [3:0]  credits;
   logic        read_allowed;
   logic        grant_open;
-  logic [15:0] eligible;
-  logic [15:0] eligible_spaced;
-  logic [15:0] pool;
-  logic [15:0] pool_above;
-  logic [15:0] contenders;
+  logic [15:0] spaced_rows;
+  logic [15:0] free_skips;
+  logic [15:0] spaced_pick;
+  logic [15:0] skip_pick;
+  logic        spaced_any;
+  logic        dpch_skip;
+  logic        pick_spaced;
+  logic        pick_dpch;
   logic        conflict;
   logic [15:0] grant_above;
   logic        grant_read;
   logic        grant_spaced;
 
+  function automatic logic [15:0] round_robin(input logic [15:0] rows, input logic [15:0] above);
+    logic [15:0] rows_above;
+    logic [15:0] contenders;
+    logic [15:0] pick;
+
+    rows_above = rows & above;
+    contenders = rows_above != '0 ? rows_above : rows;
+    for (int c = 0; c < 16; c++) begin
+      pick[c] = contenders[c] & ((contenders & ((16'd1 << c) - 16'd1)) == '0);
+    end
+    return pick;
+  endfunction
+
   assign read_allowed = gap == 2'd0 && credits != 4'd0;
   assign grant_open = !joining_any && !leaving_any && !left;
-  assign eligible = (skippable & ~read_select & ~{gap != 2'd0, 15'd0}) | (complete & ~skippable & {16{read_allowed}});
-  assign eligible_spaced = eligible & ~{1'b0, skippable[14:0]};
-  assign pool = eligible_spaced != '0 ? eligible_spaced : eligible;
-  assign pool_above = pool & above_last;
-  assign contenders = pool_above != '0 ? pool_above : pool;
+  assign dpch_skip = skippable[15] & ~read_select[15];
+  assign spaced_rows = {complete[15] & (~skippable[15] | dpch_skip), complete[14:0] & ~skippable[14:0]};
+  assign free_skips = {1'b0, skippable[14:0] & ~read_select[14:0]};
+  assign spaced_pick = round_robin(spaced_rows, above_last);
+  assign skip_pick = round_robin(free_skips, above_last);
+  assign spaced_any = spaced_rows != '0;
+  assign pick_spaced = read_allowed & spaced_any;
+  assign pick_dpch = gap == 2'd0 && dpch_skip;
 
   // A command in the cycle of the grant cancels it when it names the granted code.
   // Commands come rarely and the next cycle grants from the updated complete flags,
@@ -657,11 +684,12 @@ module rake_release #(
   assign conflict = (grant_raw & command) != '0;
 
   always_comb begin
+    grant_raw = '0;
+    if (grant_open) begin
+      grant_raw = pick_spaced ? spaced_pick : (pick_dpch ? 16'h8000 : skip_pick);
+    end
     grant_code = '0;
     grant_above = '0;
-    for (int c = 0; c < 16; c++) begin
-      grant_raw[c] = grant_open & contenders[c] & ((contenders & ((16'd1 << c) - 16'd1)) == '0);
-    end
     for (int c = 0; c < 16; c++) begin
       if (grant_raw[c]) begin
         grant_code = grant_code | 4'(c);
@@ -674,7 +702,7 @@ module rake_release #(
 
   assign grant = conflict ? 16'd0 : grant_raw;
   assign grant_any = grant_raw != '0 && !conflict;
-  assign grant_read = (grant_raw & ~skippable) != '0;
+  assign grant_read = grant_open & pick_spaced & ~(spaced_pick[15] & skippable[15]);
   assign grant_spaced = grant_read || grant_raw[15];
 
 
