@@ -63,7 +63,14 @@ and without a pair 480 ahead, with the new state held at reset, and proves that 
 such runs. The change adds 3,594 synthesised cells (58,675 against 55,081 from the same flow on
 the RTL before it) and 54,645 um2 of synthesised cell area (3.8%), mostly the row marks that the
 skip looks up, the retirement flags and the skip counters with their status transfer. It has not
-been placed, so its effect on the outline and the placed count is not measured.
+been placed, so its effect on the outline and the placed count is not measured. The code
+arbiter then picks the spaced rows (reads and DPCH skips) and the other skips side by side, and a
+retirement is folded into the finger enable of the release check, so that the new terms stay off
+the grant, refresh and lookup paths. In the synthesised netlist at the slow corner with an ideal
+clock, the worst release endpoint has 2.952 ns of slack, against 2.064 ns with the first form of
+the change and 2.912 ns on the RTL before R2-5. This costs 1,260 cells (59,935 in all) and
+15,144 um2 of synthesised cell area. A Yosys equivalence check with every register free proved
+the release equal to the first form (11,993 of 11,993 cells).
 
 ## What is closed and what is open
 
