@@ -3,14 +3,16 @@ set corner $env(CORNER)
 set mode $env(MODE)
 open_views $corner
 
-# the model must not hold the driving cell's delay, which the top times itself
-rename ::set_driving_cell {}
-proc ::set_driving_cell {args} {
-  incr ::dropped_driving_cells
+# The model must hold neither the driving cell's delay, which the top times itself, nor the
+# output load. write_timing_model sets the port loads aside, but each net keeps the load in
+# parasitics already reduced with it, so the tables counted a load read here twice.
+foreach command {set_driving_cell set_load} {
+  set dropped($command) 0
+  rename ::$command {}
+  proc ::$command {args} [list incr ::dropped($command)]
 }
-set dropped_driving_cells 0
 read_sdc constraints/rake_$mode.sdc
-utl::info FLW 90 "$dropped_driving_cells set_driving_cell commands left out"
+utl::info FLW 90 "$dropped(set_driving_cell) set_driving_cell and $dropped(set_load) set_load commands left out"
 source $views/input_slews_$corner.tcl
 set_propagated_clock [all_clocks]
 report_worst_slack -max
