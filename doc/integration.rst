@@ -273,17 +273,24 @@ The models are written without the driving cell of the block's constraints, beca
 would count twice at the top, but each input keeps the slew of that driving cell (an
 ``sg13g2_buf_4``) into the block's own load. That slew matters at the clock pins, whose nets
 carry about 150 fF up to the first tree buffer. The check and hold values do not follow the slew
-that the top gives.
+that the top gives. The outputs carry no load while a model is written. ``write_timing_model``
+sets the port loads aside, but a net whose parasitics were reduced with its load keeps it, and
+every clock-to-output table then counted the 20 fF of the constraints twice (0.09 ns at
+``desp_ready``, slow corner).
 
 ``make check-views`` times each model in a top level that holds only the block, with the
 functional constraints, and compares every port's slack with that of the routed block with its
 own parasitics at the same corner. Without derates on either side, each input setup, input hold
 and clock to output must agree within 25 ps, which covers the slew at the first cell behind a
-port. The inputs meet it at every corner. Every clock to output of the models is 0.02 to 0.13 ns
-later than the block's, so the check fails there (see `Known limits`_). ``make
-check-views-fails`` runs the same check on a model whose setup at ``desp_valid`` was cut by
-0.3 ns, and passes only if the check reports that port. A negative difference in the table is
-pessimistic for setup at the top.
+port. Every port meets it at every corner. The clock of a model arrives about 10 ps later than
+the block's, because the model times the wire from the clock pin to the first tree buffer from
+a ramp at the pin (6 ps of wire delay and a slower edge at that buffer at the slow corner),
+where the block's driving cell takes that wire into its own delay. Input setup therefore
+differs upwards, and input hold and clock to output downwards. ``make check-views-fails`` runs
+the same check on two damaged copies of the slow model, one with the setup at ``desp_valid``
+cut by 0.3 ns and one with the clock to output at ``desp_ready`` 0.094 ns late, and passes only
+if the check reports both ports. A negative difference in the table is pessimistic for setup at
+the top.
 
 .. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 09*)
    :header-rows: 1
@@ -297,17 +304,17 @@ pessimistic for setup at the top.
    * - slow
      - +0.002 to +0.024
      - -0.024 to -0.002
-     - -0.128 to -0.032
+     - -0.020 to -0.009
      - +0.24 setup, +0.16 hold
    * - typical
      - +0.002 to +0.018
      - -0.018 to -0.002
-     - -0.087 to -0.026
+     - -0.018 to -0.008
      - +0.15 setup, +0.10 hold
    * - fast
      - +0.005 to +0.016
      - -0.016 to -0.005
-     - -0.059 to -0.021
+     - -0.016 to -0.009
      - +0.11 setup, +0.06 hold
 
 Known limits
@@ -318,15 +325,8 @@ Known limits
   5% of the data path and the clock tree together, up to the figure of the last column above.
   The top must keep that margin at the block's inputs. On clock to output the top's own derate
   of the model's arc stands in for the block's.
-* The clock to output of the models is later than the block's by up to 0.13 ns at the slow
-  corner, 0.09 ns at the typical and 0.06 ns at the fast corner. That errs on the safe side for
-  setup at the top and against it for hold, so the top keeps that margin for hold at the
-  block's outputs. The cause lies in the load tables
-  that ``write_timing_model`` builds: at ``desp_ready`` (slow corner) the session that writes
-  the model times 3.00 ns from the clock pin, as the block does, and the model's table gives
-  3.09 ns at the same load.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
-  different length (``ahb_rdata``), the earliest arrival is up to 4.7 ns (slow corner) and
+  different length (``ahb_rdata``), the earliest arrival is up to 4.6 ns (slow corner) and
   1.6 ns (fast corner) before the model's, so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block

@@ -77,8 +77,11 @@ check-views: views-base
 check-views-final: views-final
 	scripts/check_views.sh final $(VIEWS_DB_final).odb
 
-# the same check on a copy of the slow model with one setup value cut by 0.3 ns
+# the same check on copies of the slow model, one with a setup value cut by 0.3 ns and one
+# with a clock to output 0.094 ns late
 check-views-fails: views-base
 	mkdir -p $(FLOW)/logs
 	! VIEWS_CASE=tests/cases/bad_model.py scripts/check_views.sh base $(VIEWS_DB_base).odb > $(FLOW)/logs/views_bad_model.log
 	grep '^FAIL: slow .*desp_valid.* setup' $(FLOW)/logs/views_bad_model.log
+	! VIEWS_CASE=tests/cases/late_output.py scripts/check_views.sh base $(VIEWS_DB_base).odb > $(FLOW)/logs/views_late_output.log
+	grep '^FAIL: slow desp_ready clock to output' $(FLOW)/logs/views_late_output.log

@@ -146,6 +146,48 @@ known. The antenna check found no violation, and the database read in a session 
 gives -0.11 ns of setup (TNS -0.17 ns) and no hold miss, against -0.11 ns and -0.00 ns
 before the ECO.
 
+Timing models
+-------------
+
+The hand-off models of run 09's database gave every clock to output 0.02 to 0.13 ns later than
+the routed block, and ``make check-views`` failed at all 96 outputs of each corner (286
+failures). ``write_timing_model`` reads each output's arrival from the session and extends it
+along the load axis of the output buffer, subtracting that buffer's delay at the net's own
+capacitance (2.1 fF at ``desp_ready``). It sets the constraints' 20 fF port load aside first,
+but the session had already reduced the nets' parasitics with that load, and the reduced nets
+keep it. The arrival it started from therefore held the load, and the table added it again. In
+a session at the slow corner, timed from the clock pin without derates::
+
+    with set_load 0.020: desp_ready 2.9993 ahb_resp 2.8448
+    after set_load 0:    desp_ready 2.9993 ahb_resp 2.8448
+    never loaded:        desp_ready 2.9052 ahb_resp 2.7359
+
+The table at ``desp_ready`` began at 2.994 ns (1 fF) and gave 3.09 ns at 22 fF (the 20 fF load
+and the pin's own 2.1 fF), against the block's 2.99 ns. The models are now written without the output load, as they were
+already without the driving cell. The model check is unchanged, and ``make check-views-fails``
+now also shows it failing on a clock to output moved 0.094 ns late.
+
+.. list-table:: Clock to output, model less routed block, slack at 96 outputs (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Load counted twice
+     - Without the load
+   * - slow
+     - -0.128 to -0.032
+     - -0.020 to -0.009
+   * - typical
+     - -0.087 to -0.026
+     - -0.018 to -0.008
+   * - fast
+     - -0.059 to -0.021
+     - -0.016 to -0.009
+
+The inputs were not affected (setup +0.002 to +0.024 ns, hold -0.024 to -0.002 ns at the slow
+corner, before and after). What is left of the difference is mostly the clock: a model's clock
+reaches the registers about 10 ps later than the block's, as described in the integration
+notes, section Hand-off views.
+
 What is left
 ------------
 
