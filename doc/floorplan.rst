@@ -211,8 +211,9 @@ Checks
 ------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed database. It fails
-when the utilisation of the final core lies outside 50% to 62% (placement adds ties and buffers to
-the 55% of the scan netlist), when a cell lies in the strip or within a halo, when an SRAM is not
+when the utilisation of the final core lies outside 50% to 65% (placement adds ties, buffers and
+spares to the scan netlist, which fills 57.8% of the final core since the fix of review row
+R2-5 and filled 54.8% at the freeze), when a cell lies in the strip or within a halo, when an SRAM is not
 10 um from its core edge or does not face its partner across a channel, when a pin is on the wrong
 edge or layer or above the strip line, when a flop has no scan twin, when the routing layers or
 tracks differ from the above, or when anything lies on TopMetal2. ``make check-floorplan-fails``
