@@ -23,8 +23,8 @@ Release timing
 --------------
 
 The repair after the tree ended at -0.44 ns (TNS -3.79 ns, hold +0.09 ns), where run 10 had
-reached -0.01 ns on the RTL before the fix. The three worst endpoints were fed by the new terms of the
-release::
+reached -0.01 ns on the RTL before the fix. The three worst endpoints were fed by the new terms
+of the release::
 
     u_release/g_finger[0].g_code[11].counted_q -> u_release/release_ready   -0.441
     u_ingress.pair_code_select[15]             -> u_release/drop_event      -0.414

@@ -103,3 +103,21 @@ are beside this file.
      - 0
      - router 0; KLayout 0 (862 rules), LVS clean
      - 1,212,861 um2, 69,002 placed cells, 6 SRAMs
+   * - 10
+     - 0227187 (run 09's netlist and floorplan; global placement onwards)
+     - global route, then stopped in detailed routing for run 11
+     - -0.01 after the tree's repair; -0.80 (global-route estimate)
+     - -10.0 (global-route estimate)
+     - +0.01 (global-route estimate)
+     - 0
+     - not routed
+     - not measured
+   * - 11
+     - ebe24ad (first form of the R2-5 fix), tree stage of b1b56d0
+     - detailed routing, stopped after three passes for run 12
+     - -0.44 after the tree's repair; -0.58 (global-route estimate)
+     - -4.15 (global-route estimate)
+     - +0.09 (global-route estimate)
+     - 0
+     - 4,363 after the third pass; stopped
+     - not measured
