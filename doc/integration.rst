@@ -220,8 +220,13 @@ discarded. After a ``clk`` reset alone, software writes ``SLOT_LOAD`` and ``CODE
 and nothing else is needed, because codes stay stopped until they are started. After an
 ``hresetn`` alone, software writes ``CODE_STOP`` for every code and then runs the whole sequence.
 
-A finger that stops delivering, and the disable of such a finger, follow the rules of the
-specification, section Release and drop rules.
+A finger that stops delivering needs no action within a time limit. Once another enabled finger
+leads a code's read pointer by 480 pairs, the silent finger is retired from that code, and the
+rows that no remaining finger wrote are skipped and counted in ``SKIP_COUNT[c]``. Software
+disables the finger when it sees it silent. ``desp_ready`` may stay low for up to 8,600 ``clk``
+cycles (62.2 us) after a disable or a retirement, while the skipped rows pass, so the despreader
+must hold its pairs that long. A join number must lie less than 480 pairs behind the code's
+other enabled fingers, since repeated joins further behind could let the pair numbers wrap.
 
 North strip
 -----------
@@ -336,6 +341,3 @@ Known limits
   block, so the top's antenna check of a net across the edge is approximate.
 * IR drop was analysed with the supplies ideal at every TopMetal1 strap, not from a pad or bump
   plan.
-* The rule for a finger that stops delivering is being changed (specification, section Release
-  and drop rules). Until that change is signed off, software disables such a finger within 511
-  pairs.
