@@ -167,12 +167,13 @@ dict for {name slack} $misses {
 }
 utl::info FLW 82 "$count delay cells for hold, $skipped endpoints left"
 
-# Cells that the ECO left alone stay where they are, so only new cells move in
-# legalisation.
+# Cells that the ECO left alone stay where they are, so only new and resized cells move in
+# legalisation. A resized cell locked in place overlapped its neighbours (run 12's first ECO).
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }

@@ -112,6 +112,8 @@ select and, for the model, the Debian package rumur.
 | `make check-outline` | final outline against the base: die and core, utilisation, pins, the base's empty strip |
 | `signoff run signoff/rake.toml -D variant=final` | sign-off of the final outline |
 | `make check-router-wires` | the ECO's stored wires are in the form that the detailed router reads back |
+| `make views`, `make check-views` | hand-off views of both outlines (GDS, abstract LEF, netlists, SPEF, SDC, Liberty models), and the models' port timing against the routed block |
+| `make supply-tm2`, `signoff run signoff/rake.toml -D supply=tm2 --only power,ir` | IR drop with the supplies fed where a chip TopMetal2 grid crosses the straps |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make release-bench` | unit bench of the release for the model's counterexamples and the hold (Verilator) |
 | `make release-equiv` | proves the release equal to the frozen one while no finger is disabled and no pair is 480 ahead, and the ingress finger select one-hot or zero (Yosys, SymbiYosys) |
@@ -124,7 +126,9 @@ select and, for the model, the Debian package rumur.
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
 moved to the north edge, the chain check and the shift simulation on a broken chain, the target
 check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the outline
-check on a moved pin, a cell and a wire in the strip and a core cut too low, the release
+check on a moved pin, a cell and a wire in the strip and a core cut too low, the views check on
+a model with a changed setup and one with a late clock to output, the router-wire check on wires
+re-encoded by extraction, the release
 bench on the RTL without its fixes, the equivalence proof on a release with one flag term
 changed and on one whose skip state a join arms, and the lookup check on the frozen netlist. CI
 runs all but the target and outline checks, which need the routed database.
