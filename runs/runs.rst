@@ -121,3 +121,12 @@ are beside this file.
      - 0
      - 4,363 after the third pass; stopped
      - not measured
+   * - 12
+     - 756316e (reworked R2-5 release), ECO of 88b8a34
+     - GDS and the full sign-off run in both modes; final outline cut and signed off
+     - +0.054 (sign-off)
+     - 0
+     - +0.0007 (fast)
+     - 0
+     - router 0; KLayout 0 (862 rules), LVS clean
+     - 1,331,242 um2, 76,011 placed cells (928 of them spares), 6 SRAMs

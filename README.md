@@ -8,36 +8,44 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Routed design, run 09](runs/09_routed.png)
+![Routed design, run 12](runs/12_routed.png)
 
-The design is not signed off. Run 07 took the frozen RTL with `make gds` from an empty build
-folder to a GDS on the base outline, and the first full `signoff run` was made on it, every
-check in both modes at the three corners ([runs/07_full_signoff.rst](runs/07_full_signoff.rst)).
-Run 09 repeated it with the release's lookup split by finger and the flow fixes that run 07
-called for ([runs/09_flow_fixes.rst](runs/09_flow_fixes.rst)), and its sign-off run is the one
-the table quotes. What still fails stands in [signoff/pending](signoff/pending) with its figure
-and cause.
+The design is not signed off yet. Run 12 took the RTL with the fix of review row R2-5 from an
+empty build folder to a GDS on the base outline, and the full `signoff run signoff/rake.toml
+--record` was made on it, every check in both modes at the three corners
+([runs/12_closing.rst](runs/12_closing.rst)). Its verdict is SIGNOFF FAIL with 24 checks passed.
+Setup, hold, clock slew, slew, DRC, LVS, power and IR drop pass. Two sign-off items fail: one
+SRAM output 0.29 fF over its capacitance limit and one spare tie net only partly annotated. The
+checks of slack and clocks failed only because the run's checkout still held run 09's pending
+rows for them, under which nothing failed any more; those rows are removed. The project's own
+target check fails on two SRAM clock leads. The final outline was cut from that database, and its
+sign-off run had not ended when this was written. What still fails stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | -0.109 ns, 2 endpoints in the release's flag inputs, TNS -0.167 ns (run 07: -0.720 ns, 318 endpoints) | run 09 |
-| hold at the slow and fast corners (func) | met, by 0.003 ns at the fast corner | run 09 |
-| `shift` mode 25 MHz | met; setup +2.55 ns, hold +0.020 ns | run 09 |
-| port budgets and skew at port registers | met; port register skew at most 0.15 ns against 0.5 ns | run 09 |
-| clock pin slew | 274.5 ps on 3 pins against 150 ps (run 07: 147.6 ps) | run 09 |
-| about 31,000 placed cells | 60,349 at `NUM_FINGERS` = 6, the lowest value accepted (run 04), 69,002 with the tree and repair; pending after three attempts | runs 04, 09 |
-| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | bench `test=workload`, run 09 |
-| latency to `comb_valid`, at most 16 cycles | 16 | bench `test=workload`, run 09 |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.054 ns (run 09: -0.109 ns at 2 endpoints) | run 12 |
+| hold at the slow and fast corners (func) | met, +0.0007 ns at the fast corner (an SRAM write data input) and +0.044 ns at the slow corner | run 12 |
+| `shift` mode 25 MHz | met; setup +2.95 ns, hold +0.041 ns | run 12 |
+| port budgets and skew at port registers | met; port register skew at most 0.16 ns (`clk`) and 0.21 ns (`hclk`) against 0.5 ns | run 12 |
+| clock pin slew | 62.7 ps, 0 of 9,650 clock pins over 150 ps (run 09: 274.5 ps on 3 pins) | run 12 |
+| slew and capacitance limits | slew met; one SRAM output at 64.29 fF against 64 fF, pending | run 12 |
+| about 31,000 placed cells | 76,011 placed cells with the tree and repair, of which 928 are spares and their ties; 60,349 before the tree at `NUM_FINGERS` = 6 (run 04); pending after three attempts | runs 04, 12 |
+| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | bench `test=workload`, run 12 |
+| latency to `comb_valid`, at most 16 cycles | 16 | bench `test=workload`, run 12 |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (hold of review row R2-6) | bench `test=skew510` |
-| 55% starting utilisation of the final core | 54.8% of the frozen netlist's area | doc/floorplan.rst, run 09 |
-| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um, strip 177.66 um (12.4%) | run 09 |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.29 to 0.82 ns at the slow corner; three of six SRAMs outside the 0.3 to 0.7 ns window of the target check | run 09 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | run 09 |
-| static IR drop 2% per rail | 0.115% on VDD and 0.113% on VSS, static, with each rail ideal at its 30 TopMetal1 pin shapes (no pad or bump plan yet); 77.8 mW at typical on `test=workload` | run 09 |
-| DRC and LVS with no waiver | clean, 862 KLayout rules; LVS compared 163,680 instances | run 09 |
-| both outlines pass sign-off, no pin moved | not started | |
+| a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs; `desp_ready` low at most 8,361 cycles against the specification's 8,600 | bench `test=finger_silent`, `test=disable_lag511` |
+| 55% starting utilisation of the final core | 54.8% at the RTL freeze; 57.8% with the delivered RTL, pending | doc/floorplan.rst, run 12 |
+| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um, strip 177.66 um (12.4%) | run 12 |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.386 to 0.636 ns on four SRAMs, 0.202 and 0.235 ns on two, pending | run 12 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | run 12 |
+| static IR drop 2% per rail | 0.114% (VDD) and 0.115% (VSS) with the rails fed at their 30 TopMetal1 pin shapes; 0.122% (VDD) and 0.127% (VSS) fed where a chip TopMetal2 grid of one VDD and one VSS strap every 200 um crosses the straps (420 points); 82.5 mW at typical on `test=workload` | run 12 |
+| DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | run 12 |
+| both outlines pass sign-off, no pin moved | base: two items pending; final: the cut made (47 rows, 60 straps), its sign-off run not ended when this was written, with the same two items failing and frozen, LVS, routing, power, IR drop and gate-level simulation passing so far | run 12 |
 
-The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided.
+The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided. The
+worst setup and hold path of each clock and mode are in
+[runs/12_worst_paths.txt](runs/12_worst_paths.txt).
 
 ## RTL freeze and outline
 
@@ -62,31 +70,34 @@ read pointer retires the lagging fingers from its code, so no lag wraps the pair
 and without a pair 480 ahead, with the new state held at reset, and proves that it stays there in
 such runs. The change adds 3,594 synthesised cells (58,675 against 55,081 from the same flow on
 the RTL before it) and 54,645 um2 of synthesised cell area (3.8%), mostly the row marks that the
-skip looks up, the retirement flags and the skip counters with their status transfer. It has not
-been placed, so its effect on the outline and the placed count is not measured. The code
+skip looks up, the retirement flags and the skip counters with their status transfer. Its first
+form missed setup by 0.44 ns after the tree (run 11), so the code
 arbiter then picks the spaced rows (reads and DPCH skips) and the other skips side by side, and a
 retirement is folded into the finger enable of the release check, so that the new terms stay off
 the grant, refresh and lookup paths. In the synthesised netlist at the slow corner with an ideal
 clock, the worst release endpoint has 2.952 ns of slack, against 2.064 ns with the first form of
 the change and 2.912 ns on the RTL before R2-5. This costs 1,260 cells (59,935 in all) and
 15,144 um2 of synthesised cell area. A Yosys equivalence check with every register free proved
-the release equal to the first form (11,993 of 11,993 cells).
+the release equal to the first form (11,993 of 11,993 cells). Run 12 placed and routed it, and
+the scan-inserted cell area is now 1,041,277 um2, 57.8% of the final core with the SRAMs, on the
+outline that the freeze fixed.
 
 ## What is closed and what is open
 
-Closed: the full-size RTL of every unit at `NUM_FINGERS` = 6 and its freeze, with the hold that
-keeps every skew up to 512 chips (review row R2-6); the testbench with its reference model (12
-runs, all passing; coverage and the mutation check passing, 26 of 30 and 18 of 20); the unit
-bench of the release and the proof that the release with its split lookup equals the frozen
-one; the Murphi model of the release protocol; constraints for both modes; the scan chains,
-checked and shifted in simulation in CI; the outline derived from the frozen netlist.
+Closed: the full-size RTL of every unit at `NUM_FINGERS` = 6 and its freeze, with the hold of
+review row R2-6 and the fix of review row R2-5 (skip and retirement, with its bench cases, the
+proof that normal operation is unchanged and the Murphi model); the testbench with its reference
+model (16 runs, all passing; coverage and the mutation check passing); constraints for both
+modes; the scan chains with spare flops, checked and shifted in simulation in CI; setup, hold,
+clock slew and slew after routing, through the ECO on the routed database, whose routing now
+converges; the final outline's stage, checks and sign-off configuration; the hand-off view
+generators and the check of the timing models against the routed block.
 
-Open: setup (-0.109 ns at two endpoints in run 09), for which no setup ECO is made; the clock
-pin slew of two registers that the tree builder hung on a distant net; slew and capacitance on
-an SRAM read address and on long register outputs; the SRAM clock leads, three outside their
-window after routing; IR drop with the supplies at a pad or bump plan rather than at every pin
-shape; the placement and timing of the release with the fix of review row R2-5; the placed cell
-count; the second outline.
+Open: one SRAM output 0.29 fF over its capacitance limit and one spare tie net only partly
+annotated (sign-off); the clock leads of two SRAMs whose repeater chains cross the west SRAM
+column (target check); the starting utilisation and the placed cell count; views of the closing
+run, which are not committed yet; `make signoff` from an empty build folder, which stops at the
+target check while the SRAM leads miss.
 
 ## Tools
 
