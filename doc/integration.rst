@@ -145,11 +145,13 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 09 measured 0.115% on ``VDD`` and 0.113% on ``VSS`` at 77.8 mW (typical
+TopMetal1 pins. Run 12 measured 0.114% on ``VDD`` and 0.115% on ``VSS`` at 82.5 mW (typical
 corner, sustained workload), with every strap held at the supply along its whole length. That
 assumption holds only where the chip's TopMetal2 stripes cross every strap at a pitch near the
-block's own. The drop of the chip's grid down to the straps adds to the block's, so the chip
-divides its budget between its grid and this level.
+block's own. Fed instead only where a chip grid of one ``VDD`` and one ``VSS`` TopMetal2 stripe
+every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), the same run measured
+0.122% and 0.127%. The drop of the chip's grid down to the straps adds to the block's, so the
+chip divides its budget between its grid and this level.
 
 Scan
 ----
@@ -339,5 +341,5 @@ Known limits
   treats ``rst_n`` as asynchronous and times it in neither direction.
 * The abstract gives the gate and diffusion areas behind each pin, not the metal inside the
   block, so the top's antenna check of a net across the edge is approximate.
-* IR drop was analysed with the supplies ideal at every TopMetal1 strap, not from a pad or bump
-  plan.
+* IR drop was analysed with the supplies ideal at every TopMetal1 strap and at the crossings of
+  an assumed TopMetal2 grid, not from the chip's pad or bump plan.
