@@ -16,7 +16,7 @@ set clock_buffer_distance 200
 set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set sram_buffer_delay 0.12
-set sram_buffer_offset 8.0
+set sram_buffer_offset 2.0
 set sram_source_reach {150 250}
 set sram_source_tolerance 0.08
 set sram_repeater sg13g2_buf_8
@@ -372,6 +372,65 @@ utl::info FLW 66 [format "clk registers: %d, mean arrival %.3f ns, SRAM target %
 # the repeater spacing is reached through a chain of repeaters: the estimates of a long bare
 # clock wire were up to 0.28 ns off the routed delay (run 09, an 860 um branch), and a
 # repeated line is timed closely.
+# A chain runs on an L-shaped path that crosses no SRAM, with its repeaters on that path.
+# Chains drawn straight across the west SRAM column had their repeaters legalised into the
+# channel beside it, and their wires then took a detour that the placement estimate did not
+# see: fingers 1 and 2 arrived 0.25 ns later after routing than at the tree (run 12).
+proc macro_boxes {} {
+  set boxes {}
+  foreach sram [sram_instances] {
+    set box [$sram getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# whether an axis-parallel segment enters a macro's inside
+proc segment_clear {x1 y1 x2 y2} {
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set bottom [expr {min($y1, $y2)}]
+  set top [expr {max($y1, $y2)}]
+  foreach box $::sram_boxes {
+    lassign $box xl yl xh yh
+    if {$left < $xh && $right > $xl && $bottom < $yh && $top > $yl} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# corner of an L-shaped path from the source to the branch buffer that crosses no macro, or
+# empty: across first, then up or down, or the other way round
+proc clear_corner {sx sy bx by} {
+  foreach corner [list [list $bx $sy] [list $sx $by]] {
+    lassign $corner cx cy
+    if {[segment_clear $sx $sy $cx $cy] && [segment_clear $cx $cy $bx $by]} {
+      return $corner
+    }
+  }
+  return ""
+}
+
+# point at a fraction of the path's length from the source
+proc path_point {source corner target fraction} {
+  lassign $source sx sy
+  lassign $corner cx cy
+  lassign $target tx ty
+  set first [expr {abs($cx - $sx) + abs($cy - $sy)}]
+  set total [expr {$first + abs($tx - $cx) + abs($ty - $cy)}]
+  set along [expr {$fraction * $total}]
+  if {$first > 0 && $along <= $first} {
+    set f [expr {$along / double($first)}]
+    return [list [expr {round($sx + ($cx - $sx) * $f)}] [expr {round($sy + ($cy - $sy) * $f)}]]
+  }
+  set rest [expr {$total - $first}]
+  set f [expr {$rest > 0 ? ($along - $first) / double($rest) : 1.0}]
+  return [list [expr {round($cx + ($tx - $cx) * $f)}] [expr {round($cy + ($ty - $cy) * $f)}]]
+}
+
+set sram_boxes [macro_boxes]
+
 proc sram_branch_source {x y target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -382,16 +441,20 @@ proc sram_branch_source {x y target} {
       continue
     }
     set location [$buffer getLocation]
+    set corner [clear_corner {*}$location $x $y]
+    if {$corner eq ""} {
+      continue
+    }
     set distance [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / double($dbu)}]
     set repeaters [expr {max(0, int(ceil($distance / $::sram_repeater_spacing)) - 1)}]
     set arrival [expr {[pin_clock_arrival [sta_pin $output]] + $repeaters * $::sram_repeater_delay}]
     set score [expr {abs($arrival - $target) + 1e-4 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $repeaters $location]
+      set best [list $score $net $repeaters $location $corner]
     }
   }
   if {$best eq ""} {
-    utl::error FLW 68 "no clk tree net can feed an SRAM branch"
+    utl::error FLW 68 "no clk tree net can feed an SRAM branch on a path clear of the SRAMs"
   }
   return [lrange $best 1 end]
 }
@@ -407,11 +470,20 @@ proc build_sram_branch {sram index target} {
     set a_box [$a_pin getBBox]
     set b_box [$b_pin getBBox]
     set x [expr {([$a_box xCenter] + [$b_box xCenter]) / 2}]
-    set y [expr {min([$a_box yMin], [$b_box yMin]) - round($::sram_buffer_offset * $dbu)}]
+    # on the side of the clock pins, just outside the halo, so that the branch's path starts
+    # clear of the macro
+    set master [[ord::get_db] findMaster $::sram_clock_buffer]
+    set macro_box [$sram getBBox]
+    set gap [expr {round(($::sram_halo + $::sram_buffer_offset) * $dbu)}]
+    if {[$a_box yCenter] > [$macro_box yCenter]} {
+      set y [expr {[$macro_box yMax] + $gap}]
+    } else {
+      set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}]
+    }
     set net [odb::dbNet_create $block sram_clk_$index]
     $a_pin connect $net
     $b_pin connect $net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] sram_clk_buf_$index]
+    set buffer [odb::dbInst_create $block $master sram_clk_buf_$index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm X] connect $net
@@ -428,12 +500,11 @@ proc build_sram_branch {sram index target} {
     $input disconnect
   }
   lassign [$buffer getLocation] x y
-  lassign [sram_branch_source $x $y [expr {$target - $::sram_buffer_delay}]] source_net repeaters source_location
+  lassign [sram_branch_source $x $y [expr {$target - $::sram_buffer_delay}]] source_net repeaters source_location corner
   for {set step $repeaters} {$step > 0} {incr step -1} {
     set fraction [expr {double($step) / ($repeaters + 1)}]
     set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_repeater] sram_clk_rep_${index}_$step]
-    $repeater setLocation [expr {round([lindex $source_location 0] + ($x - [lindex $source_location 0]) * $fraction)}] \
-      [expr {round([lindex $source_location 1] + ($y - [lindex $source_location 1]) * $fraction)}]
+    $repeater setLocation {*}[path_point $source_location $corner [list $x $y] $fraction]
     $repeater setPlacementStatus PLACED
     set link [odb::dbNet_create $block sram_clk_${index}_$step]
     $link setSigType CLOCK
@@ -442,7 +513,8 @@ proc build_sram_branch {sram index target} {
     set input [$repeater findITerm A]
   }
   $input connect $source_net
-  utl::info FLW 77 [format "%s branch from %s through %d repeaters" [$sram getName] [$source_net getName] $repeaters]
+  utl::info FLW 77 [format "%s branch from %s through %d repeaters, turning at %.1f, %.1f um" [$sram getName] \
+    [$source_net getName] $repeaters {*}[lmap value $corner {expr {$value / double($dbu)}}]]
 }
 
 set index 0

@@ -32,6 +32,38 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# nets whose extracted network falls apart
+# Extraction orders a net's wire into connected trees. One spare tie net's route was ordered
+# into two trees, so its extracted network was in two parts, the buffer's and the inverter's
+# inputs apart from the tie (run 12: sign-off's parasitics check failed on it, although
+# routing found no open). Such nets are routed again.
+proc partly_annotated_nets {} {
+  set text [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+  set nets [dict create]
+  set count ""
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count]} {
+      set listing 1
+    } elseif {[regexp {^Found } $line]} {
+      set listing 0
+    } elseif {$listing && [regexp {^ (\S+)$} $line -> driver]} {
+      if {[llength [get_pins -quiet $driver]]} {
+        set net [[sta::sta_to_db_pin [get_pins $driver]] getNet]
+      } else {
+        set net [[sta::sta_to_db_port [get_ports $driver]] getNet]
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  if {$count eq "" || $count != [dict size $nets]} {
+    utl::error FLW 9 "report_parasitic_annotation not read: $count partly annotated drivers, [dict size $nets] nets found"
+  }
+  return $nets
+}
+set partial [partly_annotated_nets]
+utl::info FLW 12 "[dict size $partial] nets with a partly annotated network: [join [dict keys $partial]]"
+
 # state before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -71,24 +103,57 @@ proc setup_slack {pin} {
 # 09: three SRAM read addresses and six outputs), which repair_design on the routed
 # parasitics did not take up. Each such net gets a stronger driver: a smaller buffer becomes
 # the largest, and any other driver gets a buffer beside its output pin.
+# Sign-off's extraction can read a net a little heavier than this session's: an SRAM output
+# that this session read just under its 64 fF limit was 64.29 fF there (run 12). Signal nets
+# within a margin of their limit are strengthened too. Clock nets are taken only when they
+# miss, since a stronger clock driver moves the tree's arrivals.
+set electrical_margin 0.1
 proc electrical_nets {} {
   set nets [dict create]
-  set text [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+  set text [sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_count 100000 -digits 5
+    sta::redirect_string_end]
+  set rows 0
   foreach line [split $text \n] {
-    if {![string match *VIOLATED* $line]} {
+    # pin, limit, value, slack and (MET) or (VIOLATED)
+    if {![regexp {^\s*(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+\((MET|VIOLATED)\)} \
+        $line -> pin limit value slack state]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
+    incr rows
+    set violated [expr {$state eq "VIOLATED"}]
+    if {!$violated && $value < (1.0 - $::electrical_margin) * $limit} {
+      continue
     }
+    if {[llength [get_pins -quiet $pin]]} {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    } elseif {[llength [get_ports -quiet $pin]]} {
+      set net [[sta::sta_to_db_port [get_ports $pin]] getNet]
+    } else {
+      utl::error FLW 7 "slew or capacitance check on $pin, which is neither a pin nor a port"
+    }
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {!$violated && ([$net getSigType] eq "CLOCK" || [string match sram_clk_* [$net getName]])} {
+      continue
+    }
+    dict set nets [$net getName] $net
   }
+  if {$rows == 0} {
+    utl::error FLW 5 "no slew or capacitance check read from report_check_types"
+  }
+  utl::info FLW 6 [format "%d slew and capacitance checks read, %d nets over or within %.0f%% of a limit" \
+    $rows [dict size $nets] [expr {100 * $::electrical_margin}]]
   return $nets
 }
 
 proc strengthen_driver {net index} {
   set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 8 "[$net getName] is driven by a port and is left to the port's driver"
+    return
+  }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size] && $size < 16} {
@@ -113,8 +178,8 @@ set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack
   -group_path_count 100000 -endpoint_path_count 1]]
 
 set misses [hold_misses]
-if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0} {
-  utl::info FLW 84 "no hold, setup or electrical misses on the routed wires: the routed database is kept as it is"
+if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0 && [dict size $partial] == 0} {
+  utl::info FLW 84 "no hold, setup, electrical or annotation misses on the routed wires: the routed database is kept as it is"
   write_db build/flow/5_4_eco.odb
   exit
 }
@@ -197,6 +262,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name net} $partial {
+  dict set touched $name $net
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -273,6 +341,10 @@ check_placement -verbose
 write_db build/flow/5_4_eco.odb
 
 read_routed_parasitics 5_4_eco
+set partial [partly_annotated_nets]
+if {[dict size $partial] > 0} {
+  utl::warn FLW 13 "[dict size $partial] nets still with a partly annotated network after the ECO: [join [dict keys $partial]]"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

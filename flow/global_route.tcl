@@ -91,4 +91,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# SRAM clock leads on the global routes, over the mean arrival at the clk registers, so that
+# a run can be judged here before detailed routing (make check-targets judges the routed ones)
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins -rise_clock clk] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+foreach sram [sram_instances] {
+  set arrival [get_property [get_pins [$sram getName]/A_CLK] arrival_max_rise]
+  utl::info FLW 4 [format "%s clock lead %.3f ns on the global routes (%d clk registers)" \
+    [$sram getName] [expr {$total / $count - $arrival}] $count]
+}
+
 write_db build/flow/5_1_grt.odb
