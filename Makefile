@@ -5,6 +5,8 @@ SHELL := bash
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
+# extra arguments of the sign-off runs, such as --record or --release
+SIGNOFF_ARGS ?=
 # scan-inserted cell area of the frozen netlist, from which the outline is derived
 CELL_AREA ?= 956165
 export NUM_CORES FLOW_HOME CELL_AREA
@@ -171,7 +173,7 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails
 	SCAN_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_chains.tcl
 	scripts/scan_shift.sh 6_final
-	signoff run signoff/rake.toml
+	signoff run signoff/rake.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-final
 
 clean-flow:

@@ -33,4 +33,4 @@ check-outline-fails: $(FLOW)/6_final.odb $(FLOW)/7_final_outline.odb
 # the final outline's own checks and sign-off, after the base's
 signoff-final: $(FLOW)/7_final_outline.gds
 	$(MAKE) --no-print-directory check-outline check-outline-fails
-	signoff run signoff/rake.toml -D variant=final
+	signoff run signoff/rake.toml -D variant=final $(SIGNOFF_ARGS)
