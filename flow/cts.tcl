@@ -475,7 +475,7 @@ proc build_sram_branch {sram index target} {
     set master [[ord::get_db] findMaster $::sram_clock_buffer]
     set macro_box [$sram getBBox]
     set gap [expr {round(($::sram_halo + $::sram_buffer_offset) * $dbu)}]
-    if {[$a_box yCenter] > [$macro_box yCenter]} {
+    if {[$a_box yCenter] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
       set y [expr {[$macro_box yMax] + $gap}]
     } else {
       set y [expr {[$macro_box yMin] - $gap - [$master getHeight]}]
