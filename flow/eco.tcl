@@ -108,18 +108,33 @@ proc setup_slack {pin} {
 # within a margin of their limit are strengthened too. Clock nets are taken only when they
 # miss, since a stronger clock driver moves the tree's arrivals.
 set electrical_margin 0.1
+# The report lists pins by slack, and its time grows with the square of the count (10,000
+# pins took 25 s, all 173,143 about ten minutes), so it is read in part: as far as a slack
+# that no pin within the margin of the largest limit can have, or the stage stops.
+set electrical_rows 3000
 proc electrical_nets {} {
   set nets [dict create]
   set text [sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -max_count 100000 -digits 5
+    report_check_types -max_slew -max_capacitance -max_count $::electrical_rows -digits 5
     sta::redirect_string_end]
   set rows 0
+  set section ""
+  set sections [dict create]
   foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)\s*$} $line -> section]} {
+      dict set sections $section [list 0 0.0 0.0]
+      continue
+    }
     # pin, limit, value, slack and (MET) or (VIOLATED)
     if {![regexp {^\s*(\S+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+(-?[0-9.eE+-]+)\s+\((MET|VIOLATED)\)} \
         $line -> pin limit value slack state]} {
       continue
     }
+    if {$section eq ""} {
+      utl::error FLW 10 "slew or capacitance row outside a section: $line"
+    }
+    lassign [dict get $sections $section] count largest last
+    dict set sections $section [list [incr count] [expr {max($largest, $limit)}] $slack]
     incr rows
     set violated [expr {$state eq "VIOLATED"}]
     if {!$violated && $value < (1.0 - $::electrical_margin) * $limit} {
@@ -140,8 +155,15 @@ proc electrical_nets {} {
     }
     dict set nets [$net getName] $net
   }
-  if {$rows == 0} {
-    utl::error FLW 5 "no slew or capacitance check read from report_check_types"
+  foreach section {slew capacitance} {
+    if {![dict exists $sections $section] || [lindex [dict get $sections $section] 0] == 0} {
+      utl::error FLW 5 "no $section check read from report_check_types"
+    }
+    lassign [dict get $sections $section] count largest last
+    if {$count >= $::electrical_rows && $last <= $::electrical_margin * $largest} {
+      utl::error FLW 11 [format "%d %s rows read, and the last, at a slack of %g, may still be within the margin" \
+        $count $section $last]
+    }
   }
   utl::info FLW 6 [format "%d slew and capacitance checks read, %d nets over or within %.0f%% of a limit" \
     $rows [dict size $nets] [expr {100 * $::electrical_margin}]]
