@@ -364,6 +364,7 @@ write_db build/flow/5_4_eco.odb
 
 read_routed_parasitics 5_4_eco
 set partial [partly_annotated_nets]
+utl::info FLW 12 "[dict size $partial] nets with a partly annotated network after the ECO"
 if {[dict size $partial] > 0} {
   utl::warn FLW 13 "[dict size $partial] nets still with a partly annotated network after the ECO: [join [dict keys $partial]]"
 }
