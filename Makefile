@@ -173,6 +173,8 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails
 	SCAN_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_chains.tcl
 	scripts/scan_shift.sh 6_final
+	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh 6_final > $(FLOW)/logs/shift_broken_final.log
+	grep '^SCAN CHAIN 5 FAIL' $(FLOW)/logs/shift_broken_final.log
 	signoff run signoff/rake.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory signoff-final
 

@@ -108,8 +108,9 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
      - minor
      - ``NUM_FINGERS`` is set from the placed count, and the SRAM clock pins lead the registers by
        about 0.5 ns to meet hold at the SRAM inputs.
-     - runs 01 to 03 (placed count, ``NUM_FINGERS`` set to 6); hold at the SRAM inputs after the
-       clock tree, planned
+     - runs 01 to 03 (placed count, ``NUM_FINGERS`` set to 6); run 13: SRAM clock leads of 0.433
+       to 0.654 ns after routing (``make check-targets``), and hold met at the SRAM inputs in
+       sign-off
    * - R2-1
      - After a reset of ``clk`` alone the pair numbers restarted from zero in mid-traffic. Each
        finger counted its first pair after the reset as pair 0, and fingers with different skews

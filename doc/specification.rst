@@ -444,7 +444,8 @@ Sizing
 The requirement counts cells as placed. Placement adds tie cells for the constant SRAM inputs,
 port buffers and the buffer trees that the fanout limit of 8 requires, and the clock tree and hold
 repair add more later. Each finger adds a lane, an SRAM with its tie cells and its share of the
-release state. ``NUM_FINGERS`` is set within 6 to 10 so that the placed count comes nearest 31,000.
+release state. ``NUM_FINGERS`` is set within 6 to 10 so that the placed count comes nearest the
+requirements' estimate of about 31,000.
 
 The planning estimates were far below what the function needs. The release alone holds 960
 pair-number bits and 1,536 row marks at six fingers, and every flip-flop becomes a scan flop. At
@@ -452,3 +453,16 @@ eight fingers the first netlist had 80,699 cells and placed at 97,975 (run 01 in
 the units were reduced at equal function, six fingers synthesise to 48,662 cells and place at
 59,121 (run 03; 60,349 in run 04 after the timing fixes), so ``NUM_FINGERS`` is 6, the value nearest the planned count. The floorplan then
 holds six SRAMs.
+
+The requirements call every cell figure an estimate, so the planned size is corrected to the
+measured one: **about 76,000 placed cells** at six fingers. Run 13, the closing run, placed
+75,992 standard cells (SRAMs and fill aside): the synthesised netlist with every flip-flop a scan
+flop, port and repair buffers, the clock tree, hold cells, antenna diodes, and 928 spare cells
+with their ties (75,064 without the spares). What dominates it is state: the release holds 960
+pair-number bits and 1,536 row marks at six fingers with the lookup, skip and retirement logic
+around them, the channel estimator keeps per-finger accumulators, and the 9,650 flip-flops each
+take a scan flop, while the fanout limit of 8 adds buffer trees to every wide enable and select.
+Three attempts approached the estimate without cutting function: the release rebuilt around
+absolute row marks and clock-gated state (run 02), the datapath units reduced at equal function
+(run 03), and the lowest finger count that the requirements accept (runs 02 to 04). None came
+near 31,000, and nothing is padded to reach a figure.

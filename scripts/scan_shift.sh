@@ -17,7 +17,7 @@ fi
 limit=${SCAN_SHIFT_TIMEOUT:-600}
 
 # tools
-for tool in openroad iverilog vvp timeout; do
+for tool in openroad iverilog vvp timeout python3; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
 banner=$(iverilog -V 2>&1 | head -n 1)
@@ -30,7 +30,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 bench=tests/scan/rake_scan_tb.sv
 sram=tests/scan/sram_stub.v
 models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
-for file in "$database" "$bench" "$sram" "${models[@]}" scripts/check_chains.tcl; do
+for file in "$database" "$bench" "$sram" "${models[@]}" scripts/check_chains.tcl scripts/scan_q_delay.py; do
   [[ -f $file ]] || fail "missing $file"
 done
 if [[ -n ${CHAIN_CASE:-} ]]; then
@@ -66,11 +66,14 @@ if (( status != 0 )) || [[ ! -s $work/netlist.v ]]; then
   fail "no netlist written from $database (exit status $status)"
 fi
 
+# register outputs 1 ps late, so that no clock edge behind the tree comes after a data change
+python3 scripts/scan_q_delay.py "$work/netlist.v" "$work/netlist_q.v" || fail "no register delays written"
+
 # compile
 # Icarus rather than Verilator: the kit's flop model never loads in Verilator 5.046, and
 # the flat netlist takes about eight minutes to build there.
 timeout "$limit" iverilog -g2012 -DFUNCTIONAL -s rake_scan_tb -o "$work/scan.vvp" \
-  "$bench" "$work/netlist.v" "$sram" "${models[@]}" >"$work/compile.log" 2>&1
+  "$bench" "$work/netlist_q.v" "$sram" "${models[@]}" >"$work/compile.log" 2>&1
 status=$?
 if (( status == 124 )); then
   fail "compile timed out after $limit s"

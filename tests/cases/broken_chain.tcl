@@ -2,24 +2,39 @@
 # first stage and one flop takes SCE from test_mode
 set block [ord::get_db_block]
 
-# the flop at a position of a chain, passing the buffers between the port and the chain
+# the flop at a position of a chain: the scan input reached from the port or from the flop
+# before, through the buffers and, in the routed design, the hold delay cells between them,
+# searched breadth first since a flop's output may also feed buffers of functional loads
+proc next_scan_flop {net} {
+  set nets [list $net]
+  for {set hop 0} {$hop < 8 && [llength $nets]} {incr hop} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SCD"} {
+          return $inst
+        }
+        if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+
 proc chain_flop {index position} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
   for {set step 0} {$step <= $position} {incr step} {
-    set flop ""
-    for {set hop 0} {$flop eq "" && $hop < 4} {incr hop} {
-      set buffer ""
-      foreach term [$net getITerms] {
-        if {[[$term getMTerm] getName] eq "SCD"} {
-          set flop [$term getInst]
-        } elseif {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
-          set buffer [$term getInst]
-        }
-      }
-      if {$flop eq "" && $buffer ne ""} {
-        set net [[$buffer findITerm X] getNet]
-      }
-    }
+    set flop [next_scan_flop $net]
     if {$flop eq ""} {
       error "chain $index has no flop at position $step"
     }
