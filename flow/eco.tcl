@@ -131,7 +131,7 @@ proc electrical_nets {} {
       continue
     }
     if {$section eq ""} {
-      utl::error FLW 10 "slew or capacitance row outside a section: $line"
+      utl::error FLW 14 "slew or capacitance row outside a section: $line"
     }
     lassign [dict get $sections $section] count largest last
     dict set sections $section [list [incr count] [expr {max($largest, $limit)}] $slack]
@@ -161,7 +161,7 @@ proc electrical_nets {} {
     }
     lassign [dict get $sections $section] count largest last
     if {$count >= $::electrical_rows && $last <= $::electrical_margin * $largest} {
-      utl::error FLW 11 [format "%d %s rows read, and the last, at a slack of %g, may still be within the margin" \
+      utl::error FLW 15 [format "%d %s rows read, and the last, at a slack of %g, may still be within the margin" \
         $count $section $last]
     }
   }

@@ -128,10 +128,46 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 if {[string is double -strict $cell_area]} {
   set utilisation [expr {($cell_area + $sram_area) / $core_area}]
   judge [expr {abs($utilisation - $target_utilisation) <= 0.005}] \
-    [format "final core %.0f um2 holds %.0f um2 of cells and %.0f um2 of SRAMs at %.2f%% (%.0f%% within 0.5 points)" \
+    [format "final core %.0f um2 holds %.0f um2 of the frozen netlist's cells with scan and %.0f um2 of SRAMs at %.2f%% (%.0f%% within 0.5 points)" \
       $core_area $cell_area $sram_area [expr {100 * $utilisation}] [expr {100 * $target_utilisation}]]
 } else {
   judge 0 "final core utilisation cannot be measured: CELL_AREA is '$cell_area', not an area in um2"
+}
+
+# The outline was derived from the frozen netlist's area, which the line above holds. The
+# delivered netlist's scan-inserted area, as the floorplan stage measured it (FLW-0010), gives
+# the starting utilisation of the design itself. A miss that signoff/pending lists is printed
+# as pending, with the row's reason, and is not counted as a failure.
+set delivered ""
+if {[catch {
+  set log [open build/flow/logs/2_1_floorplan.log]
+  regexp {FLW-0010\] netlist [0-9.]+ um2, with scan ([0-9.]+) um2} [read $log] -> delivered
+  close $log
+} message]} {
+  judge 0 "starting utilisation cannot be measured: $message"
+} elseif {$delivered eq ""} {
+  judge 0 "starting utilisation cannot be measured: no FLW-0010 line in the floorplan log"
+} else {
+  set utilisation [expr {($delivered + $sram_area) / $core_area}]
+  set text [format "final core %.0f um2 holds %.0f um2 of the delivered netlist's cells with scan and %.0f um2 of SRAMs at %.2f%% (%.0f%% within 0.5 points)" \
+    $core_area $delivered $sram_area [expr {100 * $utilisation}] [expr {100 * $target_utilisation}]]
+  set row ""
+  if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    foreach line [split [read $pending] \n] {
+      if {[string match "starting-utilisation *" $line]} {
+        set row [string trim [string range $line [string length starting-utilisation] end]]
+      }
+    }
+    close $pending
+  }
+  if {abs($utilisation - $target_utilisation) <= 0.005} {
+    judge 1 $text
+  } elseif {$row ne ""} {
+    puts "PENDING: $text; signoff/pending: $row"
+  } else {
+    judge 0 $text
+  }
 }
 puts [format "INFO: placed cells and SRAMs %.0f um2, %.2f%% of the final core (fill left out)" \
   $placed_area [expr {100 * $placed_area / $core_area}]]
