@@ -170,7 +170,8 @@ early: $(FLOW)/3_4_scan_chains.odb
 # every result from a clean checkout: the layout, the project's own checks on it and the
 # sign-off run; outside CI, it takes hours
 signoff: $(FLOW)/6_final.gds
-	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails
+	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails \
+		views-base check-views check-views-fails
 	SCAN_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_chains.tcl
 	scripts/scan_shift.sh 6_final
 	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh 6_final > $(FLOW)/logs/shift_broken_final.log

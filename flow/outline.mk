@@ -32,5 +32,5 @@ check-outline-fails: $(FLOW)/6_final.odb $(FLOW)/7_final_outline.odb
 
 # the final outline's own checks and sign-off, after the base's
 signoff-final: $(FLOW)/7_final_outline.gds
-	$(MAKE) --no-print-directory check-outline check-outline-fails
+	$(MAKE) --no-print-directory check-outline check-outline-fails views-final check-views-final
 	signoff run signoff/rake.toml -D variant=final $(SIGNOFF_ARGS)

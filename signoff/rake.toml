@@ -1,4 +1,4 @@
-include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml", "signoff/rake.supply-$supply.toml"]
+include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml", "signoff/rake.supply-$supply.toml", "signoff/rake.views.toml"]
 design = "design.json"
 
 [vars]
