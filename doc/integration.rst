@@ -7,8 +7,8 @@ outline then replaces it, cut at the line of the strip along the north edge. Bot
 the same cell name, the same ports and the same pins on the west, south and east edges, so the
 top swaps one set of views for the other without changing its netlist.
 
-Figures marked *run 09* were measured on the layout of run 09 and are renewed from the
-closing run, whose views are the ones delivered.
+Figures marked *run 13* were measured on the layout of run 13, the closing run, whose views are
+the ones delivered.
 
 Clocks
 ------
@@ -36,10 +36,12 @@ No port runs on a divided clock. In shift mode the chip's test controller drives
 
 Each clock has its own tree inside the block, rooted at its pin. The timing models give the
 insertion delay from the pin to the registers as clock tree paths, which the top balances its own
-registers against. The earliest sinks of ``clk`` are the SRAM clock pins, which the block clocks
-about 0.5 ns ahead of its registers.
+registers against. The table gives the rising edge at the register and SRAM clock pins without
+derates, counted from the clock pin as in the models. The earliest sinks of ``clk`` are the SRAM
+clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
+by 0.41 to 0.62 ns at the slow corner and by 0.19 to 0.27 ns at the fast corner.
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 09*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 13*)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -48,13 +50,13 @@ about 0.5 ns ahead of its registers.
      - typical
      - fast
    * - ``clk``
-     - 1.51 to 2.64
-     - 0.99 to 1.75
-     - 0.70 to 1.21
+     - 1.52 to 2.54
+     - 0.99 to 1.68
+     - 0.69 to 1.21
    * - ``hclk``
-     - 1.26 to 1.54
-     - 0.81 to 0.99
-     - 0.55 to 0.68
+     - 1.33 to 1.71
+     - 0.86 to 1.09
+     - 0.59 to 0.75
 
 Resets
 ------
@@ -83,7 +85,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 09*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 13*)
    :header-rows: 1
    :widths: 14 30 8 12 18 18
 
@@ -97,37 +99,38 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.36
-     - 0.10
+     - 0.26
+     - 0.12
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.75
-     - 0.13
+     - 0.66
+     - 0.11
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.32
-     - 0.02
+     - 0.25
+     - 0.05
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.93
-     - 0.22
+     - 1.83
+     - 0.24
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.21
-     - 0.21
+     - 1.58
+     - 0.27
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
-measured with OpenSTA on the routed database and the extraction of the block's routed timing,
-which differs from sign-off's own extraction by a few picoseconds. The AHB inputs have the least
-hold margin (``ahb_addr``) and the AHB read data the least setup margin.
+measured with OpenSTA on the routed database and sign-off's extraction, one corner at a time, and
+equal those of sign-off's timing reports. The AHB inputs have the least hold margin
+(``ahb_wdata``) and the AHB read data the least setup margin, 0.01 ns below the despreader
+inputs (``desp_data``).
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -145,13 +148,14 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 12 measured 0.114% on ``VDD`` and 0.115% on ``VSS`` at 82.5 mW (typical
+TopMetal1 pins. Run 13 measured 0.147% on ``VDD`` and 0.115% on ``VSS`` at 82.4 mW (typical
 corner, sustained workload), with every strap held at the supply along its whole length. That
 assumption holds only where the chip's TopMetal2 stripes cross every strap at a pitch near the
 block's own. Fed instead only where a chip grid of one ``VDD`` and one ``VSS`` TopMetal2 stripe
-every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), the same run measured
-0.122% and 0.127%. The drop of the chip's grid down to the straps adds to the block's, so the
-chip divides its budget between its grid and this level.
+every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), run 12 measured
+0.122% and 0.127%, against 0.114% and 0.115% with the straps held along their length at 82.5 mW.
+The drop of the chip's grid down to the straps adds to the block's, so the chip divides its
+budget between its grid and this level.
 
 Scan
 ----
@@ -289,17 +293,20 @@ every clock-to-output table then counted the 20 fF of the constraints twice (0.0
 functional constraints, and compares every port's slack with that of the routed block with its
 own parasitics at the same corner. Without derates on either side, each input setup, input hold
 and clock to output must agree within 25 ps, which covers the slew at the first cell behind a
-port. Every port meets it at every corner. The clock of a model arrives about 10 ps later than
-the block's, because the model times the wire from the clock pin to the first tree buffer from
-a ramp at the pin (6 ps of wire delay and a slower edge at that buffer at the slow corner),
-where the block's driving cell takes that wire into its own delay. Input setup therefore
-differs upwards, and input hold and clock to output downwards. ``make check-views-fails`` runs
-the same check on two damaged copies of the slow model, one with the setup at ``desp_valid``
-cut by 0.3 ns and one with the clock to output at ``desp_ready`` 0.094 ns late, and passes only
-if the check reports both ports. A negative difference in the table is pessimistic for setup at
-the top.
+port. Every port meets it at the typical and fast corners. At the slow corner the ``hclk`` ports
+exceed it by up to 4.5 ps (41 of the 45 inputs and 33 of the 35 outputs). The clock of a model
+arrives later than the block's, by about 17 ps on ``clk`` and 26 ps on ``hclk`` at the slow
+corner, because the model times the wires from the clock pin to the first tree buffers from a
+ramp at the pin (8 to 38 ps of wire delay at the slow corner, the most on ``hclk``, and slower
+edges at those buffers), where the block's driving cell takes those wires into its own delay.
+Input setup therefore differs upwards and input hold downwards, except at ``ahb_wdata[12]``
+(-0.007 ns and +0.009 ns at the slow corner), and clock to output differs downwards.
+``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
+the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
+0.094 ns late, and passes only if the check reports both ports. A negative difference in the
+table is pessimistic for setup at the top.
 
-.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 09*)
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 13*, base outline)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -309,20 +316,20 @@ the top.
      - Clock to output
      - With derates, worst
    * - slow
-     - +0.002 to +0.024
-     - -0.024 to -0.002
-     - -0.020 to -0.009
-     - +0.24 setup, +0.16 hold
+     - -0.007 to +0.029
+     - -0.029 to +0.009
+     - -0.026 to -0.016
+     - +0.25 setup, +0.14 hold
    * - typical
-     - +0.002 to +0.018
-     - -0.018 to -0.002
-     - -0.018 to -0.008
-     - +0.15 setup, +0.10 hold
+     - -0.005 to +0.024
+     - -0.024 to +0.007
+     - -0.024 to -0.014
+     - +0.16 setup, +0.09 hold
    * - fast
-     - +0.005 to +0.016
-     - -0.016 to -0.005
-     - -0.016 to -0.009
-     - +0.11 setup, +0.06 hold
+     - -0.004 to +0.020
+     - -0.020 to +0.002
+     - -0.020 to -0.015
+     - +0.11 setup, +0.05 hold
 
 Known limits
 ------------
@@ -333,7 +340,7 @@ Known limits
   The top must keep that margin at the block's inputs. On clock to output the top's own derate
   of the model's arc stands in for the block's.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
-  different length (``ahb_rdata``), the earliest arrival is up to 4.6 ns (slow corner) and
+  different length (``ahb_rdata``), the earliest arrival is up to 4.8 ns (slow corner) and
   1.6 ns (fast corner) before the model's, so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
