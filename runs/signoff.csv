@@ -1,31 +1,31 @@
 name,figure,value
 rake,bench_accepted_pairs_per_cycle,1
 rake,bench_latency_cycles,16
-rake,cell_area_um2,1.33124e+06
+rake,cell_area_um2,1.33108e+06
 rake,core_area_um2,3.20316e+06
 rake,die_area_um2,3.28357e+06
 rake,excepted_endpoints,18764
 rake,exceptions,10
-rake,hold_slack_ns,0.000703
+rake,hold_slack_ns,0.037215
 rake,max_delays_ns,7.233
 rake,period_ns,7.233
-rake,power_mw,82.4991
-rake,setup_slack_ns,0.053926
+rake,power_mw,82.4254
+rake,setup_slack_ns,0.045516
 rake,synth_cells,59929
 rake,timed_endpoints,57729
-rake,wire_length_um,4.76328e+06
+rake,wire_length_um,4.75796e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.21286e+06
+rake-final,cell_area_um2,1.33108e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
-rake-final,excepted_endpoints,16940
+rake-final,excepted_endpoints,18764
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.002962
+rake-final,hold_slack_ns,0.037215
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,77.7901
-rake-final,setup_slack_ns,-0.108857
-rake-final,synth_cells,55075
-rake-final,timed_endpoints,53140
-rake-final,wire_length_um,3.95905e+06
+rake-final,power_mw,82.4254
+rake-final,setup_slack_ns,0.045516
+rake-final,synth_cells,59929
+rake-final,timed_endpoints,57729
+rake-final,wire_length_um,4.75796e+06
