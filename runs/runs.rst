@@ -130,3 +130,12 @@ are beside this file.
      - 0
      - router 0; KLayout 0 (862 rules), LVS clean
      - 1,331,242 um2, 76,011 placed cells (928 of them spares), 6 SRAMs
+   * - 13
+     - a816072 to f238387, brought forward before the stages that changed (closing run)
+     - GDS by ``make signoff``; both outlines signed off, SIGNOFF PASS
+     - +0.046 (sign-off)
+     - 0
+     - +0.037 (fast)
+     - 0
+     - router 0; KLayout 0 (862 rules), LVS clean
+     - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs
