@@ -152,8 +152,8 @@ TopMetal1 pins. Run 13 measured 0.147% on ``VDD`` and 0.115% on ``VSS`` at 82.4 
 corner, sustained workload), with every strap held at the supply along its whole length. That
 assumption holds only where the chip's TopMetal2 stripes cross every strap at a pitch near the
 block's own. Fed instead only where a chip grid of one ``VDD`` and one ``VSS`` TopMetal2 stripe
-every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), run 12 measured
-0.122% and 0.127%, against 0.114% and 0.115% with the straps held along their length at 82.5 mW.
+every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), run 13 measured
+0.155% and 0.127%. The highest drop on ``VDD`` lies at an output buffer beside finger 3's SRAM.
 The drop of the chip's grid down to the straps adds to the block's, so the chip divides its
 budget between its grid and this level.
 

@@ -190,7 +190,15 @@ release runs below.
 Release runs
 ------------
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/rake.toml --release`` and ``signoff run signoff/rake.toml -D variant=final
+--release`` were run on the same build at commit 013898b, with the committed views included::
+
+    SIGNOFF PASS rake: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS rake-final: 32 passed; not applicable: levels, faults
+
+Lock, rebuilt views and record (every recorded figure within 2% of runs/signoff.csv) passed in
+both. The IR drop fed where a chip TopMetal2 grid of 200 um pitch crosses the straps (``-D
+supply=tm2 --only power,ir``) was also measured on run 13: 0.155% on VDD and 0.127% on VSS.
 
 Not checked or open
 -------------------
@@ -199,7 +207,6 @@ Not checked or open
   and reports N/A. ``signoff lock`` passes in the main checkout.
 * ``make signoff`` did not run end to end: its steps after the scan shift were run by hand on the
   same build, as described above.
-* The IR drop with feeds at a chip TopMetal2 grid's crossings was not repeated on run 13.
 * ``make check-views`` fails at the slow corner on the hclk ports (26 to 29 ps against the
   model tolerance of 25 ps). The hclk pin net runs about 1 mm unbuffered from the pin to the
   tree's root buffer, and the model times that wire differently from the block with its driving

@@ -19,7 +19,9 @@ cut from the same database by `make outline`, prints `SIGNOFF PASS` with
 scan shift simulation of the routed netlist, whose fix is described in the record; the steps
 after it were run by hand on the same build. Two of the project's own figures stay open and
 stand in [signoff/pending](signoff/pending) with their causes: the starting utilisation and the
-timing models' agreement at the `hclk` ports at the slow corner.
+timing models' agreement at the `hclk` ports at the slow corner. With the committed views
+included, `signoff run ... --release` prints `SIGNOFF PASS` on both outlines of run 13 (lock,
+rebuilt views and record included).
 
 | Target (the specification's) | Base outline | Final outline | Run |
 |---|---|---|---|
@@ -38,7 +40,7 @@ timing models' agreement at the `hclk` ports at the slow corner.
 | base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) | run 13 |
 | SRAM clocks about 0.5 ns ahead of the registers | 0.433 to 0.654 ns after routing (window 0.3 to 0.7 ns) | same | `make check-targets`, run 13 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip | run 13 |
-| static IR drop 2% per rail | 0.147% (VDD) and 0.115% (VSS) fed at the TopMetal1 pin shapes, 82.4 mW at typical on `test=workload`; 0.122% and 0.127% fed where a chip TopMetal2 grid of 200 um pitch crosses the straps (run 12) | 0.147% and 0.115% | runs 13, 12 |
+| static IR drop 2% per rail | 0.147% (VDD) and 0.115% (VSS) fed at the TopMetal1 pin shapes, 82.4 mW at typical on `test=workload`; 0.155% and 0.127% fed where a chip TopMetal2 grid of 200 um pitch crosses the straps | 0.147% and 0.115% | run 13 |
 | DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | run 13 |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | run 13 |
 
