@@ -104,8 +104,9 @@ Open, each with its row in [signoff/pending](signoff/pending):
   to 29 ps off the routed block against a tolerance of 25 ps, because the `hclk` pin net runs
   about 1 mm unbuffered to the tree's root. A buffer at the clock pin, in the tree stage, is
   the fix.
-- Release 1.0 waits for one uninterrupted `make signoff` from a clean checkout at the release
-  commit.
+
+Release 1.0 is not declared yet. It waits for one uninterrupted `make signoff` from a clean
+checkout at the release commit, whose figures must match this file.
 
 ## Tools
 
