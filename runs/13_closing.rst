@@ -212,3 +212,10 @@ Not checked or open
   tree's root buffer, and the model times that wire differently from the block with its driving
   cell. It is listed in signoff/pending; a buffer at the clock pin is the fix.
 * The starting utilisation stays at 57.8% against 55% (pending).
+* A trial of a ``sg13g2_buf_16`` beside each clock pin (branch ``clock-pin-buffers``), run from
+  run 13's placed database to global route only, shortened the pin nets to about 25 um (clk) and
+  18 um (hclk) from 598 and 1,037 um. It also changed the global route of
+  ``clknet_4_15__leaf_clk``, an unrepeated leaf net of about 760 um that feeds the SRAM branch of
+  fingers 4 and 5 and lanes 4 and 5. That net took a 0.39 ns detour (0.19 ns in run 13), so the
+  leads of fingers 4 and 5 fell to 0.15 ns and the setup TNS at global route rose from -3.56 to
+  -11.25 ns. The trial was not adopted. That leaf net needs a repeater or a nearer copy first.
