@@ -139,3 +139,12 @@ are beside this file.
      - 0
      - router 0; KLayout 0 (862 rules), LVS clean
      - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs
+   * - 14
+     - 72d348a (release 1.0; ``make signoff`` from a clean checkout, one uninterrupted run)
+     - GDS by ``make signoff``; both outlines signed off with ``--release``, SIGNOFF PASS
+     - +0.046 (sign-off), every sign-off figure equal to run 13's
+     - 0
+     - +0.037 (fast)
+     - 0
+     - router 0; KLayout 0 (862 rules), LVS clean
+     - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs

@@ -21,28 +21,29 @@ after it were run by hand on the same build. Two of the project's own figures st
 stand in [signoff/pending](signoff/pending) with their causes: the starting utilisation and the
 timing models' agreement at the `hclk` ports at the slow corner. With the committed views
 included, `signoff run ... --release` prints `SIGNOFF PASS` on both outlines of run 13 (lock,
-rebuilt views and record included).
+rebuilt views and record included). Release 1.0 is commit 72d348a: run 14, one uninterrupted
+`make signoff` from a clean checkout of it, reproduced every sign-off figure of run 13 (below).
 
 | Target (the specification's) | Base outline | Final outline | Run |
 |---|---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.046 ns | met, +0.046 ns | run 13 |
-| hold at the slow and fast corners (func) | met, +0.058 ns (slow) and +0.037 ns (fast, an SRAM address input) | same | run 13 |
-| `shift` mode 25 MHz | met; setup +3.08 ns, hold +0.048 ns | same | run 13 |
-| port budgets and skew at port registers | met; port register skew at most 0.17 ns (`clk`) and 0.20 ns (`hclk`) against 0.5 ns | same | run 13 |
-| clock pin slew | 64.5 ps, 0 of 9,650 clock pins over 150 ps | same | run 13 |
-| slew and capacitance limits | met; worst 52.96 fF at an SRAM output against 64 fF | same | run 13 |
-| placed cells: about 31,000 estimated, corrected to about 76,000 (doc/specification.rst, Sizing) | 75,992 with the tree and repair, of which 928 are spares and their ties, at `NUM_FINGERS` = 6 | same cells | run 13 |
-| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | | bench `test=workload`, run 13 |
-| latency to `comb_valid`, at most 16 cycles | 16 | | bench `test=workload`, run 13 |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.046 ns | met, +0.046 ns | runs 13 and 14 |
+| hold at the slow and fast corners (func) | met, +0.058 ns (slow) and +0.037 ns (fast, an SRAM address input) | same | runs 13 and 14 |
+| `shift` mode 25 MHz | met; setup +3.08 ns, hold +0.048 ns | same | runs 13 and 14 |
+| port budgets and skew at port registers | met; port register skew at most 0.17 ns (`clk`) and 0.20 ns (`hclk`) against 0.5 ns | same | runs 13 and 14 |
+| clock pin slew | 64.5 ps, 0 of 9,650 clock pins over 150 ps | same | runs 13 and 14 |
+| slew and capacitance limits | met; worst 52.96 fF at an SRAM output against 64 fF | same | runs 13 and 14 |
+| placed cells: about 31,000 estimated, corrected to about 76,000 (doc/specification.rst, Sizing) | 75,992 with the tree and repair, of which 928 are spares and their ties, at `NUM_FINGERS` = 6 | same cells | runs 13 and 14 |
+| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | | bench `test=workload`, runs 13 and 14 |
+| latency to `comb_valid`, at most 16 cycles | 16 | | bench `test=workload`, runs 13 and 14 |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (hold of review row R2-6) | | bench `test=skew510` |
 | a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs; `desp_ready` low at most 8,361 cycles against the specification's 8,600 | | bench `test=finger_silent`, `test=disable_lag511` |
-| 55% starting utilisation of the final core | 54.8% at the RTL freeze; 57.8% with the delivered RTL, pending | | doc/floorplan.rst, `make check-outline`, run 13 |
-| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) | run 13 |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.433 to 0.654 ns after routing (window 0.3 to 0.7 ns) | same | `make check-targets`, run 13 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip | run 13 |
-| static IR drop 2% per rail | 0.147% (VDD) and 0.115% (VSS) fed at the TopMetal1 pin shapes, 82.4 mW at typical on `test=workload`; 0.155% and 0.127% fed where a chip TopMetal2 grid of 200 um pitch crosses the straps | 0.147% and 0.115% | run 13 |
-| DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | run 13 |
-| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | run 13 |
+| 55% starting utilisation of the final core | 54.8% at the RTL freeze; 57.8% with the delivered RTL, pending | | doc/floorplan.rst, `make check-outline`, runs 13 and 14 |
+| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) | runs 13 and 14 |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.433 to 0.654 ns after routing (window 0.3 to 0.7 ns) | same | `make check-targets`, runs 13 and 14 |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip | runs 13 and 14 |
+| static IR drop 2% per rail | 0.147% (VDD) and 0.115% (VSS) fed at the TopMetal1 pin shapes, 82.4 mW at typical on `test=workload`; 0.155% and 0.127% fed where a chip TopMetal2 grid of 200 um pitch crosses the straps | 0.147% and 0.115% | runs 13 and 14; the TopMetal2 feed run 13 only |
+| DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | runs 13 and 14 |
+| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | runs 13 and 14 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided. The
 worst setup and hold path of each clock and mode are in
@@ -105,8 +106,13 @@ Open, each with its row in [signoff/pending](signoff/pending):
   about 1 mm unbuffered to the tree's root. A buffer at the clock pin, in the tree stage, is
   the fix.
 
-Release 1.0 is not declared yet. It waits for one uninterrupted `make signoff` from a clean
-checkout at the release commit, whose figures must match this file.
+**Release 1.0 is commit 72d348a.** Run 14 was `make signoff NUM_CORES=7
+SIGNOFF_ARGS=--release` from a fresh clone of that commit with an empty build folder, in one
+uninterrupted run of 3 hours 37 minutes. It printed `SIGNOFF PASS` on both outlines with
+`--release` (31 and 32 checks passed, lock, rebuilt views and record included), and every
+figure of both sign-off reports equals run 13's, which this file quotes, apart from the RTL
+simulation's own run time ([runs/14_release.rst](runs/14_release.rst)). The two rows above stay
+open in that release.
 
 ## Tools
 
