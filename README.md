@@ -103,8 +103,12 @@ Open, each with its row in [signoff/pending](signoff/pending):
   RTL freeze at 54.8%, and the fix of review row R2-5 added 85,112 um2 of scan-inserted area.
 - `make check-views` prints the `hclk` ports at the slow corner as pending: their models are 26
   to 29 ps off the routed block against a tolerance of 25 ps, because the `hclk` pin net runs
-  about 1 mm unbuffered to the tree's root. A buffer at the clock pin, in the tree stage, is
-  the fix.
+  about 1 mm unbuffered to the tree's root. After the release, trials on branch `pin-buffers-2`
+  ([runs/15_pin_buffers.rst](runs/15_pin_buffers.rst)) put a buffer at each clock pin (run 15)
+  and then also moved each port buffer beside its pin after global placement (run 17): 43 of the
+  208 ports had over 100 um of pin net in run 13. In run 17 every port's model agrees with the
+  routed block within 1 ps at every corner. That is not in release 1.0, and needs its own full
+  run and release.
 
 **Release 1.0 is commit 72d348a.** Run 14 was `make signoff NUM_CORES=7
 SIGNOFF_ARGS=--release` from a fresh clone of that commit with an empty build folder, in one
