@@ -148,3 +148,30 @@ are beside this file.
      - 0
      - router 0; KLayout 0 (862 rules), LVS clean
      - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs
+   * - 15
+     - aa11a2c, branch ``pin-buffers-2`` (a buffer at each clock pin), from run 13's placement
+     - GDS; views check failed on two port nets; sign-off stopped for run 16
+     - -0.361 (global-route estimate); ECO extraction +0.03
+     - 0 on the ECO's extraction
+     - +0.02 (ECO extraction)
+     - 0
+     - router 0
+     - not measured
+   * - 16
+     - f21c916, branch ``pin-buffers-2`` (port buffers held at their pins through global placement)
+     - global route; stopped, setup worse
+     - -0.906 (global-route estimate)
+     - -11.6 (global-route estimate)
+     - not measured after routing
+     - 0
+     - not routed
+     - not measured
+   * - 17
+     - 03d3811, branch ``pin-buffers-2`` (port buffers moved to their pins after global placement)
+     - GDS; views within 1 ps; base sign-off: one hold miss at the fast corner
+     - setup met (sign-off)
+     - 0
+     - -0.0048 (fast, one scan endpoint)
+     - 0
+     - router 0
+     - not measured
