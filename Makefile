@@ -22,7 +22,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: supply-tm2 signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: area-units supply-tm2 signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -213,6 +213,10 @@ release-equiv-fails:
 	grep '^RELEASE EQUIV FAIL: skip or retirement state' $(EQUIV_CASES)/join_skips.log
 
 # each finger's release flags fed from its own pair numbers in the synthesised netlist
+# scan-inserted cell area by unit and class, reports/area_units.txt
+area-units: $(FLOW)/2_1_floorplan.odb
+	$(OPENROAD) scripts/area_units.tcl > $(FLOW)/logs/area_units.log
+
 check-lookup: $(FLOW)/1_synth.v
 	yosys -q -c scripts/check_lookup.tcl
 
