@@ -41,7 +41,7 @@ $(STAMPS)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(ORFS_NETLIST): $(call sums,$(VERILOG_FILES) design.json flow/config.mk)
+$(ORFS_NETLIST): $(call sums,$(VERILOG_FILES) design.json flow/config.mk flow/carry_trees.v)
 	mkdir -p $(FLOW)/logs
 	$(ORFS) $@ 2>&1 | tee $(FLOW)/logs/1_synth.log
 

@@ -19,6 +19,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# carry trees by adder width, in place of the Kogge-Stone trees throughout
+export SYNTH_OPERATIONS_ARGS = -extra-map $(abspath flow/carry_trees.v)
+
 SRAM_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_MASTER).lef
