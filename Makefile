@@ -9,7 +9,11 @@ PYTHON_EXE ?= python3
 SIGNOFF_ARGS ?=
 # scan-inserted cell area of the frozen netlist, from which the outline is derived
 CELL_AREA ?= 956165
-export NUM_CORES FLOW_HOME CELL_AREA
+# PIN_BUFFERS=1 puts a buffer beside each clock pin at the tree stage and moves each port
+# buffer beside its pin after global placement (doc/floorplan.rst, Pins). The default, 0,
+# builds release 1.0's placement and tree.
+PIN_BUFFERS ?= 0
+export NUM_CORES FLOW_HOME CELL_AREA PIN_BUFFERS
 
 include flow/config.mk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -36,6 +40,12 @@ sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@md5sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the switch's value, so that changing it reruns the stages that read it
+$(STAMPS)/pin_buffers: FORCE
+	@mkdir -p $(@D)
+	@echo '$(PIN_BUFFERS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE
@@ -73,6 +83,7 @@ $(eval $(call stage,5_3_route,5_2_fill.odb,detail_route))
 $(eval $(call stage,5_4_eco,5_3_route.odb,eco))
 $(eval $(call stage,6_final,5_4_eco.odb,final))
 $(FLOW)/5_4_eco.odb: $(call sums,scripts/router_wires.tcl)
+$(FLOW)/3_1_place_gp.odb $(FLOW)/4_1_cts.odb: $(STAMPS)/pin_buffers
 
 # layout stream: the routed DEF merged with the cells' and SRAMs' layouts
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is

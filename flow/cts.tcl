@@ -342,9 +342,55 @@ if {[llength $left]} {
   utl::error FLW 73 "[llength $left] clock sinks stand over $leaf_reach um from their buffer"
 }
 utl::info FLW 74 "$moved clock sinks moved to a nearer net, $centred leaf buffers centred, $cloned nets split"
+
+# buffers at the clock pins
+# A timing model times the pin net from a ramp at the pin, while the block takes that wire
+# into the delay of its driving cell, and the bare pin nets ran 598 um (clk) and 1,037 um
+# (hclk) to the tree. With PIN_BUFFERS set, a buffer beside each clock pin takes over every
+# load of the pin net.
+set pin_buffers [expr {[info exists ::env(PIN_BUFFERS)] && $::env(PIN_BUFFERS)}]
+set clock_pins {clk hclk}
+set clock_pin_buffer sg13g2_buf_16
+set dbu [$block getDbUnitsPerMicron]
+if {$pin_buffers} {
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster $clock_pin_buffer]
+  foreach name $clock_pins {
+    set port [$block findBTerm $name]
+    set pin_net [$port getNet]
+    set tree_net [odb::dbNet_create $block ${name}_buffered]
+    $tree_net setSigType CLOCK
+    foreach iterm [$pin_net getITerms] {
+      $iterm disconnect
+      $iterm connect $tree_net
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$box xCenter] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set buffer [odb::dbInst_create $block $master ${name}_pin_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm X] connect $tree_net
+  }
+  global_connect
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
+
+if {$pin_buffers} {
+  foreach name $clock_pins {
+    set buffer [$block findInst ${name}_pin_buffer]
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set input [[$buffer findITerm A] getBBox]
+    set length [expr {(abs([$input xCenter] - [$box xCenter]) + abs([$input yCenter] - [$box yCenter])) / double($dbu)}]
+    lassign [$buffer getLocation] x y
+    utl::info FLW 43 [format "%s pin buffer at %.2f, %.2f um, pin net about %.1f um" \
+      $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $length]
+  }
+}
 
 # register arrival, mean over every clk register
 set total 0.0
@@ -431,6 +477,23 @@ proc path_point {source corner target fraction} {
 
 set sram_boxes [macro_boxes]
 
+# wire from the driver of a buffer's input net, or from the pin, to the buffer
+proc input_wire {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set origin [[$driver getInst] getLocation]
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set origin [list [$box xMin] [$box yMin]]
+  }
+  return [manhattan $origin [$buffer getLocation]]
+}
+
+# With PIN_BUFFERS set, a buffer whose own input wire is longer than the repeater spacing
+# feeds no branch, because the placement estimate misses the detour that global routing may
+# give such a wire. An 808 um leaf wire took 0.39 ns more there, and the leads of fingers 4
+# and 5 fell to 0.15 ns. Only that one wire is judged, not those above it.
 proc sram_branch_source {x y target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -438,6 +501,9 @@ proc sram_branch_source {x y target} {
     set output [$buffer findITerm X]
     set net [$output getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] > $::clock_cluster_size} {
+      continue
+    }
+    if {$::pin_buffers && [input_wire $buffer] > $::sram_repeater_spacing} {
       continue
     }
     set location [$buffer getLocation]
@@ -515,6 +581,17 @@ proc build_sram_branch {sram index target} {
   $input connect $source_net
   utl::info FLW 77 [format "%s branch from %s through %d repeaters, turning at %.1f, %.1f um" [$sram getName] \
     [$source_net getName] $repeaters {*}[lmap value $corner {expr {$value / double($dbu)}}]]
+}
+
+if {$pin_buffers} {
+  set barred {}
+  foreach buffer [clk_tree_buffers] {
+    if {[input_wire $buffer] > $sram_repeater_spacing} {
+      lappend barred [$buffer getName]
+    }
+  }
+  utl::info FLW 44 [format "%d clk tree buffers with over %.0f um of input wire feed no SRAM branch: %s" \
+    [llength $barred] $sram_repeater_spacing [join $barred]]
 }
 
 set index 0
