@@ -138,6 +138,23 @@ least 40 um from its ends, so that they stay below the strip line in both outlin
      - ``slot_strobe``, ``fbi_valid``, ``fbi_bit``
      - 200 um east of the middle
 
+Global placement starts with a buffer at each port that drives logic or is driven by it (179
+ports), apart from the clocks and the scan ports, whose buffers the chain stage places at their
+pins. The placer puts each buffer where its nets are shortest, which can be far from the pin,
+and the clock pins drive the tree's root buffers directly. Release 1.0 is built that way. With
+``PIN_BUFFERS=1`` on the ``make`` command line, the flow keeps every pin net a few um long:
+
+* After global placement each port buffer, a buffer whose net joins a port to exactly one cell
+  pin, is moved to the core edge beside its pin. Repair buffers its wire into the core, and
+  legalisation takes it into a row.
+* The tree stage places an ``sg13g2_buf_16`` beside each of the ``clk`` and ``hclk`` pins,
+  which takes over every load of the pin net.
+* The tree stage takes no tree buffer whose own input wire is longer than the repeater spacing
+  of 250 um as the source of an SRAM clock branch. The wires above that buffer are not judged.
+
+The default is ``PIN_BUFFERS=0``. The value is kept in the build folder, and a change reruns
+global placement, the tree stage and every stage after them.
+
 Power grid
 ----------
 

@@ -297,10 +297,11 @@ port. Every port meets it at the typical and fast corners. At the slow corner th
 exceed it by up to 4.5 ps (41 of the 45 inputs and 33 of the 35 outputs), because the ``hclk``
 pin net runs about 1 mm unbuffered from the pin to the tree's root buffer. The check prints
 these as pending while signoff/pending lists them, up to 30 ps and on those ports alone. The
-planned fix is a buffer at each clock pin together with each port buffer beside its pin: in a
-trial after release 1.0 (run 17, not released) every port's model agreed with the routed block
-within 1 ps. The top should allow 5 ps more on the ``hclk`` ports' model arcs at the slow corner
-of release 1.0. The clock of a model
+planned fix is a buffer at each clock pin together with each port buffer beside its pin, which
+the flow builds with ``PIN_BUFFERS=1`` (floorplan document, section Pins). In a trial after
+release 1.0 (run 17, not released) every port's model agreed with the routed block within 1 ps.
+The top should allow 5 ps more on the ``hclk`` ports' model arcs at the slow corner of release
+1.0. The clock of a model
 arrives later than the block's, by about 17 ps on ``clk`` and 26 ps on ``hclk`` at the slow
 corner, because the model times the wires from the clock pin to the first tree buffers from a
 ramp at the pin (8 to 38 ps of wire delay at the slow corner, the most on ``hclk``, and slower
