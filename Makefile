@@ -11,7 +11,7 @@ SIGNOFF_ARGS ?=
 CELL_AREA ?= 956165
 # PIN_BUFFERS=1 puts a buffer beside each clock pin at the tree stage and moves each port
 # buffer beside its pin after global placement (doc/floorplan.rst, Pins). The default, 0,
-# builds release 1.0's placement and tree.
+# builds the released placement and tree.
 PIN_BUFFERS ?= 0
 export NUM_CORES FLOW_HOME CELL_AREA PIN_BUFFERS
 

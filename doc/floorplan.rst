@@ -141,7 +141,7 @@ least 40 um from its ends, so that they stay below the strip line in both outlin
 Global placement starts with a buffer at each port that drives logic or is driven by it (179
 ports), apart from the clocks and the scan ports, whose buffers the chain stage places at their
 pins. The placer puts each buffer where its nets are shortest, which can be far from the pin,
-and the clock pins drive the tree's root buffers directly. Release 1.0 is built that way. With
+and the clock pins drive the tree's root buffers directly. The releases are built that way. With
 ``PIN_BUFFERS=1`` on the ``make`` command line, the flow keeps every pin net a few um long:
 
 * After global placement each port buffer, a buffer whose net joins a port to exactly one cell

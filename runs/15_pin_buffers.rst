@@ -3,14 +3,17 @@ Runs 15 to 17: buffers at the clock pins and port buffers at their pins
 
 These runs, after release 1.0, seek the cause of the pending row views-model-hclk: the timing
 models of the hclk ports were 26 to 29 ps off the routed block at the slow corner, against the
-views check's tolerance of 25 ps (runs 13 and 14). Their scripts are on branch
-``pin-buffers-2`` and are not in the release. Each run is recorded with what it measured and
-where it stopped.
+views check's tolerance of 25 ps (runs 13 and 14). Their scripts were on a branch that was
+lost before it was merged, so the commits named below can no longer be checked out and the runs
+cannot be repeated from them. The two changes that run 17 combined were written again from this
+record on the main line, behind the flow switch ``PIN_BUFFERS`` (off by default), and run 20 at
+the end of this record repeated run 17 with it to global route. Each run is recorded with what
+it measured and where it stopped.
 
 Run 15: a buffer at each clock pin
 ----------------------------------
 
-Commit aa11a2c, from run 13's placed database (``3_4_scan_chains``), 8 threads, to GDS.
+Lost commit aa11a2c, from run 13's placed database (``3_4_scan_chains``), 8 threads, to GDS.
 
 The tree stage puts one ``sg13g2_buf_16`` beside each clock pin, which takes over every load of
 the pin net. The first trial of that buffer (run 13's record) had rerouted
@@ -64,7 +67,7 @@ signed off: its sign-off run was stopped once the views check had shown this, fo
 Run 16: port buffers held at their pins through global placement
 ----------------------------------------------------------------
 
-Commit f21c916, from the ties database (``2_6_ties``), 8 threads, to global route.
+Lost commit f21c916, from the ties database (``2_6_ties``), 8 threads, to global route.
 
 Each port buffer was set beside its pin and held there (FIRM) through global placement. 179
 port buffers were held. The whole placement changed with them: setup at detailed placement was
@@ -77,7 +80,7 @@ method dropped.
 Run 17: port buffers moved to their pins after global placement
 ---------------------------------------------------------------
 
-Commit 03d3811, from the ties database, 8 threads to global route and 12 after it.
+Lost commit 03d3811, from the ties database, 8 threads to global route and 12 after it.
 
 Global placement runs as before, and each of the 179 port buffers is then moved beside its pin;
 repair buffers the wire into the core and legalisation takes the buffer into a row. The rest of
@@ -161,3 +164,48 @@ into their run when this record was written (release run 14: 15 minutes for the 
 run), so run 17 has no DRC figure and no verdict here. The final outline was not cut from run
 17. Adopting the change needs a hold margin in the ECO, or one delay cell at that endpoint by
 the ECO stage, a full run from a clean build, new views and a new release.
+
+Run 20: the switch PIN_BUFFERS, to global route
+-----------------------------------------------
+
+Commit b36a43b, ``make build/flow/5_1_grt.odb PIN_BUFFERS=1 NUM_CORES=4`` from copies of run
+14's databases (``2_6_ties``), in 29 minutes. With ``PIN_BUFFERS=0`` the same commit rebuilt run
+14's global placement and tree databases byte for byte (``cmp``) from the same inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 20
+   * - port buffers moved beside their pins
+     - 179
+     - 179
+   * - clk and hclk pin nets
+     - 24.8 um and 17.7 um
+     - 24.8 um and 17.7 um
+   * - setup TNS at detailed placement, and after the scan chains
+     - -9.28 ns, -12.81 ns
+     - -9.28 ns, -12.81 ns
+   * - SRAM clock leads at global route
+     - 0.423 to 0.598 ns
+     - 0.423 to 0.598 ns
+   * - setup at global route, after repair (estimate): WNS, TNS
+     - -0.377 ns, -8.28 ns
+     - -0.377 ns, -8.28 ns
+   * - overflow
+     - 0
+     - 0
+
+Run 20's log equals run 17's line for line to global route, apart from the message numbers and
+one added line that lists the 57 tree buffers barred as SRAM branch sources. The -12.8 ns of
+TNS quoted for run 17 above, and run 13's -12.3 ns beside it, are the figures after the scan
+chains stage, not after detailed placement. At global route no port's pin net is longer
+than 49.3 um, against 34 ports over 100 um in run 14 (the ``hclk`` net 998.8 um).
+
+The bar on branch sources judges a buffer's own input wire only, as before. In run 20 finger 0's
+branch source has a 4 um input wire below a 339 um wire from ``clkbuf_4_7__f_clk`` to
+``clkbuf_leaf_20_clk``; a bar on every wire above a source would have taken 340 of the 545 tree
+buffers with room for a load, nearly the whole register tree, and was not tried. Run 20 was not
+routed, and nothing in it addresses run 17's hold miss of 4.8 ps at sign-off.
+

@@ -149,7 +149,7 @@ are beside this file.
      - router 0; KLayout 0 (862 rules), LVS clean
      - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs
    * - 15
-     - aa11a2c, branch ``pin-buffers-2`` (a buffer at each clock pin), from run 13's placement
+     - aa11a2c, on a branch since lost (a buffer at each clock pin), from run 13's placement
      - GDS; views check failed on two port nets; sign-off stopped for run 16
      - -0.361 (global-route estimate); ECO extraction +0.03
      - 0 on the ECO's extraction
@@ -158,7 +158,7 @@ are beside this file.
      - router 0
      - not measured
    * - 16
-     - f21c916, branch ``pin-buffers-2`` (port buffers held at their pins through global placement)
+     - f21c916, on a branch since lost (port buffers held at their pins through global placement)
      - global route; stopped, setup worse
      - -0.906 (global-route estimate)
      - -11.6 (global-route estimate)
@@ -167,11 +167,29 @@ are beside this file.
      - not routed
      - not measured
    * - 17
-     - 03d3811, branch ``pin-buffers-2`` (port buffers moved to their pins after global placement)
+     - 03d3811, on a branch since lost (port buffers moved to their pins after global placement)
      - GDS; views within 1 ps; base sign-off: one hold miss at the fast corner
      - setup met (sign-off)
      - 0
      - -0.0048 (fast, one scan endpoint)
      - 0
      - router 0
+     - not measured
+   * - 18
+     - 162718f with one synthesis setting changed in each of nine trials (a to i)
+     - detailed placement
+     - -0.38 (trial h, taken into the flow) to -2.25
+     - -27.1 (h) to -351.4
+     - not measured
+     - not routed
+     - not routed
+     - 1,000,874 to 1,035,505 um2 scan-inserted before placement; 1,028,540 um2 in h
+   * - 20
+     - b36a43b with ``PIN_BUFFERS=1``, from run 14's ties database
+     - global route; run 17 repeated to there, every figure equal
+     - -0.377 (global-route estimate)
+     - -8.28 (global-route estimate)
+     - +0.10 (global-route estimate)
+     - 0
+     - not routed
      - not measured
