@@ -1,11 +1,11 @@
 // carry trees of the synthesised adders
-// Adders of 26 bits or more keep the Kogge-Stone tree, because the weight unit's 28-bit
-// verification sums run three in series within one cycle. Narrower adders take the
-// Han-Carlson tree, which has one more level and about half the prefix cells.
+// Adders of 20 bits or more keep the Kogge-Stone tree: the lanes' 21-bit product sums and
+// the weight unit's 28-bit verification sums, three in series, set the cycle. Narrower
+// adders take the Han-Carlson tree, which has one more level and about half the prefix cells.
 (* techmap_celltype = "$lcu" *)
 module _80_lcu_mixed (P, G, CI, CO);
   parameter WIDTH = 2;
-  localparam WIDE = 26;
+  localparam WIDE = 20;
 
   (* force_downto *)
   input [WIDTH-1:0] P, G;
