@@ -61,6 +61,41 @@ netlist. The table gives the planning estimate and the frozen netlist.
 The strip carries the power grid and nothing else: its rows are covered by a hard placement
 blockage.
 
+Delivered netlist
+~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 95dead4, with the hold of review row R2-6, and the outline above
+follows from that netlist. Later changes to the RTL keep the frozen behaviour, or change it for
+a review finding, and the outline stays as the freeze fixed it.
+
+* The declarations of the hold state moved ahead of their first use, which the four-state check
+  needed to compile (commit 8c6b707).
+* The release's pair lookup was split by finger, because sign-off of run 05 missed setup on it
+  by 0.584 ns at 230 endpoints: each finger sets its release flags from its own pair number
+  (commit 4b50734). ``make release-equiv`` proves that release equal to the one of commit
+  8c6b707, of which tests/release/reference holds a copy. The split adds 6,670 um2 (962,835 um2,
+  55.0% of the final core with the SRAMs).
+* Review row R2-5 changes the release after a disable and at a lead of 480 pairs: complete rows
+  that no enabled finger wrote are skipped and counted in ``SKIP_COUNT``, and a pair 480 ahead
+  of its read pointer retires the lagging fingers from its code. ``make release-equiv`` proves
+  the release equal to the frozen one in every run without a disable and without a pair 480
+  ahead, with the new state held at reset, and proves that it stays there in such runs. With
+  the arbiter and release check arranged so that the new terms stay off the grant, refresh and
+  lookup paths (run 11 had missed setup by 0.44 ns after the tree with the first form), the
+  change adds 78,442 um2: the row marks that the skip looks up, the retirement flags and the skip
+  counters with their status transfer. The scan-inserted area was then 1,041,277 um2, 57.8% of
+  the final core (runs 12 to 14, release 1.0).
+* Synthesis builds the carry trees of adders narrower than 20 bits as Han-Carlson trees
+  (``flow/carry_trees.v``) in place of Kogge-Stone trees, which takes 10,226 um2 off at equal
+  function: 1,031,051 um2, 57.5% of the final core (run 21). Runs 18 and 19 measured the other
+  synthesis settings that were tried, and why none of them was taken
+  (runs/18_area_recovery.rst).
+
+The 55% of the requirements is therefore not met by the delivered netlist, and signoff/pending
+lists it with its cause. At the bound of 962,149 um2 the function's 9,534 flops alone take
+605,447 um2, and the row marks, pair numbers, settings and status copies and the output queue
+that hold most of them are each needed in full by the interface.
+
 SRAMs
 -----
 

@@ -80,7 +80,7 @@ estimator's running and closed sums. Each was checked against the interface befo
   are needed on the ``clk`` side.
 * The refresh-select copies of the release (96 flops, 6,100 um2) exist to split fanout. In run
   14's placement they are the worst endpoints (-0.54 ns), and one shared register would move
-  their fanout onto the flag paths, which are at -0.09 to -0.12 ns. Not tried.
+  their fanout onto the flag paths, which are at -0.09 to -0.12 ns. Trial j below measures it.
 
 That leaves the mapping of the logic. The trials below change only synthesis.
 
@@ -167,6 +167,14 @@ Trials
      - 57.46%
      - -0.54
      - -30.5
+
+Trial j is an RTL change on top of commit dd1c747 (the carry trees of run 21, whose netlist has
+1,031,051 um2 and placed at -0.54 ns and -30.5 ns): each finger reads the release's own refresh
+select, gated by its registered enable, instead of a copy of it. It takes 7,094 um2 off
+(1,023,957 um2) and placed at -0.57 ns and -37.1 ns, with the release's flags at -0.57 ns
+against -0.48 ns. It was not taken: it costs setup on the paths that the copies were made for,
+and it changes the register map, so it would need an induction proof against the frozen
+release.
 
 Three more settings changed nothing or little: hierarchical optimisation across ports
 (``SYNTH_OPT_HIER``) gave the same netlist as trial a, lanes and weight unit flattened (keep size
