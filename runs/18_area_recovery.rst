@@ -207,7 +207,10 @@ ns, which shows a spread of about 0.2 ns between placements on these paths.
 Outcome
 -------
 
-Trial h is the best of the three approaches, at 57.37% of the final core, and is taken into
-the flow as commit a8b7a70 for a full run (run 19). No trial reaches 55%: the flops alone are
+Trial h, at 57.37% of the final core, was taken into the flow as commit a8b7a70 for a full run
+(run 19). At global route that run lost 0.5 ns on the lanes' 21-bit product sums, which trial h
+had given Han-Carlson trees, so it was stopped, and the threshold moved to 20 bits (trial i,
+commit dd1c747), which gives up 2,511 um2 of the saving. Trial i is the netlist of release 1.1 in
+work: run 21 took it to the ECO (runs/21_carry_trees.rst). No trial reaches 55%: the flops alone are
 605,447 um2, and the synthesis settings that recover the most logic cost more than a nanosecond
 of setup at placement.

@@ -184,6 +184,15 @@ are beside this file.
      - not routed
      - not routed
      - 1,000,874 to 1,035,505 um2 scan-inserted before placement; 1,028,540 um2 in h
+   * - 19
+     - a8b7a70 (trial h of run 18: Kogge-Stone carry trees from 26 bits, Han-Carlson below)
+     - detailed route; stopped, setup worse than run 14 at global route
+     - -0.440 (global-route estimate)
+     - -7.3 (global-route estimate)
+     - not recorded
+     - not recorded
+     - detailed route not finished
+     - 1,028,540 um2 scan-inserted before placement
    * - 20
      - b36a43b with ``PIN_BUFFERS=1``, from run 14's ties database
      - global route; run 17 repeated to there, every figure equal

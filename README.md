@@ -10,19 +10,12 @@ followed by the project's own OpenROAD stages to GDS.
 
 ![Routed design, run 13](runs/13_routed.png)
 
-The block is signed off on both outlines. Run 13, the closing run, was built by `make signoff`
-from an empty build folder to a GDS on the base outline, and `signoff run signoff/rake.toml`
-prints `SIGNOFF PASS` on it, every check in both modes at the three corners. The final outline,
-cut from the same database by `make outline`, prints `SIGNOFF PASS` with
-`-D variant=final`, its frozen check against the base included
-([runs/13_closing.rst](runs/13_closing.rst)). `make signoff` stopped once in that run, at the
-scan shift simulation of the routed netlist, whose fix is described in the record; the steps
-after it were run by hand on the same build. Two of the project's own figures stay open and
-stand in [signoff/pending](signoff/pending) with their causes: the starting utilisation and the
-timing models' agreement at the `hclk` ports at the slow corner. With the committed views
-included, `signoff run ... --release` prints `SIGNOFF PASS` on both outlines of run 13 (lock,
-rebuilt views and record included). Release 1.0 is commit 72d348a: run 14, one uninterrupted
-`make signoff` from a clean checkout of it, reproduced every sign-off figure of run 13 (below).
+## Releases
+
+**Release 1.0 is commit 72d348a.** Run 14, one uninterrupted `make signoff NUM_CORES=7
+SIGNOFF_ARGS=--release` from a clean checkout of it, printed `SIGNOFF PASS` on both outlines
+with `--release`, every sign-off figure equal to run 13's ([runs/14_release.rst](runs/14_release.rst)).
+The table gives its figures against the specification's targets.
 
 | Target (the specification's) | Base outline | Final outline | Run |
 |---|---|---|---|
@@ -45,78 +38,38 @@ rebuilt views and record included). Release 1.0 is commit 72d348a: run 14, one u
 | DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | runs 13 and 14 |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | runs 13 and 14 |
 
-The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided. The
-worst setup and hold path of each clock and mode are in
-[runs/13_worst_paths.txt](runs/13_worst_paths.txt). The hand-off views of both outlines are in
-[views/](views/README.md), and the notes for the top level in
-[doc/integration.rst](doc/integration.rst).
+Release 1.1 is in work and not yet declared. Its design differs from release 1.0 only in
+synthesis: adders narrower than 20 bits take Han-Carlson carry trees in place of Kogge-Stone
+(`flow/carry_trees.v`), 10,226 um2 less at equal function, 57.46% of the final core against
+57.83%. Run 21 took it from an empty build folder to the ECO, where one endpoint was left at
+-0.063 ns, and the ECO now has a second round for that case
+([runs/21_carry_trees.rst](runs/21_carry_trees.rst)). A release needs a run that signs both
+outlines off and records its figures and views, and then one clean `make signoff ... --release`
+at the commit that holds them.
 
-## RTL freeze and outline
+The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
+the worst setup and hold path of each clock and mode of release 1.0 in
+[runs/13_worst_paths.txt](runs/13_worst_paths.txt). The hand-off views of both outlines (release
+1.0) are in [views/](views/README.md), the notes for the top level in
+[doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
+in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
-The RTL is frozen at commit 95dead4, with the hold of review row R2-6. The base outline is derived
-from that netlist's scan-inserted cell area, 956,165 um2, in [doc/floorplan.rst](doc/floorplan.rst):
-the base die is 2,292.00 x 1,432.62 um (3,283,565 um2), and the final outline, without the
-177.66 um strip, is 2,292.00 x 1,254.96 um (2,876,368 um2). Two later RTL changes keep the
-frozen behaviour cycle for cycle. The declarations of the hold state moved ahead of their first
-use, which the four-state check needed to compile (commit 8c6b707). The release's pair lookup
-was split by finger, because sign-off of run 05 missed setup on it by 0.584 ns at 230
-endpoints: each finger now sets its release flags from its own pair number (commit 4b50734).
-`make release-equiv` proves that release equal to the one of commit 8c6b707, of which
-tests/release/reference holds a copy. The split adds
-6,670 um2 to the scan-inserted area (962,835 um2, 55.0% of the final core with the SRAMs), and
-the outline is kept. Any other change to the RTL needs a reason from a report, a review finding
-or a failing test.
+## Open
 
-Review row R2-5 changes the release after a disable and at a lead of 480 pairs: complete rows
-that no enabled finger wrote are skipped and counted in `SKIP_COUNT`, and a pair 480 ahead of its
-read pointer retires the lagging fingers from its code, so no lag wraps the pair numbers.
-`make release-equiv` proves the release equal to the frozen one in every run without a disable
-and without a pair 480 ahead, with the new state held at reset, and proves that it stays there in
-such runs. The change adds 3,594 synthesised cells (58,675 against 55,081 from the same flow on
-the RTL before it) and 54,645 um2 of synthesised cell area (3.8%), mostly the row marks that the
-skip looks up, the retirement flags and the skip counters with their status transfer. Its first
-form missed setup by 0.44 ns after the tree (run 11), so the code
-arbiter then picks the spaced rows (reads and DPCH skips) and the other skips side by side, and a
-retirement is folded into the finger enable of the release check, so that the new terms stay off
-the grant, refresh and lookup paths. In the synthesised netlist at the slow corner with an ideal
-clock, the worst release endpoint has 2.952 ns of slack, against 2.064 ns with the first form of
-the change and 2.912 ns on the RTL before R2-5. This costs 1,260 cells (59,935 in all) and
-15,144 um2 of synthesised cell area. A Yosys equivalence check with every register free proved
-the release equal to the first form (11,993 of 11,993 cells). Runs 12 and 13 placed and routed
-it, and the scan-inserted cell area is now 1,041,277 um2, 57.8% of the final core with the
-SRAMs, on the outline that the freeze fixed.
+Each of these has its row in [signoff/pending](signoff/pending):
 
-## What is closed and what is open
-
-Closed: the full-size RTL of every unit at `NUM_FINGERS` = 6 and its freeze, with the hold of
-review row R2-6 and the fix of review row R2-5; the testbench with its reference model (16 runs,
-all passing; coverage and the mutation check passing); constraints for both modes; scan chains
-with spare flops, checked and shifted in simulation before and after the tree; closure on the
-base outline to `SIGNOFF PASS` (run 13), with the ECO on the routed database, the SRAM clock
-branches and the electrical margin; the final outline to `SIGNOFF PASS`; the hand-off views of
-both outlines, which sign-off proves equal to the rebuilt ones; the planned cell count,
-corrected to the measured figure.
-
-Open, each with its row in [signoff/pending](signoff/pending):
-
-- The starting utilisation of the final core is 57.8% against 55%. The outline was fixed at the
-  RTL freeze at 54.8%, and the fix of review row R2-5 added 85,112 um2 of scan-inserted area.
-- `make check-views` prints the `hclk` ports at the slow corner as pending: their models are 26
-  to 29 ps off the routed block against a tolerance of 25 ps, because the `hclk` pin net runs
-  about 1 mm unbuffered to the tree's root. After the release, trials on branch `pin-buffers-2`
-  ([runs/15_pin_buffers.rst](runs/15_pin_buffers.rst)) put a buffer at each clock pin (run 15)
-  and then also moved each port buffer beside its pin after global placement (run 17): 43 of the
-  208 ports had over 100 um of pin net in run 13. In run 17 every port's model agrees with the
-  routed block within 1 ps at every corner. That is not in release 1.0, and needs its own full
-  run and release.
-
-**Release 1.0 is commit 72d348a.** Run 14 was `make signoff NUM_CORES=7
-SIGNOFF_ARGS=--release` from a fresh clone of that commit with an empty build folder, in one
-uninterrupted run of 3 hours 37 minutes. It printed `SIGNOFF PASS` on both outlines with
-`--release` (31 and 32 checks passed, lock, rebuilt views and record included), and every
-figure of both sign-off reports equals run 13's, which this file quotes, apart from the RTL
-simulation's own run time ([runs/14_release.rst](runs/14_release.rst)). The two rows above stay
-open in that release.
+- Starting utilisation of the final core: 57.83% in release 1.0 and 57.46% with the carry trees
+  of release 1.1, against the specification's 55%. The outline was fixed at the RTL freeze at
+  54.8%, and the fix of review row R2-5 added 78,442 um2 of scan-inserted area. Of the trials
+  that recover area at equal function ([runs/18_area_recovery.rst](runs/18_area_recovery.rst)),
+  only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
+  605,447 um2 of the 962,149 um2 bound.
+- `make check-views` prints the `hclk` ports at the slow corner as pending: in release 1.0 their
+  models are 26 to 29 ps off the routed block against a tolerance of 25 ps, because the `hclk`
+  pin net runs about 1 mm unbuffered to the tree's root. The fix, a buffer at each clock pin
+  with each port buffer beside its pin, is in the flow behind the switch `PIN_BUFFERS=1`, off by
+  default; a trial after release 1.0 measured every port within 1 ps
+  ([runs/15_pin_buffers.rst](runs/15_pin_buffers.rst)). It needs its own full run and release.
 
 ## Tools
 
@@ -132,10 +85,12 @@ select and, for the model, the Debian package rumur.
 |---|---|
 | `make place` | synthesis, floorplan, SRAMs, pins, scan flops, power grid, ties, placement into `build/flow/` |
 | `make scan-chains` | eight scan chains stitched by placement |
-| `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, ECO, final database and GDS |
+| `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, the ECO in two rounds on the routed database, final database and GDS |
 | `make outline` | the final outline, cut from the final database, and its GDS |
 | `make signoff` | everything from a clean checkout to GDS in both outlines, the project's own checks and views on them, and the full sign-off runs (hours); `SIGNOFF_ARGS=--record` or `--release` is passed to both sign-off runs |
+| `make PIN_BUFFERS=1 ...` | the flow with a buffer at each clock pin and each port buffer beside its pin (off by default, not in a release) |
 | `make reports` | slack, cell counts and the layout picture of the placed design |
+| `make area-units` | scan-inserted cell area by unit and class, checked against the floorplan's total |
 | `make check-floorplan` | holds the placed design to the floorplan rules |
 | `make check-chains`, `make scan-shift` | traces the chains in the database; shifts a pattern through every chain of the gate netlist (Icarus) |
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
@@ -156,18 +111,18 @@ select and, for the model, the Debian package rumur.
 | `bash .ci/run` | what CI runs |
 
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
-moved to the north edge, the chain check and the shift simulation on a broken chain (the
-simulation on the placed and on the routed netlist), the target
-check on a die cut short and on an SRAM clock pin moved onto a register leaf net, the outline
-check on a moved pin, a cell and a wire in the strip and a core cut too low, the views check on
-a model with a changed setup and one with a late clock to output, the router-wire check on wires
-re-encoded by extraction, the release
-bench on the RTL without its fixes, the equivalence proof on a release with one flag term
-changed and on one whose skip state a join arms, and the lookup check on the frozen netlist. The
-outline check fails on the delivered starting utilisation once its pending row is taken away,
-and the views check fails on the `hclk` ports likewise. CI runs all but the checks that need the
-routed database (targets, outline, views, router wires and the routed scan shift), which
-`make signoff` runs.
+moved to the north edge, the area table on a floorplan log with an edited total, the chain check
+and the shift simulation on a broken chain (the simulation on the placed and on the routed
+netlist), the target check on a die cut short and on an SRAM clock pin moved onto a register
+leaf net, the outline check on a moved pin, a cell and a wire in the strip and a core cut too
+low, the views check on a model with a changed setup and one with a late clock to output, the
+router-wire check on wires re-encoded by extraction, the release bench on the RTL without its
+fixes, the equivalence proof on a release with one flag term changed and on one whose skip state
+a join arms, and the lookup check on the frozen netlist. The outline check fails on the
+delivered starting utilisation once its pending row is taken away, and the views check fails on
+the `hclk` ports likewise. CI runs all but the checks that need the routed database (targets,
+outline, views, router wires and the routed scan shift), which `make signoff` runs.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
-the floorplan derivation, integration notes, the model's findings and the review table.
+the floorplan derivation with the netlist's history after the freeze, integration notes, the
+model's findings and the review table.
