@@ -80,9 +80,14 @@ $(eval $(call stage,4_2_cts_repair,4_1_cts.odb,cts_repair))
 $(eval $(call stage,5_1_grt,4_2_cts_repair.odb,global_route))
 $(eval $(call stage,5_2_fill,5_1_grt.odb,fill))
 $(eval $(call stage,5_3_route,5_2_fill.odb,detail_route))
-$(eval $(call stage,5_4_eco,5_3_route.odb,eco))
-$(eval $(call stage,6_final,5_4_eco.odb,final))
-$(FLOW)/5_4_eco.odb: $(call sums,scripts/router_wires.tcl)
+$(FLOW)/5_4_eco.odb: ECO_ROUND = ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco
+$(FLOW)/5_5_eco.odb: ECO_ROUND = ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco
+$(FLOW)/5_4_eco.odb $(FLOW)/5_5_eco.odb: $(call sums,flow/eco.tcl $(STAGE_TCL) scripts/router_wires.tcl)
+	mkdir -p $(FLOW)/logs
+	$(ECO_ROUND) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/$(notdir $(basename $@)).log
+$(FLOW)/5_4_eco.odb: $(FLOW)/5_3_route.odb
+$(FLOW)/5_5_eco.odb: $(FLOW)/5_4_eco.odb
+$(eval $(call stage,6_final,5_5_eco.odb,final))
 $(FLOW)/3_1_place_gp.odb $(FLOW)/4_1_cts.odb: $(STAMPS)/pin_buffers
 
 # layout stream: the routed DEF merged with the cells' and SRAMs' layouts
@@ -153,7 +158,7 @@ check-targets-fails: $(FLOW)/6_final.odb
 	grep '^FAIL: .*B_CLK' $(FLOW)/logs/targets_late_sram_clock.log
 
 # stored wires in the form that the detailed router reads back, as the next ECO needs them
-check-router-wires: $(FLOW)/5_4_eco.odb
+check-router-wires: $(FLOW)/5_5_eco.odb
 	$(OPENROAD) scripts/check_router_wires.tcl
 
 # the check must fail on the wires that extraction writes back

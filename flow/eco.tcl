@@ -2,7 +2,16 @@ set ::clock_tree_built 1
 source flow/open.tcl
 source scripts/router_wires.tcl
 file mkdir build/flow/reports
-open_stage 5_3_route
+
+# The ECO runs in two rounds, each a stage: 5_4_eco from the routed database and 5_5_eco from
+# the first round's. Cells sized on the routed parasitics change their nets' wires when those
+# nets are routed again, and the new wires can take back part of the gain: run 21's first round
+# repaired u_release/marked[10] from -0.586 ns to +0.024 ns on the routed parasitics, and its
+# extraction after routing read -0.063 ns. The second round repairs on that extraction, and
+# keeps its input as it is where nothing misses.
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+open_stage $eco_input
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -19,7 +28,7 @@ foreach net [$block getNets] {
     [odb::dbWire_create $net 1] append [$net getWire]
   }
 }
-read_routed_parasitics 5_3_route
+read_routed_parasitics $eco_input
 foreach net [$block getNets] {
   set copy [$net getGlobalWire]
   if {$copy ne "NULL"} {
@@ -202,7 +211,7 @@ set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack
 set misses [hold_misses]
 if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0 && [dict size $partial] == 0} {
   utl::info FLW 84 "no hold, setup, electrical or annotation misses on the routed wires: the routed database is kept as it is"
-  write_db build/flow/5_4_eco.odb
+  write_db build/flow/$eco_output.odb
   exit
 }
 
@@ -299,7 +308,7 @@ global_route -end_incremental
 # the hold misses are left to sign-off.
 proc keep_routed_database {reason} {
   utl::warn FLW 87 "ECO routing failed ($reason): the routed database is kept, with [dict size $::misses] hold misses"
-  file copy -force build/flow/5_3_route.odb build/flow/5_4_eco.odb
+  file copy -force build/flow/$::eco_input.odb build/flow/$::eco_output.odb
   exit
 }
 
@@ -360,9 +369,9 @@ while {[check_antennas] && $round < 3} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db build/flow/5_4_eco.odb
+write_db build/flow/$eco_output.odb
 
-read_routed_parasitics 5_4_eco
+read_routed_parasitics $eco_output
 set partial [partly_annotated_nets]
 utl::info FLW 12 "[dict size $partial] nets with a partly annotated network after the ECO"
 if {[dict size $partial] > 0} {
