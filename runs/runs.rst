@@ -202,3 +202,24 @@ are beside this file.
      - 0
      - not routed
      - not measured
+   * - 21
+     - 58daf4e (carry trees from 20 bits, trial i of run 18); from the ECO on, a19061a (the ECO's
+       second round), continued by hand in the same build folder
+     - ECO in two rounds; final database, views and sign-off of both outlines not finished when
+       recorded
+     - +0.0005 (the ECO's extraction after its second round); -0.063 after the first
+     - 0 (the ECO's extraction)
+     - +0.010 (the ECO's extraction)
+     - 0
+     - router 0
+     - 1,031,051 um2 scan-inserted before placement
+   * - 22
+     - 58daf4e, beside run 21 with ``--release``
+     - ECO; stopped, so that run 21 had the cores; every database through detailed routing byte
+       for byte equal to run 21's
+     - as run 21
+     - as run 21
+     - as run 21
+     - 0
+     - as run 21
+     - as run 21
