@@ -168,6 +168,17 @@ outline's and the final outline's checks, views and sign-off side by side (``mak
 runs them one after the other). The four-state check and the release bench, which depend on
 the RTL alone, were not run again. The views were copied into the clone with
 ``make views-update-base`` and ``make views-update-final`` before each outline's sign-off, so
-that sign-off's rebuilt check compared them with views of the same layout. At the time this
-record was written these steps had not finished, and no sign-off verdict of run 21 is known.
+that sign-off's rebuilt check compared them with views of the same layout. When this record was
+written, these had printed:
+
+::
+
+    targets check: all passed            (base; SRAM clock leads 0.421 to 0.551 ns)
+    outline check: all passed            (final; the utilisation as PENDING, 57.46%, and the
+                                          frozen netlist's 54.79% as PASS)
+
+and the outline check had failed on its moved-pin case as it must. The views of both outlines
+were being built and checked, and neither sign-off run had started, so no sign-off verdict of
+run 21 is known, and its views are not committed: views/ still holds release 1.0's. The layout
+picture of the base outline's final database is `21_routed.png <21_routed.png>`_.
 
