@@ -168,17 +168,32 @@ outline's and the final outline's checks, views and sign-off side by side (``mak
 runs them one after the other). The four-state check and the release bench, which depend on
 the RTL alone, were not run again. The views were copied into the clone with
 ``make views-update-base`` and ``make views-update-final`` before each outline's sign-off, so
-that sign-off's rebuilt check compared them with views of the same layout. When this record was
-written, these had printed:
+that sign-off's rebuilt check compared them with views of the same layout. They printed:
 
 ::
 
     targets check: all passed            (base; SRAM clock leads 0.421 to 0.551 ns)
     outline check: all passed            (final; the utilisation as PENDING, 57.46%, and the
                                           frozen netlist's 54.79% as PASS)
+    views check: 6 failed                (base, and the same 6 on the final outline)
 
-and the outline check had failed on its moved-pin case as it must. The views of both outlines
-were being built and checked, and neither sign-off run had started, so no sign-off verdict of
-run 21 is known, and its views are not committed: views/ still holds release 1.0's. The layout
-picture of the base outline's final database is `21_routed.png <21_routed.png>`_.
+and the outline check failed on its moved-pin case as it must. The views check failed at two
+``hclk`` inputs: ``ahb_wdata[13]`` (slow corner: setup -0.046 ns, hold +0.048 ns; typical:
+-0.039 ns, +0.035 ns) and ``ahb_wdata[15]`` (slow hold +0.036 ns, typical setup -0.026 ns),
+against 25 ps, beyond what the pending row allows (the ``hclk`` ports at the slow corner, up to
+30 ps). The cause is the one that runs 15 to 17 found: global placement drew the port buffers
+towards their loads, and in this placement ``input1972`` stands 872 um from the pin of
+``ahb_wdata[13]``, ``input1974`` 763 um from that of ``ahb_wdata[15]``, and ``input1971`` 998 um
+from that of ``ahb_wdata[12]`` (at +0.027 ns, pending). The model times that wire from a ramp at
+the pin. The views check stopped both outlines' steps before sign-off, so no sign-off verdict
+of run 21 exists, and views/ still holds release 1.0's views. The layout picture of the base
+outline's final database is `21_routed.png <21_routed.png>`_.
 
+Outcome
+-------
+
+With ``PIN_BUFFERS=0`` the model's agreement at the ports depends on where global placement
+leaves the port buffers, and run 21's placement breaks it at two ports at two corners. The flow
+switch ``PIN_BUFFERS=1`` moves each port buffer beside its pin after global placement (run 17:
+every port within 1 ps), so release 1.1 needs a full run with it, the ECO in two rounds, and the
+carry trees by width.

@@ -205,8 +205,8 @@ are beside this file.
    * - 21
      - 58daf4e (carry trees from 20 bits, trial i of run 18); from the ECO on, a19061a (the ECO's
        second round), continued by hand in the same build folder
-     - ECO in two rounds; final database, views and sign-off of both outlines not finished when
-       recorded
+     - GDS of both outlines; targets and outline checks passed; views check failed at
+       ``ahb_wdata[13]`` and ``[15]`` (port buffers 763 to 872 um from their pins); no sign-off
      - +0.0005 (the ECO's extraction after its second round); -0.063 after the first
      - 0 (the ECO's extraction)
      - +0.010 (the ECO's extraction)

@@ -41,9 +41,10 @@ The table gives its figures against the specification's targets.
 Release 1.1 is in work and not yet declared. Its design differs from release 1.0 only in
 synthesis: adders narrower than 20 bits take Han-Carlson carry trees in place of Kogge-Stone
 (`flow/carry_trees.v`), 10,226 um2 less at equal function, 57.46% of the final core against
-57.83%. Run 21 took it from an empty build folder to the ECO, where one endpoint was left at
--0.063 ns, and the ECO now has a second round for that case
-([runs/21_carry_trees.rst](runs/21_carry_trees.rst)). A release needs a run that signs both
+57.83%. Run 21 took it from an empty build folder to the GDS of both outlines, with the ECO in two
+rounds since one endpoint was left at -0.063 ns after the first; its views check then failed at
+two `hclk` inputs whose port buffers global placement had left 763 and 872 um from their pins,
+which `PIN_BUFFERS=1` corrects ([runs/21_carry_trees.rst](runs/21_carry_trees.rst)). A release needs a run that signs both
 outlines off and records its figures and views, and then one clean `make signoff ... --release`
 at the commit that holds them.
 
