@@ -17,6 +17,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set eco_setup_reserve 1.0
 
+# Guards against the difference between this stage's extraction and sign-off's: a round acts
+# on setup paths under +0.02 ns and hold paths under +0.01 ns, and repairs setup to a margin
+# of 0.05 ns. Run 21's second round left +0.0005 ns on its own extraction, too little to carry
+# any difference to sign-off, and each round's routing took back about half of the estimate.
+set eco_setup_guard 0.02
+set eco_hold_guard 0.01
+set eco_setup_margin 0.05
+
 # timing on the routed wires
 # Extraction re-encodes every net's wire as connected paths, and the router reads a via in
 # the middle of such a path onto the wrong layer (run 09: 235,706 vias in 66,726 nets, over
@@ -81,13 +89,13 @@ foreach inst [$block getInsts] {
 
 # hold
 # repair_timing on a routed database legalises the whole placement after every move, which
-# took minutes a buffer here. Each endpoint that misses hold at either corner gets one delay
+# took minutes a buffer here. Each endpoint within the hold guard at either corner gets one delay
 # cell in front of it instead, sized by the miss, where its setup slack can pay for it. One
 # legalisation follows for all of them.
 proc hold_misses {} {
   set misses [dict create]
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max 0.0 \
+    foreach path [find_timing_paths -corner $corner -path_delay min -slack_max $::eco_hold_guard \
         -group_path_count 100000 -endpoint_path_count 1] {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
@@ -205,12 +213,12 @@ set electrical [electrical_nets]
 # Cells on the failing paths are sized up or have their inputs swapped, with no new buffers,
 # so the routed parasitics of every net stay valid for the timer (run 09's database: -0.109
 # to +0.007 ns by 3 resized cells and 2 swaps).
-set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack_max 0.0 \
+set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack_max $eco_setup_guard \
   -group_path_count 100000 -endpoint_path_count 1]]
 
 set misses [hold_misses]
 if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0 && [dict size $partial] == 0} {
-  utl::info FLW 84 "no hold, setup, electrical or annotation misses on the routed wires: the routed database is kept as it is"
+  utl::info FLW 84 "no hold or setup path within its guard and no electrical or annotation misses on the routed wires: the routed database is kept as it is"
   write_db build/flow/$eco_output.odb
   exit
 }
@@ -227,7 +235,7 @@ dict for {name net} $electrical {
 utl::info FLW 86 "[dict size $electrical] nets with slew or capacitance misses strengthened"
 
 if {$setup_misses > 0} {
-  repair_timing -setup -setup_margin 0.03 -sequence "sizeup,swap" -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap" -verbose
 }
 
 # hold again after the sizing, which speeds paths up
@@ -244,13 +252,13 @@ dict for {name slack} $misses {
     set cell sg13g2_dlygate4sd3_1
   }
   if {[llength [get_ports -quiet $name]]} {
-    utl::warn FLW 83 [format "port %s misses hold by %.3f ns and is left to the flow before routing" $name $slack]
+    utl::warn FLW 83 [format "port %s has a hold slack of %.3f ns and is left to the flow before routing" $name $slack]
     incr skipped
     continue
   }
   set setup [setup_slack $name]
   if {$setup ne "" && $setup < $eco_setup_reserve} {
-    utl::warn FLW 81 [format "%s misses hold by %.3f ns but has only %.3f ns of setup slack" $name $slack $setup]
+    utl::warn FLW 81 [format "%s has a hold slack of %.3f ns but only %.3f ns of setup slack" $name $slack $setup]
     incr skipped
     continue
   }
