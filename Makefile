@@ -87,7 +87,11 @@ $(FLOW)/5_4_eco.odb $(FLOW)/5_5_eco.odb: $(call sums,flow/eco.tcl $(STAGE_TCL) s
 	$(ECO_ROUND) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/logs/$(notdir $(basename $@)).log
 $(FLOW)/5_4_eco.odb: $(FLOW)/5_3_route.odb
 $(FLOW)/5_5_eco.odb: $(FLOW)/5_4_eco.odb
-$(eval $(call stage,6_final,5_5_eco.odb,final))
+# third round: the same with a buffer beside each slow output on the failing paths
+$(FLOW)/5_6_eco.odb: $(FLOW)/5_5_eco.odb $(call sums,flow/eco_buffer.tcl flow/eco.tcl $(STAGE_TCL) scripts/router_wires.tcl)
+	mkdir -p $(FLOW)/logs
+	ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco $(OPENROAD) flow/eco_buffer.tcl 2>&1 | tee $(FLOW)/logs/5_6_eco.log
+$(eval $(call stage,6_final,5_6_eco.odb,final))
 $(FLOW)/3_1_place_gp.odb $(FLOW)/4_1_cts.odb: $(STAMPS)/pin_buffers
 
 # layout stream: the routed DEF merged with the cells' and SRAMs' layouts
@@ -158,7 +162,7 @@ check-targets-fails: $(FLOW)/6_final.odb
 	grep '^FAIL: .*B_CLK' $(FLOW)/logs/targets_late_sram_clock.log
 
 # stored wires in the form that the detailed router reads back, as the next ECO needs them
-check-router-wires: $(FLOW)/5_5_eco.odb
+check-router-wires: $(FLOW)/5_6_eco.odb
 	$(OPENROAD) scripts/check_router_wires.tcl
 
 # the check must fail on the wires that extraction writes back

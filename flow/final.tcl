@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
-open_stage 5_5_eco
+open_stage 5_6_eco
 set_propagated_clock [all_clocks]
 
 global_connect

@@ -1,5 +1,5 @@
 source scripts/router_wires.tcl
-set database build/flow/5_5_eco.odb
+set database build/flow/5_6_eco.odb
 if {[info exists env(WIRES_DATABASE)]} {
   set database $env(WIRES_DATABASE)
 }
