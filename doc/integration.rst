@@ -7,8 +7,9 @@ outline then replaces it, cut at the line of the strip along the north edge. Bot
 the same cell name, the same ports and the same pins on the west, south and east edges, so the
 top swaps one set of views for the other without changing its netlist.
 
-Figures marked *run 13* were measured on the layout of run 13, the closing run, whose views are
-the ones delivered.
+Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
+Figures marked *run 23* were measured on run 23's layout, whose views are the ones in ``views/``;
+the figures still marked *run 13* have not been measured again on it.
 
 Clocks
 ------
@@ -293,27 +294,19 @@ every clock-to-output table then counted the 20 fF of the constraints twice (0.0
 functional constraints, and compares every port's slack with that of the routed block with its
 own parasitics at the same corner. Without derates on either side, each input setup, input hold
 and clock to output must agree within 25 ps, which covers the slew at the first cell behind a
-port. Every port meets it at the typical and fast corners. At the slow corner the ``hclk`` ports
-exceed it by up to 4.5 ps (41 of the 45 inputs and 33 of the 35 outputs), because the ``hclk``
-pin net runs about 1 mm unbuffered from the pin to the tree's root buffer. The check prints
-these as pending while signoff/pending lists them, up to 30 ps and on those ports alone. The
-planned fix is a buffer at each clock pin together with each port buffer beside its pin, which
-the flow builds with ``PIN_BUFFERS=1`` (floorplan document, section Pins). In a trial after
-release 1.0 (run 17, not released) every port's model agreed with the routed block within 1 ps.
-The top should allow 5 ps more on the ``hclk`` ports' model arcs at the slow corner of release
-1.0. The clock of a model
-arrives later than the block's, by about 17 ps on ``clk`` and 26 ps on ``hclk`` at the slow
-corner, because the model times the wires from the clock pin to the first tree buffers from a
-ramp at the pin (8 to 38 ps of wire delay at the slow corner, the most on ``hclk``, and slower
-edges at those buffers), where the block's driving cell takes those wires into its own delay.
-Input setup therefore differs upwards and input hold downwards, except at ``ahb_wdata[12]``
-(-0.007 ns and +0.009 ns at the slow corner), and clock to output differs downwards.
+port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
+corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
+1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
+ramp at the pin. The views in ``views/`` are run 23's, built with ``PIN_BUFFERS=1`` (floorplan
+document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
+every pin net a few um long, and every port's model agrees with the routed block within 1 ps at
+every corner, on both outlines, so the models' clocks arrive within 1 ps of the block's.
 ``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
 the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the
 table is pessimistic for setup at the top.
 
-.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 13*, base outline)
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 23*, base outline)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -323,20 +316,20 @@ table is pessimistic for setup at the top.
      - Clock to output
      - With derates, worst
    * - slow
-     - -0.007 to +0.029
-     - -0.029 to +0.009
-     - -0.026 to -0.016
-     - +0.25 setup, +0.14 hold
+     - -0.000 to +0.001
+     - -0.001 to +0.001
+     - -0.001 to +0.000
+     - +0.26 setup, +0.17 hold
    * - typical
-     - -0.005 to +0.024
-     - -0.024 to +0.007
-     - -0.024 to -0.014
-     - +0.16 setup, +0.09 hold
+     - -0.000 to +0.001
+     - -0.001 to +0.000
+     - -0.001 to +0.000
+     - +0.17 setup, +0.11 hold
    * - fast
-     - -0.004 to +0.020
-     - -0.020 to +0.002
-     - -0.020 to -0.015
-     - +0.11 setup, +0.05 hold
+     - -0.000 to +0.001
+     - -0.001 to +0.000
+     - -0.001 to +0.001
+     - +0.11 setup, +0.07 hold
 
 Known limits
 ------------
@@ -347,8 +340,8 @@ Known limits
   The top must keep that margin at the block's inputs. On clock to output the top's own derate
   of the model's arc stands in for the block's.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
-  different length (``ahb_rdata``), the earliest arrival is up to 4.8 ns (slow corner) and
-  1.6 ns (fast corner) before the model's, so hold at the top on those outputs is checked with
+  different length (``ahb_rdata``), the earliest arrival is up to 5.1 ns (slow corner) and
+  1.8 ns (fast corner) before the model's (*run 23*), so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
   bounds it with a one-period maximum delay instead, which a Liberty arc cannot hold, so the top

@@ -455,8 +455,9 @@ the units were reduced at equal function, six fingers synthesise to 48,662 cells
 holds six SRAMs.
 
 The requirements call every cell figure an estimate, so the planned size is corrected to the
-measured one: **about 76,000 placed cells** at six fingers. Run 13, the closing run, placed
-75,992 standard cells (SRAMs and fill aside): the synthesised netlist with every flip-flop a scan
+measured one: **about 75,000 placed cells** at six fingers. Run 23, with the carry trees by width
+of release 1.1, placed 74,566 standard cells (SRAMs and fill aside, spares included), and run 13,
+release 1.0's closing run, placed 75,992: the synthesised netlist with every flip-flop a scan
 flop, port and repair buffers, the clock tree, hold cells, antenna diodes, and 928 spare cells
 with their ties (75,064 without the spares). What dominates it is state: the release holds 960
 pair-number bits and 1,536 row marks at six fingers with the lookup, skip and retirement logic

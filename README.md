@@ -38,20 +38,23 @@ The table gives its figures against the specification's targets.
 | DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | runs 13 and 14 |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | runs 13 and 14 |
 
-Release 1.1 is in work and not yet declared. Its design differs from release 1.0 only in
-synthesis: adders narrower than 20 bits take Han-Carlson carry trees in place of Kogge-Stone
+Release 1.1 is in work and not yet declared. Its design differs from release 1.0 in synthesis:
+adders narrower than 20 bits take Han-Carlson carry trees in place of Kogge-Stone
 (`flow/carry_trees.v`), 10,226 um2 less at equal function, 57.46% of the final core against
-57.83%. Run 21 took it from an empty build folder to the GDS of both outlines, with the ECO in two
-rounds since one endpoint was left at -0.063 ns after the first; its views check then failed at
-two `hclk` inputs whose port buffers global placement had left 763 and 872 um from their pins,
-which `PIN_BUFFERS=1` corrects ([runs/21_carry_trees.rst](runs/21_carry_trees.rst)). A release needs a run that signs both
-outlines off and records its figures and views, and then one clean `make signoff ... --release`
-at the commit that holds them.
+57.83%. It is built with `PIN_BUFFERS=1` and an ECO in three rounds, the third of which buffers
+slow outputs on failing paths. Run 23 ([runs/23_pin_buffers.rst](runs/23_pin_buffers.rst)), at
+24a2f0c with 12 threads, built both outlines, passed the targets and scan checks (base), the outline check
+(final) and the views check (both), and passed every sign-off group that ran (setup +0.016 ns, hold +0.022 ns, the same on both
+outlines); the base's full sign-off was ended in its DRC, so no `SIGNOFF PASS` of it exists.
+Its views are in `views/`. The release
+is one clean `make signoff NUM_CORES=12 PIN_BUFFERS=1 SIGNOFF_ARGS=--release` at the commit that
+holds them, which has not run yet.
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
 the worst setup and hold path of each clock and mode of release 1.0 in
-[runs/13_worst_paths.txt](runs/13_worst_paths.txt). The hand-off views of both outlines (release
-1.0) are in [views/](views/README.md), the notes for the top level in
+[runs/13_worst_paths.txt](runs/13_worst_paths.txt) and of run 23 in
+[runs/23_worst_paths.txt](runs/23_worst_paths.txt). The hand-off views of both outlines (run 23)
+are in [views/](views/README.md), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
@@ -65,12 +68,6 @@ Each of these has its row in [signoff/pending](signoff/pending):
   that recover area at equal function ([runs/18_area_recovery.rst](runs/18_area_recovery.rst)),
   only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
   605,447 um2 of the 962,149 um2 bound.
-- `make check-views` prints the `hclk` ports at the slow corner as pending: in release 1.0 their
-  models are 26 to 29 ps off the routed block against a tolerance of 25 ps, because the `hclk`
-  pin net runs about 1 mm unbuffered to the tree's root. The fix, a buffer at each clock pin
-  with each port buffer beside its pin, is in the flow behind the switch `PIN_BUFFERS=1`, off by
-  default; a trial after release 1.0 measured every port within 1 ps
-  ([runs/15_pin_buffers.rst](runs/15_pin_buffers.rst)). It needs its own full run and release.
 
 ## Tools
 
@@ -86,10 +83,10 @@ select and, for the model, the Debian package rumur.
 |---|---|
 | `make place` | synthesis, floorplan, SRAMs, pins, scan flops, power grid, ties, placement into `build/flow/` |
 | `make scan-chains` | eight scan chains stitched by placement |
-| `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, the ECO in two rounds on the routed database, final database and GDS |
+| `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, the ECO in three rounds on the routed database, final database and GDS |
 | `make outline` | the final outline, cut from the final database, and its GDS |
 | `make signoff` | everything from a clean checkout to GDS in both outlines, the project's own checks and views on them, and the full sign-off runs (hours); `SIGNOFF_ARGS=--record` or `--release` is passed to both sign-off runs |
-| `make PIN_BUFFERS=1 ...` | the flow with a buffer at each clock pin and each port buffer beside its pin (off by default, not in a release) |
+| `make PIN_BUFFERS=1 ...` | the flow with a buffer at each clock pin and each port buffer beside its pin (off by default; release 1.1 is built with it) |
 | `make reports` | slack, cell counts and the layout picture of the placed design |
 | `make area-units` | scan-inserted cell area by unit and class, checked against the floorplan's total |
 | `make check-floorplan` | holds the placed design to the floorplan rules |
@@ -120,8 +117,8 @@ low, the views check on a model with a changed setup and one with a late clock t
 router-wire check on wires re-encoded by extraction, the release bench on the RTL without its
 fixes, the equivalence proof on a release with one flag term changed and on one whose skip state
 a join arms, and the lookup check on the frozen netlist. The outline check fails on the
-delivered starting utilisation once its pending row is taken away, and the views check fails on
-the `hclk` ports likewise. CI runs all but the checks that need the routed database (targets,
+delivered starting utilisation once its pending row is taken away, and the views check failed on
+run 21's models, built without `PIN_BUFFERS=1`. CI runs all but the checks that need the routed database (targets,
 outline, views, router wires and the routed scan shift), which `make signoff` runs.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
