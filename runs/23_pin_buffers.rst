@@ -106,7 +106,10 @@ antenna, crossings, coverage, equiv, parasitics, electrical, corners, slack with
 gatesim, exceptions, constrained, clocks, sdc, power, mutants, ir, rtl, routing, lvs), and was
 then ended in ``drc`` after 36 minutes by a kill meant for the stale final-outline sign-off,
 which ran in the same process group. So it printed no verdict and recorded nothing, and no
-``SIGNOFF PASS`` of run 23 exists. Its timing
+``SIGNOFF PASS`` of run 23 exists. The base's groups were then run again with ``--record
+--only`` all but ``drc`` (``--out build/signoff/base-nodrc``): 28 passed, ``SIGNOFF PARTIAL rake
+(not signed off)``, and its figures are the ``rake`` rows of `signoff.csv <signoff.csv>`_; the
+``rake-final`` rows are still release 1.0's. Its timing
 (`23_worst_paths.txt <23_worst_paths.txt>`_, from that run's reports), against release 1.0
 (run 14):
 

@@ -227,7 +227,8 @@ are beside this file.
      - c0bf428 with ``PIN_BUFFERS=1``, 12 threads; from ``5_5_eco`` on, 24a2f0c (the ECO's third
        round) in the same build folder
      - GDS, checks and views of both outlines; base sign-off passed every group through ``lvs``
-       and was ended in ``drc``; final outline, eleven groups passed (``SIGNOFF PARTIAL``)
+       and was ended in ``drc``, then 28 groups without ``drc`` recorded (``SIGNOFF PARTIAL``);
+       final outline, eleven groups passed (``SIGNOFF PARTIAL``)
      - +0.016 (sign-off); -0.058 after the ECO's second round, +0.04 after its third (the ECO's
        extraction)
      - 0 (sign-off)

@@ -1,19 +1,19 @@
 name,figure,value
 rake,bench_accepted_pairs_per_cycle,1
 rake,bench_latency_cycles,16
-rake,cell_area_um2,1.33108e+06
+rake,cell_area_um2,1.31882e+06
 rake,core_area_um2,3.20316e+06
 rake,die_area_um2,3.28357e+06
-rake,excepted_endpoints,18764
+rake,excepted_endpoints,18776
 rake,exceptions,10
-rake,hold_slack_ns,0.037215
+rake,hold_slack_ns,0.022007
 rake,max_delays_ns,7.233
 rake,period_ns,7.233
-rake,power_mw,82.4254
-rake,setup_slack_ns,0.045516
-rake,synth_cells,59929
+rake,power_mw,81.969
+rake,setup_slack_ns,0.015454
+rake,synth_cells,58599
 rake,timed_endpoints,57729
-rake,wire_length_um,4.75796e+06
+rake,wire_length_um,4.66514e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
 rake-final,cell_area_um2,1.33108e+06
