@@ -40,9 +40,9 @@ insertion delay from the pin to the registers as clock tree paths, which the top
 registers against. The table gives the rising edge at the register and SRAM clock pins without
 derates, counted from the clock pin as in the models. The earliest sinks of ``clk`` are the SRAM
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
-by 0.41 to 0.62 ns at the slow corner and by 0.19 to 0.27 ns at the fast corner.
+by 0.41 to 0.52 ns at the slow corner and by 0.18 to 0.23 ns at the fast corner.
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 13*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 23*)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -51,13 +51,13 @@ by 0.41 to 0.62 ns at the slow corner and by 0.19 to 0.27 ns at the fast corner.
      - typical
      - fast
    * - ``clk``
-     - 1.52 to 2.54
-     - 0.99 to 1.68
-     - 0.69 to 1.21
+     - 1.78 to 2.57
+     - 1.14 to 1.69
+     - 0.80 to 1.19
    * - ``hclk``
-     - 1.33 to 1.71
-     - 0.86 to 1.09
-     - 0.59 to 0.75
+     - 1.53 to 1.85
+     - 1.00 to 1.20
+     - 0.70 to 0.83
 
 Resets
 ------
@@ -86,7 +86,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 13*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 23*)
    :header-rows: 1
    :widths: 14 30 8 12 18 18
 
@@ -100,38 +100,39 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.26
-     - 0.12
+     - 0.04
+     - 0.11
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.66
-     - 0.11
+     - 0.90
+     - 0.15
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.25
+     - 0.02
      - 0.05
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.83
-     - 0.24
+     - 1.67
+     - 0.29
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.58
-     - 0.27
+     - 1.47
+     - 0.09
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
-measured with OpenSTA on the routed database and sign-off's extraction, one corner at a time, and
-equal those of sign-off's timing reports. The AHB inputs have the least hold margin
-(``ahb_wdata``) and the AHB read data the least setup margin, 0.01 ns below the despreader
-inputs (``desp_data``).
+measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of run 23's
+base outline and sign-off's extraction, one corner at a time; the least of them, at the slow
+corner, equals sign-off's worst setup slack of +0.0155 ns. The AHB inputs have the least hold margin
+(``ahb_wdata``) and the AHB read data the least setup margin (``ahb_rdata[6]``, +0.015 ns),
+0.02 ns below the despreader inputs (``desp_code[0]``, +0.039 ns).
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -149,12 +150,13 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 13 measured 0.147% on ``VDD`` and 0.115% on ``VSS`` at 82.4 mW (typical
-corner, sustained workload), with every strap held at the supply along its whole length. That
-assumption holds only where the chip's TopMetal2 stripes cross every strap at a pitch near the
-block's own. Fed instead only where a chip grid of one ``VDD`` and one ``VSS`` TopMetal2 stripe
-every 200 um crosses the straps (210 points a rail, ``make supply-tm2``), run 13 measured
-0.155% and 0.127%. The highest drop on ``VDD`` lies at an output buffer beside finger 3's SRAM.
+TopMetal1 pins. Run 23 measured 0.168% on ``VDD`` and 0.125% on ``VSS`` at 82.0 mW (typical
+corner, sustained workload), with every strap held at the supply along its whole length (run 13:
+0.147% and 0.115% at 82.4 mW). That assumption holds only where the chip's TopMetal2 stripes
+cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
+``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
+``make supply-tm2``), run 13 measured 0.155% and 0.127%, with the highest drop on ``VDD`` at an
+output buffer beside finger 3's SRAM; that case was not run on run 23's layout.
 The drop of the chip's grid down to the straps adds to the block's, so the chip divides its
 budget between its grid and this level.
 

@@ -16,16 +16,16 @@ rake,timed_endpoints,57729
 rake,wire_length_um,4.66514e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.33108e+06
+rake-final,cell_area_um2,1.31882e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
-rake-final,excepted_endpoints,18764
+rake-final,excepted_endpoints,18776
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.037215
+rake-final,hold_slack_ns,0.022007
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,82.4254
-rake-final,setup_slack_ns,0.045516
-rake-final,synth_cells,59929
+rake-final,power_mw,81.969
+rake-final,setup_slack_ns,0.015454
+rake-final,synth_cells,58599
 rake-final,timed_endpoints,57729
-rake-final,wire_length_um,4.75796e+06
+rake-final,wire_length_um,4.66514e+06
