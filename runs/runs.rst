@@ -236,3 +236,14 @@ are beside this file.
      - 0
      - router 0
      - 1,031,051 um2 scan-inserted before placement
+   * - 24
+     - 288cdf7 with ``PIN_BUFFERS=1``, 12 threads (7e41e17 until detailed routing, which differs
+       in a record and a document only); release 1.1
+     - ``make signoff`` with ``--release``: ``SIGNOFF PASS`` on both outlines, every figure and
+       database equal to run 23's
+     - +0.0155 (sign-off)
+     - 0 (sign-off)
+     - +0.022 (sign-off, fast corner)
+     - 0
+     - 0 (KLayout, both outlines)
+     - 1,318,818 um2 placed and routed, 74,566 cells, 6 SRAMs

@@ -8,53 +8,51 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Routed design, run 13](runs/13_routed.png)
+![Routed design, run 23, the layout of release 1.1](runs/23_routed.png)
 
 ## Releases
 
-**Release 1.0 is commit 72d348a.** Run 14, one uninterrupted `make signoff NUM_CORES=7
-SIGNOFF_ARGS=--release` from a clean checkout of it, printed `SIGNOFF PASS` on both outlines
-with `--release`, every sign-off figure equal to run 13's ([runs/14_release.rst](runs/14_release.rst)).
-The table gives its figures against the specification's targets.
+**Release 1.1 is commit 288cdf7.** Run 24, `make signoff NUM_CORES=12 PIN_BUFFERS=1
+SIGNOFF_ARGS=--release` from an empty build folder, printed `SIGNOFF PASS` on both outlines
+with `--release`. Its clone was at this commit for both sign-off runs and at the parent commit,
+which differs only in a record and a document, for the stages before them. The final outline
+and its views were built beside it in the same folder ([runs/24_release.rst](runs/24_release.rst)).
+Against release 1.0, synthesis gives adders narrower than 20 bits Han-Carlson carry trees
+(`flow/carry_trees.v`, 10,226 um2 less at equal function), and the flow runs with
+`PIN_BUFFERS=1` and an ECO in three rounds. The table gives its figures against the
+specification's targets.
 
-| Target (the specification's) | Base outline | Final outline | Run |
-|---|---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.046 ns | met, +0.046 ns | runs 13 and 14 |
-| hold at the slow and fast corners (func) | met, +0.058 ns (slow) and +0.037 ns (fast, an SRAM address input) | same | runs 13 and 14 |
-| `shift` mode 25 MHz | met; setup +3.08 ns, hold +0.048 ns | same | runs 13 and 14 |
-| port budgets and skew at port registers | met; port register skew at most 0.17 ns (`clk`) and 0.20 ns (`hclk`) against 0.5 ns | same | runs 13 and 14 |
-| clock pin slew | 64.5 ps, 0 of 9,650 clock pins over 150 ps | same | runs 13 and 14 |
-| slew and capacitance limits | met; worst 52.96 fF at an SRAM output against 64 fF | same | runs 13 and 14 |
-| placed cells: about 31,000 estimated, corrected to about 76,000 (doc/specification.rst, Sizing) | 75,992 with the tree and repair, of which 928 are spares and their ties, at `NUM_FINGERS` = 6 | same cells | runs 13 and 14 |
-| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle | | bench `test=workload`, runs 13 and 14 |
-| latency to `comb_valid`, at most 16 cycles | 16 | | bench `test=workload`, runs 13 and 14 |
-| skew window of 512 chips | 510, 511 and 512 chips without drops (hold of review row R2-6) | | bench `test=skew510` |
-| a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs; `desp_ready` low at most 8,361 cycles against the specification's 8,600 | | bench `test=finger_silent`, `test=disable_lag511` |
-| 55% starting utilisation of the final core | 54.8% at the RTL freeze; 57.8% with the delivered RTL, pending | | doc/floorplan.rst, `make check-outline`, runs 13 and 14 |
-| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) | runs 13 and 14 |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.433 to 0.654 ns after routing (window 0.3 to 0.7 ns) | same | `make check-targets`, runs 13 and 14 |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip | runs 13 and 14 |
-| static IR drop 2% per rail | 0.147% (VDD) and 0.115% (VSS) fed at the TopMetal1 pin shapes, 82.4 mW at typical on `test=workload`; 0.155% and 0.127% fed where a chip TopMetal2 grid of 200 um pitch crosses the straps | 0.147% and 0.115% | runs 13 and 14; the TopMetal2 feed run 13 only |
-| DRC and LVS with no waiver | KLayout 0 (862 rules); LVS clean | same | runs 13 and 14 |
-| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) | runs 13 and 14 |
+| Target (the specification's) | Base outline | Final outline |
+|---|---|---|
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.016 ns (`ahb_rdata[6]`, an `hclk` output); `clk` +0.039 ns | same |
+| hold at the slow and fast corners (func) | met, +0.022 ns at both, an SRAM write data input | same |
+| `shift` mode 25 MHz | met; setup +4.92 ns, hold +0.031 ns | same |
+| port budgets and skew at port registers | met; port register skew at most 0.15 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | same |
+| clock pin slew | 111.6 ps, 0 of 9,647 clock pins over 150 ps | same |
+| slew and capacitance limits | met; worst 56.82 fF at an SRAM output against 64 fF | same |
+| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,566 with the tree and repair, of which 904 are spares and their ties, at `NUM_FINGERS` = 6 | same cells |
+| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | |
+| latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | |
+| skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | |
+| a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs (`test=finger_silent`, `test=disable_lag511`) | |
+| 55% starting utilisation of the final core | 57.46%, pending (see Open) | |
+| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.429 to 0.547 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip |
+| static IR drop 2% per rail | 0.168% (VDD) and 0.125% (VSS) fed at the TopMetal1 pin shapes, 82.0 mW at typical on `test=workload` | same |
+| DRC and LVS with no waiver | KLayout 0 (590 rules of the kit's deck); LVS clean | same |
+| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) |
 
-Release 1.1 is in work and not yet declared. Its design differs from release 1.0 in synthesis:
-adders narrower than 20 bits take Han-Carlson carry trees in place of Kogge-Stone
-(`flow/carry_trees.v`), 10,226 um2 less at equal function, 57.46% of the final core against
-57.83%. It is built with `PIN_BUFFERS=1` and an ECO in three rounds, the third of which buffers
-slow outputs on failing paths. Run 23 ([runs/23_pin_buffers.rst](runs/23_pin_buffers.rst)), at
-24a2f0c with 12 threads, built both outlines, passed the targets and scan checks (base), the outline check
-(final) and the views check (both), and passed every sign-off group that ran (setup +0.016 ns, hold +0.022 ns, the same on both
-outlines); the base's full sign-off was ended in its DRC, so no `SIGNOFF PASS` of it exists.
-Its views are in `views/`. The release
-is one clean `make signoff NUM_CORES=12 PIN_BUFFERS=1 SIGNOFF_ARGS=--release` at the commit that
-holds them, which has not run yet.
+**Release 1.0 is commit 72d348a** (run 14, [runs/14_release.rst](runs/14_release.rst)), with
+setup +0.046 ns and hold +0.037 ns and its own views. Release 1.1 has less margin on both,
+and models that agree with the routed block within 1 ps, where release 1.0's were up to 29 ps
+off at the `hclk` ports.
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
 the worst setup and hold path of each clock and mode of release 1.0 in
 [runs/13_worst_paths.txt](runs/13_worst_paths.txt) and of run 23 in
-[runs/23_worst_paths.txt](runs/23_worst_paths.txt). The hand-off views of both outlines (run 23)
-are in [views/](views/README.md), the notes for the top level in
+[runs/23_worst_paths.txt](runs/23_worst_paths.txt). The hand-off views of both outlines (run 23,
+rebuilt equal by run 24) are in [views/](views/README.md), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
@@ -68,6 +66,10 @@ Each of these has its row in [signoff/pending](signoff/pending):
   that recover area at equal function ([runs/18_area_recovery.rst](runs/18_area_recovery.rst)),
   only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
   605,447 um2 of the 962,149 um2 bound.
+
+Seven mutants survive the bench, which was held unchanged through release 1.1: 4 of the 30 over
+all modules and 3 of the 20 in control logic, within the bars (runs/24_release.rst, Open). They
+have no better test yet.
 
 ## Tools
 

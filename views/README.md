@@ -2,7 +2,8 @@
 
 Each outline has its own folder, `base/` and `final/`, which `make views-update-base` and
 `make views-update-final` fill from the views that `make views` builds in `build/views/`.
-Every file is generated from the signed-off routed database of its outline (run 23) by `flow/views.mk`,
+Every file is generated from the routed database of its outline (run 23, rebuilt equal by run 24,
+the release run of release 1.1) by `flow/views.mk`,
 and sign-off's `rebuilt` check (signoff/rake.views.toml) proves each committed file equal to
 the one built again.
 
