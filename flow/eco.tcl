@@ -3,12 +3,13 @@ source flow/open.tcl
 source scripts/router_wires.tcl
 file mkdir build/flow/reports
 
-# The ECO runs in two rounds, each a stage: 5_4_eco from the routed database and 5_5_eco from
-# the first round's. Cells sized on the routed parasitics change their nets' wires when those
-# nets are routed again, and the new wires can take back part of the gain: run 21's first round
-# repaired u_release/marked[10] from -0.586 ns to +0.024 ns on the routed parasitics, and its
-# extraction after routing read -0.063 ns. The second round repairs on that extraction, and
-# keeps its input as it is where nothing misses.
+# The ECO runs in three rounds, each a stage: 5_4_eco from the routed database, 5_5_eco from
+# the first round's, and 5_6_eco (flow/eco_buffer.tcl, which buffers slow outputs and then
+# sources this script) from the second's. Cells sized on the routed parasitics change their
+# nets' wires when those nets are routed again, and the new wires can take back part of the
+# gain: run 21's first round repaired u_release/marked[10] from -0.586 ns to +0.024 ns on the
+# routed parasitics, and its extraction after routing read -0.063 ns. Each later round repairs
+# on the previous round's extraction, and keeps its input as it is where nothing misses.
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 open_stage $eco_input
