@@ -2,7 +2,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-NUM_CORES ?= 8
+# runs repeat exactly only at a fixed thread count: release runs use 12
+NUM_CORES ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 # extra arguments of the sign-off runs, such as --record or --release
@@ -10,9 +11,9 @@ SIGNOFF_ARGS ?=
 # scan-inserted cell area of the frozen netlist, from which the outline is derived
 CELL_AREA ?= 956165
 # PIN_BUFFERS=1 puts a buffer beside each clock pin at the tree stage and moves each port
-# buffer beside its pin after global placement (doc/floorplan.rst, Pins). The default, 0,
-# builds the released placement and tree.
-PIN_BUFFERS ?= 0
+# buffer beside its pin after global placement (doc/floorplan.rst, Pins). The default, 1,
+# builds the released placement and tree; 0 builds release 1.0's.
+PIN_BUFFERS ?= 1
 export NUM_CORES FLOW_HOME CELL_AREA PIN_BUFFERS
 
 include flow/config.mk

@@ -176,8 +176,9 @@ least 40 um from its ends, so that they stay below the strip line in both outlin
 Global placement starts with a buffer at each port that drives logic or is driven by it (179
 ports), apart from the clocks and the scan ports, whose buffers the chain stage places at their
 pins. The placer puts each buffer where its nets are shortest, which can be far from the pin,
-and the clock pins drive the tree's root buffers directly. Release 1.0 is built that way. With
-``PIN_BUFFERS=1`` on the ``make`` command line, the flow keeps every pin net a few um long:
+and the clock pins drive the tree's root buffers directly. Release 1.0 is built that way, and
+``PIN_BUFFERS=0`` on the ``make`` command line still selects that form. By default (``PIN_BUFFERS=1``)
+the flow keeps every pin net a few um long:
 
 * After global placement each port buffer, a buffer whose net joins a port to exactly one cell
   pin, is moved to the core edge beside its pin. Repair buffers its wire into the core, and
@@ -187,7 +188,7 @@ and the clock pins drive the tree's root buffers directly. Release 1.0 is built 
 * The tree stage takes no tree buffer whose own input wire is longer than the repeater spacing
   of 250 um as the source of an SRAM clock branch. The wires above that buffer are not judged.
 
-The default is ``PIN_BUFFERS=0``. Release 1.1 is built with ``PIN_BUFFERS=1``: without it, run
+Release 1.1 and later are built with ``PIN_BUFFERS=1``: without it, run
 21's placement left two ``ahb_wdata`` port buffers 763 and 872 um from their pins, and their
 models missed the routed block by up to 48 ps; with it, run 23's models agree within 1 ps at
 every port. The value is kept in the build folder, and a change reruns global placement, the
