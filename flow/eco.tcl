@@ -19,12 +19,15 @@ set block [ord::get_db_block]
 set eco_setup_reserve 1.0
 
 # Guards against the difference between this stage's extraction and sign-off's: a round acts
-# on setup paths under +0.02 ns and hold paths under +0.01 ns, and repairs setup to a margin
-# of 0.05 ns. Run 21's second round left +0.0005 ns on its own extraction, too little to carry
-# any difference to sign-off, and each round's routing took back about half of the estimate.
-set eco_setup_guard 0.02
-set eco_hold_guard 0.01
-set eco_setup_margin 0.05
+# on setup paths under +0.10 ns and hold paths under +0.05 ns, and repairs setup to a margin
+# of 0.15 ns. Run 21's second round left +0.0005 ns on its own extraction, and each round's
+# routing took back about half of the estimate. With guards of 0.02 and 0.01 ns, run 24 ended
+# at +0.042 ns here and +0.0155 ns in sign-off on ahb_rdata[6], whose single-strength gates
+# drive 120 to 145 fF of wire, and left the SRAM write data at +0.022 ns of hold: the rounds
+# stopped at their guards, below release 1.0's margins of +0.046 and +0.037 ns.
+set eco_setup_guard 0.10
+set eco_hold_guard 0.05
+set eco_setup_margin 0.15
 
 # timing on the routed wires
 # Extraction re-encodes every net's wire as connected paths, and the router reads a via in
