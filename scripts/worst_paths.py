@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst setup path (slow corner) and hold path (fast corner) of each path group and mode, from
+"""Worst setup and hold path of each path group and mode at the slow and fast corners, from
 sign-off's timing reports.
 
 Usage: worst_paths.py SIGNOFF_DIR RUN
@@ -9,7 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-CHECKS = (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"))
+CHECKS = tuple((check, corner) for check in ("setup", "hold")
+               for corner in ("slow_1p08V_125C", "fast_1p32V_m40C"))
 
 
 def paths(report):
@@ -27,7 +28,7 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: worst_paths.py SIGNOFF_DIR RUN")
     folder, run = Path(sys.argv[1]), sys.argv[2]
-    print(f"Worst setup (slow corner) and hold (fast corner) path of each clock and mode, run {run},")
+    print(f"Worst setup and hold path of each clock and mode at the slow and fast corners, run {run},")
     print("from sign-off's timing reports (signoff run signoff/rake.toml, timing/MODE/CORNER),")
     print("written by scripts/worst_paths.py.")
     for mode in ("func", "shift"):
