@@ -1,9 +1,10 @@
 # spare cells for metal-only changes
 # Groups of one flop, NAND2, NOR2, INV, MUX2 and buffer, about 1% of the standard cells, are
 # shared out over tiles of the core in proportion to the cell area placed in each, and stand
-# at the centre of their tile's cells. Inputs are tied, the flop's clock low and its reset
-# high, so it is no clock sink. Gates are dont_touch against the resizer. The flop is left
-# free, because a dont_touch flop stops the tree builder.
+# at the centre of their tile's cells. Inputs are tied and the flop's reset high. The flop's
+# clock is clk, so an ECO can use it as a register, and it is a sink of the tree like any
+# other. Gates are dont_touch against the resizer. The flop is left free, because a
+# dont_touch flop stops the tree builder.
 set spare_masters {
   flop sg13g2_sdfrbpq_1 {D 0 RESET_B 1}
   nand sg13g2_nand2_1 {A 0 B 0}
