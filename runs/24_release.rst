@@ -98,7 +98,7 @@ Figures
      - same
      - +0.037 ns, +0.058 ns
    * - ``shift``: setup at the slow corner, hold at the fast corner
-     - +4.92 ns, +0.031 ns
+     - +2.77 ns, +0.031 ns (setup first recorded here as +4.92 ns, see below)
      - same
      - +3.08 ns, +0.048 ns
    * - cell area
@@ -121,6 +121,14 @@ Figures
      - 0; clean
      - 0; clean
      - 0; clean
+
+The ``shift`` setup slack was first recorded here and in the README as +4.92 ns, which is the
+slack of one listed sign-off item (``rst_n`` to an antenna diode's input). The worst path of the
+mode, the figure ``setup_slack_shift_slow_1p08V_125C_ns`` and the one that release 1.0's +3.08 ns
+gives (run 13's ``rst_n`` recovery path under ``set_max_delay``), is +2.77 ns in run 24, so the
+mode's setup margin fell from release 1.0 rather than rose. The DRC count of 590 rules is the kit's
+main deck alone: a ``--release`` run of a design of over 10,000 cells leaves out the 272 rules of
+its extra deck (note: "the kit's extra rules were not run: this is a release of over 10,000 cells").
 
 The final outline's ``frozen`` check passed 20 of 20 items (ports, netlist, clock tree, logic
 and every layer of the base outside the strip unchanged). ``make`` ended without an error after

@@ -146,7 +146,7 @@ are beside this file.
      - 0
      - +0.037 (fast)
      - 0
-     - router 0; KLayout 0 (862 rules), LVS clean
+     - router 0; KLayout 0 (590 rules: a ``--release`` run leaves out the kit's 272 extra rules; given as 862, run 13's count, until run 25; the report was not kept), LVS clean
      - 1,331,078 um2, 75,992 placed cells (928 of them spares), 6 SRAMs
    * - 15
      - aa11a2c, on a branch since lost (a buffer at each clock pin), from run 13's placement

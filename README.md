@@ -26,7 +26,7 @@ specification's targets.
 |---|---|---|
 | `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.016 ns (`ahb_rdata[6]`, an `hclk` output); `clk` +0.039 ns | same |
 | hold at the slow and fast corners (func) | met, +0.022 ns at both, an SRAM write data input | same |
-| `shift` mode 25 MHz | met; setup +4.92 ns, hold +0.031 ns | same |
+| `shift` mode 25 MHz | met; setup +2.77 ns (first recorded as +4.92 ns, one item's slack rather than the mode's worst), hold +0.031 ns | same |
 | port budgets and skew at port registers | met; port register skew at most 0.15 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | same |
 | clock pin slew | 111.6 ps, 0 of 9,647 clock pins over 150 ps | same |
 | slew and capacitance limits | met; worst 56.82 fF at an SRAM output against 64 fF | same |
@@ -40,7 +40,7 @@ specification's targets.
 | SRAM clocks about 0.5 ns ahead of the registers | 0.429 to 0.547 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip |
 | static IR drop 2% per rail | 0.168% (VDD) and 0.125% (VSS) fed at the TopMetal1 pin shapes, 82.0 mW at typical on `test=workload` | same |
-| DRC and LVS with no waiver | KLayout 0 (590 rules of the kit's deck); LVS clean | same |
+| DRC and LVS with no waiver | KLayout 0 (590 rules, the kit's main deck: a release run leaves out the 272 extra rules); LVS clean | same |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) |
 
 **Release 1.0 is commit 72d348a** (run 14, [runs/14_release.rst](runs/14_release.rst)), with
