@@ -56,6 +56,24 @@ foreach {layer adjustment} $route_adjustments {
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 global_route -congestion_iterations 50 -congestion_report_file build/flow/reports/congestion.rpt -verbose
 
+# signal layer capacitance, fitted to sign-off's extraction
+# The platform's values are a fit over small designs, and its Metal5 reads 0.086 fF/um, where
+# sign-off's slow extraction of run 24's routed nets gives 0.225 fF/um. Long nets go on Metal5,
+# so the estimate read the nets of ahb_rdata[6]'s path at 40 to 45% of their routed
+# capacitance (_2380_/Y 44 fF against 120 fF) and the path at +1.55 ns here against +0.10 ns
+# routed, and the repair below left it alone. These values (pF/um, at the slow corner) are
+# scripts/layer_capacitance.py's fit to 9,017 nets of 100 um or more (median error 9%).
+set layer_capacitance {Metal2 1.615e-4 Metal3 1.864e-4 Metal4 1.890e-4 Metal5 2.246e-4}
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [read $file]
+close $file
+foreach {layer capacitance} $layer_capacitance {
+  if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance" $platform_rc -> resistance]} {
+    utl::error FLW 29 "no resistance of $layer in setRC.tcl"
+  }
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
 # repair on the global routes, then legalise and reroute what moved
 # Slew, capacitance and fanout are repaired here again: the scan chains add a load to
 # many flops after placement, and the long SRAM nets grow with the routes.
