@@ -88,6 +88,7 @@ select and, for the model, the Debian package rumur.
 | `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, the ECO in three rounds on the routed database, final database and GDS |
 | `make outline` | the final outline, cut from the final database, and its GDS |
 | `make signoff` | everything from a clean checkout to GDS in both outlines, the project's own checks and views on them, and the full sign-off runs (hours); `SIGNOFF_ARGS=--record` or `--release` is passed to both sign-off runs |
+| `make NUM_CORES=N ...` | the thread count of every tool, 12 by default, which is the release runs' count: results repeat exactly only at the same count |
 | `make PIN_BUFFERS=0 ...` | release 1.0's form of the flow, without the buffer at each clock pin and with the port buffers where global placement leaves them (the default, 1, builds the released form) |
 | `make reports` | slack, cell counts and the layout picture of the placed design |
 | `make area-units` | scan-inserted cell area by unit and class, checked against the floorplan's total |
