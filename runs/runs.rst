@@ -247,3 +247,40 @@ are beside this file.
      - 0
      - 0 (KLayout, both outlines)
      - 1,318,818 um2 placed and routed, 74,566 cells, 6 SRAMs
+   * - 25
+     - 6770427 (ECO guards) on run 24's routed database, 12 threads
+     - the three ECO rounds; stopped in its sign-off timing with the machine
+     - +0.17 (the ECO's extraction)
+     - 0 (the ECO's extraction)
+     - +0.05 (the ECO's extraction)
+     - 0
+     - not run
+     - run 24's, with 29 cells resized, 10 nets strengthened, 11 hold delay cells and 6 output
+       buffers in the ECO
+   * - 26
+     - trials at global route from run 24's tree, 12 threads
+     - global route; the fitted layer capacitances kept (d3adbf2)
+     - -0.14 (estimate)
+     - not read
+     - +0.02 (estimate)
+     - 0
+     - not routed
+     - as run 24 up to the tree
+   * - 27
+     - d3adbf2, 12 threads, ``--record``
+     - first ECO round; stopped with the machine
+     - -0.00 after detailed routing (the flow's extraction)
+     - not read
+     - -0.11 after detailed routing
+     - 0
+     - router 0
+     - not read
+   * - 28
+     - 08c0d44, 12 threads, ``--record``
+     - second ECO round; stopped at the end of the session, every stage before it equal to run 27's
+     - +0.08 after the second ECO round (the ECO's extraction)
+     - not read
+     - +0.06 after the second ECO round (the ECO's extraction)
+     - 0
+     - router 0
+     - not read

@@ -71,6 +71,13 @@ Seven mutants survive the bench, which was held unchanged through release 1.1: 4
 all modules and 3 of the 20 in control logic, within the bars (runs/24_release.rst, Open). They
 have no better test yet.
 
+The flow at this commit differs from release 1.1 in its global-route estimates (layer
+capacitances fitted to sign-off's extraction) and in the ECO's guards (setup under +0.10 ns
+repaired to +0.15 ns, hold under +0.05 ns), both aimed at release 1.0's margins. It has not been
+through a complete run: runs 27 and 28 stopped in the ECO, run 28 at +0.08 ns setup and +0.06 ns
+hold in the ECO's extraction after its second round
+([runs/25_margins.rst](runs/25_margins.rst)). It is not released, and its views are still run 23's.
+
 ## Tools
 
 The project needs the installed `signoff` command (its sign-off; only `SIGNOFF PASS` counts),
