@@ -2955,6 +2955,55 @@ package rake_bench_pkg;
       $display("NOTE: equal channels: worst rotation %0.2f degrees over %0d rows", decode_worst_deg, decode_checked - checked_before);
       check_all_delivered("closed_loop");
       check_counters("closed_loop");
+      split_field(fingers, dpch_n, hs_n);
+    endtask
+
+    // A pilot field whose first pair alone points to the opposite weight: Z of the whole
+    // field decides. A code started afterwards and not yet read must leave the DPCH's slot
+    // count and its verified weight alone.
+    task split_field(int unsigned fingers, inout longint dpch_n, inout longint hs_n);
+      int requested;
+      int field_weight;
+      int first_weight;
+      int first_index;
+      requested = model.requested();
+      field_weight = requested ^ 1;
+      first_weight = field_weight ^ 3;
+      check(dpch_is_pilot(dpch_n) && dpch_is_pilot(dpch_n + 1) && pilot_position(dpch_n) == 0 && pilot_pairs == 2,
+            "bench: the split field does not start at the first of two pilot pairs");
+
+      // first pilot pair, weak and with the opposite weight
+      sym_amp = 1;
+      applied_weight = first_weight;
+      send_rows(fingers, 16'h8000, dpch_n, 1);
+      dpch_n++;
+      wait_idle();
+      first_index = {30'd0, model.field_sum.re < 0, model.field_sum.im < 0};
+      check(model.field_pairs == 1 && first_index == first_weight,
+            $sformatf("bench: the first pilot pair alone gives weight %0d, sent %0d", first_index, first_weight));
+
+      // second pilot pair and the data of the next slot
+      sym_amp = 2;
+      applied_weight = field_weight;
+      send_rows(fingers, 16'h8000, dpch_n, 5);
+      dpch_n += 5;
+      wait_idle();
+      check(model.verified() == field_weight && model.verified() != requested,
+            $sformatf("bench: the split field verifies weight %0d, applied %0d", model.verified(), field_weight));
+      check_status("split pilot field", 1);
+
+      // code 8 started and left without pairs while the others run
+      start_codes(16'h0100);
+      send_rows(fingers, 16'h000F, hs_n, 6);
+      hs_n += 6;
+      send_rows(fingers, 16'h8000, dpch_n, 10);
+      dpch_n += 10;
+      wait_idle();
+      check_status("code 8 started", 1);
+      check(model.verified() == field_weight, $sformatf("bench: verified weight %0d after the start of code 8, applied %0d",
+                                                          model.verified(), field_weight));
+      check_all_delivered("split field");
+      check_counters("split field");
     endtask
 
     task strobes_without_feedback(int count, string where);
