@@ -205,6 +205,10 @@ package rake_bench_pkg;
     longint      watch_low_longest = 0;
     longint      watch_low_total = 0;
 
+    // round-robin watch of the reads
+    bit          turn_watch = 0;
+    longint      turn_checks = 0;
+
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
     longint      watch_pair [16];
@@ -1910,6 +1914,88 @@ package rake_bench_pkg;
       $display("NOTE: two fingers with DIV_MODE 3, %0.4f pairs per cycle", rate);
       check_all_delivered("nodiv");
       check_counters("nodiv");
+      join_below_pointer();
+    endtask
+
+    // Complete rows are read round-robin between codes. A finger that joins at or below the
+    // read pointers makes every row incomplete from the cycle its enable lands, so no code
+    // may be read out of turn then. The codes first run past pair 512, where the signed
+    // 10-bit distance from pair 0 changes sign.
+    task join_below_pointer();
+      int unsigned codes;
+      longint join_number;
+      codes = 16'h1084;
+      reg_write(FINGER_EN, 2);
+      reg_write(CODE_STOP, 16'h0001);
+      settle();
+      start_codes(codes);
+      turn_watch = 1;
+      turn_checks = 0;
+      fork
+        watch_turns(1, codes);
+      join_none
+      send_rows(2, codes, 0, 540);
+      wait_sent();
+
+      // finger 0 joins below the pointers with rows of finger 1 waiting, then leaves again
+      for (int trial = 0; trial < 6; trial++) begin
+        send_rows(2, codes, pn[1][2], 12);
+        wait_sent();
+        join_number = next_row[2] < next_row[7] ? next_row[2] : next_row[7];
+        join_number = (join_number < next_row[12] ? join_number : next_row[12]) - 8;
+        reg_write(FINGER_JOIN, 32'((join_number << 16) | join_number));
+        wait_cycles(trial);
+        reg_write(FINGER_EN, 3);
+        send_rows(2, codes, pn[1][2], 8);
+        wait_cycles(LAND_CLK + 10);
+        reg_write(FINGER_EN, 2);
+        wait_cycles(LAND_CLK + 10);
+        wait_idle();
+      end
+      turn_watch = 0;
+      check(turn_checks >= 200, $sformatf("bench: round-robin order checked at only %0d reads", turn_checks));
+      check(next_row[2] > 600 && next_row[2] < 1000, $sformatf("bench: code 2 ended at row %0d", next_row[2]));
+      check_all_delivered("join below the pointers");
+      check_counters("join below the pointers");
+    endtask
+
+    // Reads of the codes in mask, taken from the east port. A row counts as complete at a
+    // grant when its pair was accepted 20 cycles or more before the pair read at that grant
+    // is taken: the pair completes its row within three edges, with comb_ready high and reads
+    // two cycles apart the read pair is offered within 16 cycles, and one cycle covers the
+    // sampling. The codes must be started with this watch, and finger is their only sender.
+    task watch_turns(int unsigned finger, int unsigned mask);
+      longint accepted_at [16][$];
+      longint taken [16];
+      int     last;
+      int     code;
+      bit     choice;
+      last = -1;
+      for (int c = 0; c < 16; c++)
+        taken[c] = 0;
+      while (turn_watch) begin
+        @(posedge vif.clk);
+        if (vif.desp_valid && vif.desp_ready && vif.desp_finger == finger && mask[vif.desp_code])
+          accepted_at[vif.desp_code].push_back(cycle);
+        if (vif.comb_valid && vif.comb_ready && mask[vif.comb_code]) begin
+          code = int'(vif.comb_code);
+          choice = 0;
+          // no code between the last one read and this one may hold a complete row
+          for (int m = 0; m < 16; m++) begin
+            if (last >= 0 && m != code && mask[m] && taken[m] < accepted_at[m].size()
+                && accepted_at[m][taken[m]] <= cycle - 20) begin
+              choice = 1;
+              if ((m - last + 15) % 16 < (code - last + 15) % 16)
+                fail($sformatf("code %0d read out of turn after code %0d: code %0d held row %0d, accepted at cycle %0d",
+                               code, last, m, taken[m], accepted_at[m][taken[m]]));
+            end
+          end
+          if (choice)
+            turn_checks++;
+          last = code;
+          taken[code]++;
+        end
+      end
     endtask
 
     task test_skew510();
