@@ -209,6 +209,10 @@ package rake_bench_pkg;
     bit          turn_watch = 0;
     longint      turn_checks = 0;
 
+    // desp_ready watch of the complete rows
+    bit          backlog_watch = 0;
+    longint      backlog_checks = 0;
+
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
     longint      watch_pair [16];
@@ -1915,6 +1919,75 @@ package rake_bench_pkg;
       check_all_delivered("nodiv");
       check_counters("nodiv");
       join_below_pointer();
+      backlog_after_read();
+    endtask
+
+    // Finger 4 alone completes one row of every other code, codes 0 to 7 first, then five rows
+    // of code 8 in a burst, so that code 8 is read between code 7 and code 9 while its burst
+    // is still arriving. Four rows of code 8 then wait behind codes 9 to 15, and desp_ready
+    // must stay low until code 8 is read again. The burst moves a cycle a trial.
+    task backlog_after_read();
+      longint base;
+      reg_write(FINGER_EN, 16);
+      reg_write(CODE_STOP, 16'h1084);
+      settle();
+      start_codes(16'hFFFF);
+      backlog_watch = 1;
+      backlog_checks = 0;
+      fork
+        watch_backlog(4, 16'hFFFF);
+      join_none
+      for (int trial = 0; trial < 8; trial++) begin
+        base = cycle + 4;
+        for (int c = 0; c < 16; c++)
+          if (c != 8)
+            send_pair(4, c, pn[4][c], base + (c < 8 ? c : c - 1));
+        for (int k = 0; k < 5; k++)
+          send_pair(4, 8, pn[4][8] + k, base + 15 + trial % 4 + k);
+        wait_idle();
+      end
+      backlog_watch = 0;
+      check(backlog_checks >= 20, $sformatf("bench: desp_ready checked against four waiting rows in only %0d cycles", backlog_checks));
+      check_all_delivered("backlog after a read");
+      check_counters("backlog after a read");
+    endtask
+
+    // desp_ready against the complete rows of the codes in mask, taken from the east port.
+    // Rows r to r + 3 of a code are complete once the pair of row r + 3 has been looked up,
+    // and desp_ready falls within five cycles of that lookup. Row r is unread until 16 cycles
+    // before its pair is taken, with comb_ready high and reads two cycles apart or more. The
+    // codes must be started with this watch, and finger is their only sender.
+    task watch_backlog(int unsigned finger, int unsigned mask);
+      longint accepted_at [16][$];
+      longint taken [16];
+      bit     ready_at [longint];
+      int     code;
+      longint last_pair;
+      longint row;
+      for (int c = 0; c < 16; c++)
+        taken[c] = 0;
+      while (backlog_watch) begin
+        @(posedge vif.clk);
+        ready_at[cycle] = vif.desp_ready;
+        if (vif.desp_valid && vif.desp_ready && vif.desp_finger == finger && mask[vif.desp_code])
+          accepted_at[vif.desp_code].push_back(cycle);
+        if (vif.comb_valid && vif.comb_ready && mask[vif.comb_code]) begin
+          code = int'(vif.comb_code);
+          row = taken[code];
+          if (accepted_at[code].size() > row + 3) begin
+            last_pair = accepted_at[code][row + 3];
+            for (longint t = last_pair + 6; t <= cycle - 17; t++) begin
+              backlog_checks++;
+              if (ready_at.exists(t) && ready_at[t]) begin
+                fail($sformatf("desp_ready high at cycle %0d while code %0d held rows %0d to %0d complete and unread",
+                               t, code, row, row + 3));
+                break;
+              end
+            end
+          end
+          taken[code]++;
+        end
+      end
     endtask
 
     // Complete rows are read round-robin between codes. A finger that joins at or below the
