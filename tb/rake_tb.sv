@@ -1694,6 +1694,17 @@ package rake_bench_pkg;
       vif.rst_n = 1;
     endtask
 
+    // rst_n pulse from a clk edge, then the clk edges from the release until desp_ready rises
+    task release_edges(output longint edges);
+      pulse_rst_n(12);
+      edges = 0;
+      while (!vif.desp_ready && edges < 400) begin
+        @(posedge vif.clk);
+        edges++;
+      end
+      check(vif.desp_ready == 1, $sformatf("desp_ready still low %0d cycles after clk reset (test_mode %0d)", edges, vif.test_mode));
+    endtask
+
     task test_workload();
       int unsigned all;
       real rate;
@@ -2864,6 +2875,15 @@ package rake_bench_pkg;
       int join_row;
       longint discarded_before;
       longint accepted_mark;
+      longint period_ps;
+      longint hclk_ps;
+      longint phase_repeat;
+      longint divisor;
+      longint remainder;
+      longint next_remainder;
+      longint release_mark;
+      longint func_edges;
+      longint test_edges;
       a = 0;
       b = 1;
       configure(1, 6, 0, 32'h3);
@@ -3051,6 +3071,41 @@ package rake_bench_pkg;
           check(value == 32'(invalid_sent),
                 $sformatf("INVALID_COUNT reads %0d in read %0d after hresetn, expected %0d", value, i, invalid_sent));
       end
+
+      // rst_n released in functional mode, then in test mode at the same phase of both clocks
+      // The phase of hclk to clk repeats after hclk's period over the periods' common divisor in
+      // clk edges, so the second release meets the handshake's edges as the first did, and only
+      // the synchroniser's two edges set the times apart.
+      note("rst_n release through the synchroniser");
+      wait_idle();
+      period_ps = longint'(clk_period * 1000.0 + 0.5);
+      hclk_ps = longint'(hclk_period * 1000.0 + 0.5);
+      divisor = period_ps;
+      remainder = hclk_ps % period_ps;
+      while (remainder != 0) begin
+        next_remainder = divisor % remainder;
+        divisor = remainder;
+        remainder = next_remainder;
+      end
+      phase_repeat = hclk_ps / divisor;
+      @(posedge vif.clk);
+      release_mark = cycle;
+      release_edges(func_edges);
+      wait_cycles(100);
+      vif.test_mode = 1;
+      wait_until(release_mark + phase_repeat - 1);
+      @(posedge vif.clk);
+      check(cycle == release_mark + phase_repeat, $sformatf("bench: second release %0d edges after the first, expected %0d",
+                                                             cycle - release_mark, phase_repeat));
+      release_edges(test_edges);
+      wait_cycles(20);
+      vif.test_mode = 0;
+      $display("NOTE: desp_ready %0d edges after the release of rst_n, %0d in test mode", func_edges, test_edges);
+      check(func_edges > test_edges,
+            $sformatf("desp_ready rose %0d edges after the release of rst_n, and %0d with the synchroniser bypassed in test mode",
+                      func_edges, test_edges));
+      wait_cycles(20);
+      check(vif.desp_ready == 1, "desp_ready fell when test_mode returned to 0");
     endtask
 
     task test_closed_loop();
