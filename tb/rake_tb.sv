@@ -205,6 +205,14 @@ package rake_bench_pkg;
     longint      watch_low_longest = 0;
     longint      watch_low_total = 0;
 
+    // round-robin watch of the reads
+    bit          turn_watch = 0;
+    longint      turn_checks = 0;
+
+    // desp_ready watch of the complete rows
+    bit          backlog_watch = 0;
+    longint      backlog_checks = 0;
+
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
     longint      watch_pair [16];
@@ -1686,6 +1694,17 @@ package rake_bench_pkg;
       vif.rst_n = 1;
     endtask
 
+    // rst_n pulse from a clk edge, then the clk edges from the release until desp_ready rises
+    task release_edges(output longint edges);
+      pulse_rst_n(12);
+      edges = 0;
+      while (!vif.desp_ready && edges < 400) begin
+        @(posedge vif.clk);
+        edges++;
+      end
+      check(vif.desp_ready == 1, $sformatf("desp_ready still low %0d cycles after clk reset (test_mode %0d)", edges, vif.test_mode));
+    endtask
+
     task test_workload();
       int unsigned all;
       real rate;
@@ -1910,6 +1929,157 @@ package rake_bench_pkg;
       $display("NOTE: two fingers with DIV_MODE 3, %0.4f pairs per cycle", rate);
       check_all_delivered("nodiv");
       check_counters("nodiv");
+      join_below_pointer();
+      backlog_after_read();
+    endtask
+
+    // Finger 4 alone completes one row of every other code, codes 0 to 7 first, then five rows
+    // of code 8 in a burst, so that code 8 is read between code 7 and code 9 while its burst
+    // is still arriving. Four rows of code 8 then wait behind codes 9 to 15, and desp_ready
+    // must stay low until code 8 is read again. The burst moves a cycle a trial.
+    task backlog_after_read();
+      longint base;
+      reg_write(FINGER_EN, 16);
+      reg_write(CODE_STOP, 16'h1084);
+      settle();
+      start_codes(16'hFFFF);
+      backlog_watch = 1;
+      backlog_checks = 0;
+      fork
+        watch_backlog(4, 16'hFFFF);
+      join_none
+      for (int trial = 0; trial < 8; trial++) begin
+        base = cycle + 4;
+        for (int c = 0; c < 16; c++)
+          if (c != 8)
+            send_pair(4, c, pn[4][c], base + (c < 8 ? c : c - 1));
+        for (int k = 0; k < 5; k++)
+          send_pair(4, 8, pn[4][8] + k, base + 15 + trial % 4 + k);
+        wait_idle();
+      end
+      backlog_watch = 0;
+      check(backlog_checks >= 20, $sformatf("bench: desp_ready checked against four waiting rows in only %0d cycles", backlog_checks));
+      check_all_delivered("backlog after a read");
+      check_counters("backlog after a read");
+    endtask
+
+    // desp_ready against the complete rows of the codes in mask, taken from the east port.
+    // Rows r to r + 3 of a code are complete once the pair of row r + 3 has been looked up,
+    // and desp_ready falls within five cycles of that lookup. Row r is unread until 16 cycles
+    // before its pair is taken, with comb_ready high and reads two cycles apart or more. The
+    // codes must be started with this watch, and finger is their only sender.
+    task watch_backlog(int unsigned finger, int unsigned mask);
+      longint accepted_at [16][$];
+      longint taken [16];
+      bit     ready_at [longint];
+      int     code;
+      longint last_pair;
+      longint row;
+      for (int c = 0; c < 16; c++)
+        taken[c] = 0;
+      while (backlog_watch) begin
+        @(posedge vif.clk);
+        ready_at[cycle] = vif.desp_ready;
+        if (vif.desp_valid && vif.desp_ready && vif.desp_finger == finger && mask[vif.desp_code])
+          accepted_at[vif.desp_code].push_back(cycle);
+        if (vif.comb_valid && vif.comb_ready && mask[vif.comb_code]) begin
+          code = int'(vif.comb_code);
+          row = taken[code];
+          if (accepted_at[code].size() > row + 3) begin
+            last_pair = accepted_at[code][row + 3];
+            for (longint t = last_pair + 6; t <= cycle - 17; t++) begin
+              backlog_checks++;
+              if (ready_at.exists(t) && ready_at[t]) begin
+                fail($sformatf("desp_ready high at cycle %0d while code %0d held rows %0d to %0d complete and unread",
+                               t, code, row, row + 3));
+                break;
+              end
+            end
+          end
+          taken[code]++;
+        end
+      end
+    endtask
+
+    // Complete rows are read round-robin between codes. A finger that joins at or below the
+    // read pointers makes every row incomplete from the cycle its enable lands, so no code
+    // may be read out of turn then. The codes first run past pair 512, where the signed
+    // 10-bit distance from pair 0 changes sign.
+    task join_below_pointer();
+      int unsigned codes;
+      longint join_number;
+      codes = 16'h1084;
+      reg_write(FINGER_EN, 2);
+      reg_write(CODE_STOP, 16'h0001);
+      settle();
+      start_codes(codes);
+      turn_watch = 1;
+      turn_checks = 0;
+      fork
+        watch_turns(1, codes);
+      join_none
+      send_rows(2, codes, 0, 540);
+      wait_sent();
+
+      // finger 0 joins below the pointers with rows of finger 1 waiting, then leaves again
+      for (int trial = 0; trial < 6; trial++) begin
+        send_rows(2, codes, pn[1][2], 12);
+        wait_sent();
+        join_number = next_row[2] < next_row[7] ? next_row[2] : next_row[7];
+        join_number = (join_number < next_row[12] ? join_number : next_row[12]) - 8;
+        reg_write(FINGER_JOIN, 32'((join_number << 16) | join_number));
+        wait_cycles(trial);
+        reg_write(FINGER_EN, 3);
+        send_rows(2, codes, pn[1][2], 8);
+        wait_cycles(LAND_CLK + 10);
+        reg_write(FINGER_EN, 2);
+        wait_cycles(LAND_CLK + 10);
+        wait_idle();
+      end
+      turn_watch = 0;
+      check(turn_checks >= 200, $sformatf("bench: round-robin order checked at only %0d reads", turn_checks));
+      check(next_row[2] > 600 && next_row[2] < 1000, $sformatf("bench: code 2 ended at row %0d", next_row[2]));
+      check_all_delivered("join below the pointers");
+      check_counters("join below the pointers");
+    endtask
+
+    // Reads of the codes in mask, taken from the east port. A row counts as complete at a
+    // grant when its pair was accepted 20 cycles or more before the pair read at that grant
+    // is taken: the pair completes its row within three edges, with comb_ready high and reads
+    // two cycles apart the read pair is offered within 16 cycles, and one cycle covers the
+    // sampling. The codes must be started with this watch, and finger is their only sender.
+    task watch_turns(int unsigned finger, int unsigned mask);
+      longint accepted_at [16][$];
+      longint taken [16];
+      int     last;
+      int     code;
+      bit     choice;
+      last = -1;
+      for (int c = 0; c < 16; c++)
+        taken[c] = 0;
+      while (turn_watch) begin
+        @(posedge vif.clk);
+        if (vif.desp_valid && vif.desp_ready && vif.desp_finger == finger && mask[vif.desp_code])
+          accepted_at[vif.desp_code].push_back(cycle);
+        if (vif.comb_valid && vif.comb_ready && mask[vif.comb_code]) begin
+          code = int'(vif.comb_code);
+          choice = 0;
+          // no code between the last one read and this one may hold a complete row
+          for (int m = 0; m < 16; m++) begin
+            if (last >= 0 && m != code && mask[m] && taken[m] < accepted_at[m].size()
+                && accepted_at[m][taken[m]] <= cycle - 20) begin
+              choice = 1;
+              if ((m - last + 15) % 16 < (code - last + 15) % 16)
+                fail($sformatf("code %0d read out of turn after code %0d: code %0d held row %0d, accepted at cycle %0d",
+                               code, last, m, taken[m], accepted_at[m][taken[m]]));
+            end
+          end
+          if (choice)
+            turn_checks++;
+          last = code;
+          taken[code]++;
+        end
+      end
     endtask
 
     task test_skew510();
@@ -2705,6 +2875,15 @@ package rake_bench_pkg;
       int join_row;
       longint discarded_before;
       longint accepted_mark;
+      longint period_ps;
+      longint hclk_ps;
+      longint phase_repeat;
+      longint divisor;
+      longint remainder;
+      longint next_remainder;
+      longint release_mark;
+      longint func_edges;
+      longint test_edges;
       a = 0;
       b = 1;
       configure(1, 6, 0, 32'h3);
@@ -2892,6 +3071,41 @@ package rake_bench_pkg;
           check(value == 32'(invalid_sent),
                 $sformatf("INVALID_COUNT reads %0d in read %0d after hresetn, expected %0d", value, i, invalid_sent));
       end
+
+      // rst_n released in functional mode, then in test mode at the same phase of both clocks
+      // The phase of hclk to clk repeats after hclk's period over the periods' common divisor in
+      // clk edges, so the second release meets the handshake's edges as the first did, and only
+      // the synchroniser's two edges set the times apart.
+      note("rst_n release through the synchroniser");
+      wait_idle();
+      period_ps = longint'(clk_period * 1000.0 + 0.5);
+      hclk_ps = longint'(hclk_period * 1000.0 + 0.5);
+      divisor = period_ps;
+      remainder = hclk_ps % period_ps;
+      while (remainder != 0) begin
+        next_remainder = divisor % remainder;
+        divisor = remainder;
+        remainder = next_remainder;
+      end
+      phase_repeat = hclk_ps / divisor;
+      @(posedge vif.clk);
+      release_mark = cycle;
+      release_edges(func_edges);
+      wait_cycles(100);
+      vif.test_mode = 1;
+      wait_until(release_mark + phase_repeat - 1);
+      @(posedge vif.clk);
+      check(cycle == release_mark + phase_repeat, $sformatf("bench: second release %0d edges after the first, expected %0d",
+                                                             cycle - release_mark, phase_repeat));
+      release_edges(test_edges);
+      wait_cycles(20);
+      vif.test_mode = 0;
+      $display("NOTE: desp_ready %0d edges after the release of rst_n, %0d in test mode", func_edges, test_edges);
+      check(func_edges > test_edges,
+            $sformatf("desp_ready rose %0d edges after the release of rst_n, and %0d with the synchroniser bypassed in test mode",
+                      func_edges, test_edges));
+      wait_cycles(20);
+      check(vif.desp_ready == 1, "desp_ready fell when test_mode returned to 0");
     endtask
 
     task test_closed_loop();
@@ -2955,6 +3169,55 @@ package rake_bench_pkg;
       $display("NOTE: equal channels: worst rotation %0.2f degrees over %0d rows", decode_worst_deg, decode_checked - checked_before);
       check_all_delivered("closed_loop");
       check_counters("closed_loop");
+      split_field(fingers, dpch_n, hs_n);
+    endtask
+
+    // A pilot field whose first pair alone points to the opposite weight: Z of the whole
+    // field decides. A code started afterwards and not yet read must leave the DPCH's slot
+    // count and its verified weight alone.
+    task split_field(int unsigned fingers, inout longint dpch_n, inout longint hs_n);
+      int requested;
+      int field_weight;
+      int first_weight;
+      int first_index;
+      requested = model.requested();
+      field_weight = requested ^ 1;
+      first_weight = field_weight ^ 3;
+      check(dpch_is_pilot(dpch_n) && dpch_is_pilot(dpch_n + 1) && pilot_position(dpch_n) == 0 && pilot_pairs == 2,
+            "bench: the split field does not start at the first of two pilot pairs");
+
+      // first pilot pair, weak and with the opposite weight
+      sym_amp = 1;
+      applied_weight = first_weight;
+      send_rows(fingers, 16'h8000, dpch_n, 1);
+      dpch_n++;
+      wait_idle();
+      first_index = {30'd0, model.field_sum.re < 0, model.field_sum.im < 0};
+      check(model.field_pairs == 1 && first_index == first_weight,
+            $sformatf("bench: the first pilot pair alone gives weight %0d, sent %0d", first_index, first_weight));
+
+      // second pilot pair and the data of the next slot
+      sym_amp = 2;
+      applied_weight = field_weight;
+      send_rows(fingers, 16'h8000, dpch_n, 5);
+      dpch_n += 5;
+      wait_idle();
+      check(model.verified() == field_weight && model.verified() != requested,
+            $sformatf("bench: the split field verifies weight %0d, applied %0d", model.verified(), field_weight));
+      check_status("split pilot field", 1);
+
+      // code 8 started and left without pairs while the others run
+      start_codes(16'h0100);
+      send_rows(fingers, 16'h000F, hs_n, 6);
+      hs_n += 6;
+      send_rows(fingers, 16'h8000, dpch_n, 10);
+      dpch_n += 10;
+      wait_idle();
+      check_status("code 8 started", 1);
+      check(model.verified() == field_weight, $sformatf("bench: verified weight %0d after the start of code 8, applied %0d",
+                                                          model.verified(), field_weight));
+      check_all_delivered("split field");
+      check_counters("split field");
     endtask
 
     task strobes_without_feedback(int count, string where);
