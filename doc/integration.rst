@@ -156,7 +156,9 @@ corner, sustained workload), with every strap held at the supply along its whole
 cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
 ``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
 ``make supply-tm2``), run 13 measured 0.155% and 0.127%, with the highest drop on ``VDD`` at an
-output buffer beside finger 3's SRAM; that case was not run on run 23's layout.
+output buffer beside finger 3's SRAM. On run 28's layout (base outline, the same 210 points a
+rail) the drop is 0.170% (2.04 mV) on ``VDD``, at a wire near (1765, 687) um, and 0.132% (1.58 mV)
+on ``VSS``, at the clock buffer of lane 5's product registers near (1710, 691) um.
 The drop of the chip's grid down to the straps adds to the block's, so the chip divides its
 budget between its grid and this level.
 

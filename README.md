@@ -39,7 +39,7 @@ specification's targets.
 | base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) |
 | SRAM clocks about 0.5 ns ahead of the registers | 0.429 to 0.547 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip |
-| static IR drop 2% per rail | 0.168% (VDD) and 0.125% (VSS) fed at the TopMetal1 pin shapes, 82.0 mW at typical on `test=workload` | same |
+| static IR drop 2% per rail | 0.168% (VDD) and 0.125% (VSS) fed at the TopMetal1 pin shapes, 82.0 mW at typical on `test=workload`; fed only at a TopMetal2 grid's crossings every 200 um (`make supply-tm2`), 0.170% and 0.132% on run 28's layout | same |
 | DRC and LVS with no waiver | KLayout 0 (590 rules, the kit's main deck: a release run leaves out the 272 extra rules); LVS clean | same |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) |
 
