@@ -182,10 +182,14 @@ ECO.
      - +0.08
      - +0.06
      - 1 pin swap, no delay cell
+   * - ECO round 3 (``5_6``)
+     - +0.16
+     - +0.06
+     - buffers beside ``u_release/_33400_/Y`` and ``_33401_/Y``, 4 nets routed again
 
-Run 24 needed its third round to reach +0.04 ns setup. Run 28 was stopped at the end of the
-session in its second ECO round, before its final database, so it has no sign-off and recorded
-nothing. The closing run is to be made again from an empty build folder.
+Run 24 needed its third round to reach +0.04 ns setup. Run 28's third round buffered the same
+two outputs and ended at +0.16 ns setup and +0.06 ns hold, and its sign-off figures are in
+`28_closing.rst <28_closing.rst>`_.
 
 Two changed figures
 -------------------
@@ -209,7 +213,6 @@ was not kept, and the row in `runs.rst <runs.rst>`_ now gives 590 (f846e9f).
 Open
 ----
 
-- Run 25's sign-off timing was not finished, and run 28 stopped before its sign-off, so the new
-  flow's margins have no sign-off figure yet and release 1.2 is not declared.
+- Run 25's sign-off timing was not finished.
 - The register file's select logic still spans x = 223 to 1,326 um against pins at x = 170 to
   546 um. The flow does not place it nearer the pins, and the estimate now sees the cost.

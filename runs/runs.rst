@@ -277,10 +277,11 @@ are beside this file.
      - not read
    * - 28
      - 08c0d44, 12 threads, ``--record``
-     - second ECO round; stopped at the end of the session, every stage before it equal to run 27's
-     - +0.08 after the second ECO round (the ECO's extraction)
-     - not read
-     - +0.06 after the second ECO round (the ECO's extraction)
+     - GDS, views of both outlines; both sign-off runs with ``--record`` and without ``drc`` and
+       ``lvs`` (``SIGNOFF PARTIAL``)
+     - +0.164 (sign-off); ``hclk`` +0.205
+     - 0 (sign-off)
+     - +0.057 (sign-off, fast corner)
      - 0
-     - router 0
-     - not read
+     - router 0; KLayout not run
+     - see `28_closing.rst <28_closing.rst>`_

@@ -51,8 +51,9 @@ off at the `hclk` ports.
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
 the worst setup and hold path of each clock and mode of release 1.0 in
 [runs/13_worst_paths.txt](runs/13_worst_paths.txt) and of run 23 in
-[runs/23_worst_paths.txt](runs/23_worst_paths.txt). The hand-off views of both outlines (run 23,
-rebuilt equal by run 24) are in [views/](views/README.md), the notes for the top level in
+[runs/23_worst_paths.txt](runs/23_worst_paths.txt), and of run 28 in
+[runs/28_worst_paths.txt](runs/28_worst_paths.txt). The hand-off views of both outlines (run 28,
+after release 1.1) are in [views/](views/README.md), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
@@ -67,16 +68,37 @@ Each of these has its row in [signoff/pending](signoff/pending):
   only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
   605,447 um2 of the 962,149 um2 bound.
 
-Seven mutants survive the bench, which was held unchanged through release 1.1: 4 of the 30 over
-all modules and 3 of the 20 in control logic, within the bars (runs/24_release.rst, Open). They
-have no better test yet.
-
 The flow at this commit differs from release 1.1 in its global-route estimates (layer
 capacitances fitted to sign-off's extraction) and in the ECO's guards (setup under +0.10 ns
-repaired to +0.15 ns, hold under +0.05 ns), both aimed at release 1.0's margins. It has not been
-through a complete run: runs 27 and 28 stopped in the ECO, run 28 at +0.08 ns setup and +0.06 ns
-hold in the ECO's extraction after its second round
-([runs/25_margins.rst](runs/25_margins.rst)). It is not released, and its views are still run 23's.
+repaired to +0.15 ns, hold under +0.05 ns). Its closing run, run 28, recorded +0.164 ns setup on
+`clk`, +0.205 ns on `hclk` and +0.057 ns hold in a sign-off without `drc` and `lvs`
+(`SIGNOFF PARTIAL`, [runs/28_closing.rst](runs/28_closing.rst)), against release 1.0's +0.046,
++0.250 and +0.037 ns. The views in [views/](views/README.md) and the figures in
+`runs/signoff.csv` are run 28's. This flow is not released until its release run passes, and
+`hclk` stays 0.045 ns under release 1.0's margin
+([runs/25_margins.rst](runs/25_margins.rst) gives the causes).
+
+Two mutants of the default draw survive, 1 of the 30 over all modules and 1 of the 20 in control
+logic (29 and 19 caught, against the bars of 26 and 14). Of release 1.1's seven survivors, five
+now have a check in the bench: a pilot decision taken before the field's last pair and a
+first-row mark taken from another code (`test=closed_loop`), a code read out of turn after a
+join and a backlog flag lost after a read (`test=nodiv`), and the reset synchroniser bypassed in
+functional mode (`test=resets`, which compares the cycles from reset release to `desp_ready`
+with and without `test_mode`). The two left are open:
+
+- A clock gate's `scan_en` inverted at `g_lane[4].u_lane.u_product_gate`. With `scan_en` low it
+  only reloads the product register with the value that it holds, since the lane's operands
+  change only at edges at which the gate is enabled. It differs only with `scan_en` high, and a
+  bench run with `scan_en` high shifts the chains of the gate-level netlist, so no run has one.
+  No proof of this has been run.
+- `field_good` in the weight unit with `active` stuck at 1. It shows only when the diversity mode
+  leaves closed loop and returns inside one pilot field. The specification does not say what a
+  field cut by a mode change decides, so no expected value can be written from it, and lines
+  216 and 217 of `rtl/rake_weight.sv` stay uncovered.
+
+The draw of `--seed 2` has no score: with no mutant on, `test=tags_ahb,slots` failed on the
+netlist that the command builds for that draw (DPCH_CFG read 0000000a for 0000100a), with the
+bench both before and after the added checks. Its cause is not found.
 
 ## Tools
 
