@@ -211,6 +211,9 @@ and hold at the fast corner only. Run 28's paths are in `28_worst_paths.txt <28_
 Open
 ----
 
+- Its ``mutants`` check ran the bench of 08c0d44, before the added checks, and listed release
+  1.1's seven survivors. The bench at 091f26d leaves two in the default draw (README, Open).
+
 - Neither outline ran ``drc`` or ``lvs`` on run 28's layout, so run 28 is not signed off. The
   release run is to follow from an empty build folder.
 - ``hclk`` setup is +0.205 ns against release 1.0's +0.250 ns.

@@ -1,31 +1,31 @@
 name,figure,value
 rake,bench_accepted_pairs_per_cycle,1
 rake,bench_latency_cycles,16
-rake,cell_area_um2,1.31882e+06
+rake,cell_area_um2,1.31858e+06
 rake,core_area_um2,3.20316e+06
 rake,die_area_um2,3.28357e+06
 rake,excepted_endpoints,18776
 rake,exceptions,10
-rake,hold_slack_ns,0.022007
+rake,hold_slack_ns,0.057296
 rake,max_delays_ns,7.233
 rake,period_ns,7.233
-rake,power_mw,81.969
-rake,setup_slack_ns,0.015454
+rake,power_mw,81.959
+rake,setup_slack_ns,0.164107
 rake,synth_cells,58599
 rake,timed_endpoints,57729
-rake,wire_length_um,4.66514e+06
+rake,wire_length_um,4.66213e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.31882e+06
+rake-final,cell_area_um2,1.31858e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
 rake-final,excepted_endpoints,18776
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.022007
+rake-final,hold_slack_ns,0.057296
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,81.969
-rake-final,setup_slack_ns,0.015454
+rake-final,power_mw,81.959
+rake-final,setup_slack_ns,0.164107
 rake-final,synth_cells,58599
 rake-final,timed_endpoints,57729
-rake-final,wire_length_um,4.66514e+06
+rake-final,wire_length_um,4.66213e+06
