@@ -27,7 +27,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: area-units supply-tm2 signoff model release-bench release-equiv release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: area-units supply-tm2 signoff model release-bench release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -149,6 +149,8 @@ scan-shift-fails: $(FLOW)/3_4_scan_chains.odb
 	mkdir -p $(FLOW)/logs
 	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh > $(FLOW)/logs/shift_broken.log
 	grep '^SCAN CHAIN 5 FAIL' $(FLOW)/logs/shift_broken.log
+	! CHAIN_CASE=tests/cases/inverted_gate_scan_enable.tcl scripts/scan_shift.sh > $(FLOW)/logs/shift_gate.log
+	grep '^SCAN CHAIN [0-7] FAIL' $(FLOW)/logs/shift_gate.log
 
 # outline, SRAM clock lead and port register arrival on the final database
 check-targets: $(FLOW)/6_final.odb
@@ -217,6 +219,11 @@ release-bench:
 # the release proved equal to the frozen one, with the ingress finger select one-hot or zero
 release-equiv:
 	scripts/release_equiv.sh
+
+# with scan_en low, a lane's operands hold over every edge at which its product gate is closed,
+# so extra loads of the product register write the value that it holds
+proof-product-gate:
+	scripts/product_gate_proof.sh
 
 # the proofs must fail on a release with one flag term changed and on one whose skip
 # state a join sets
