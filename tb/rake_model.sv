@@ -187,6 +187,9 @@ package rake_model_pkg;
     cplx_t field_sum;
     int    fields_done;
     int    hs_index[15];
+    bit    field_void;
+    int    void_index;
+    int    fields_void;
 
     // slot sequencer
     bit    slot_loaded;
@@ -216,6 +219,9 @@ package rake_model_pkg;
       field_pairs = 0;
       field_sum = cx(0, 0);
       fields_done = 0;
+      field_void = 0;
+      void_index = 0;
+      fields_void = 0;
       for (int c = 0; c < 15; c++)
         hs_index[c] = 0;
       slot_loaded = 0;
@@ -292,6 +298,7 @@ package rake_model_pkg;
       verified_known = 0;
       field_pairs = 0;
       field_sum = cx(0, 0);
+      field_void = 0;
     endfunction
 
     // Returns 0 when no decision is due, 1 when one is due and 2 when the strobe is the
@@ -299,8 +306,12 @@ package rake_model_pkg;
     function int strobe(int div_mode, int filter_shift, int unsigned enabled, output bit decision);
       bit   loading;
       cplx_t x;
+      int   kept_pairs;
+      cplx_t kept_sum;
       update_estimates(filter_shift, enabled);
       loading = 0;
+      kept_pairs = field_pairs;
+      kept_sum = field_sum;
       if (load_pending) begin
         slot_number = load_value;
         slot_loaded = 1;
@@ -318,6 +329,12 @@ package rake_model_pkg;
         else begin
           slot_number++;
         end
+      end
+
+      // a void field that the load cuts goes on to its end
+      if (loading && field_void) begin
+        field_pairs = kept_pairs;
+        field_sum = kept_sum;
       end
       decision = 0;
       if (div_mode != 2 || !slot_loaded)
@@ -339,6 +356,15 @@ package rake_model_pkg;
     endfunction
 
     function void finish_field();
+      // a void field keeps the verified index and only notes what it would have given
+      if (field_void) begin
+        void_index = {30'd0, field_sum.re < 0, field_sum.im < 0};
+        field_void = 0;
+        field_pairs = 0;
+        field_sum = cx(0, 0);
+        fields_void++;
+        return;
+      end
       verified_index = {30'd0, field_sum.re < 0, field_sum.im < 0};
       verified_known = 1;
       field_pairs = 0;
@@ -378,6 +404,13 @@ package rake_model_pkg;
       field_pairs++;
       if (field_pairs >= pilot_pairs)
         finish_field();
+    endfunction
+
+    // pilot pair combined in another DIV_MODE or before the slot load: its field decides nothing
+    function void void_pilot_row(longint n, sums_t s, int dpch_pairs, int start_slot, int pilot_pairs,
+                                 logic [15:0] pattern_of_slot[15]);
+      field_void = 1;
+      pilot_row(n, s, dpch_pairs, start_slot, pilot_pairs, pattern_of_slot);
     endfunction
 
     // lane products summed over the fingers in mask

@@ -765,6 +765,8 @@ package rake_bench_pkg;
         rows_all_fingers++;
       if (div_mode == 2 && c == 15 && pilot && model.slot_loaded)
         model.pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
+      else if (c == 15 && pilot)
+        model.void_pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
 
       // coherence of the decoded symbols against the transmitted ones
       if (matched && decode_limit_deg > 0.0 && row != null && row.has_symbols && may == 0 && must != 0
@@ -3170,6 +3172,8 @@ package rake_bench_pkg;
       check_all_delivered("closed_loop");
       check_counters("closed_loop");
       split_field(fingers, dpch_n, hs_n);
+      mode_inside_field(fingers, dpch_n);
+      load_inside_field(fingers);
     endtask
 
     // A pilot field whose first pair alone points to the opposite weight: Z of the whole
@@ -3218,6 +3222,62 @@ package rake_bench_pkg;
                                                           model.verified(), field_weight));
       check_all_delivered("split field");
       check_counters("split field");
+    endtask
+
+    // The first pilot pair of a field combined in DIV_MODE 0 and the second in closed-loop
+    // mode 1, pointing to another weight than the verified one. The field decides nothing.
+    task mode_inside_field(int unsigned fingers, inout longint dpch_n);
+      int verified_before;
+      verified_before = model.verified();
+      check(pilot_position(dpch_n + 4) == 0 && dpch_is_pilot(dpch_n + 4) && !dpch_is_pilot(dpch_n + 3),
+            "bench: the field does not start five pairs ahead");
+
+      // data and the first pilot pair without diversity
+      reg_write(CTRL, 32'h0000_0060);
+      settle();
+      decode_limit_deg = 0.0;
+      applied_weight = verified_before ^ 3;
+      send_rows(fingers, 16'h8000, dpch_n, 5);
+      dpch_n += 5;
+      wait_idle();
+
+      // second pilot pair and the next data in closed loop
+      reg_write(CTRL, 32'h0000_0062);
+      settle();
+      send_rows(fingers, 16'h8000, dpch_n, 5);
+      dpch_n += 5;
+      wait_idle();
+      check(model.fields_void == 1 && model.void_index != verified_before,
+            $sformatf("bench: the mixed field would verify weight %0d, verified %0d", model.void_index, verified_before));
+      check(model.verified() == verified_before, "bench: the mixed field changed the verified weight");
+      check_status("field begun in DIV_MODE 0", 1);
+    endtask
+
+    // A field whose first pilot pair is combined before the strobe that loads the slot
+    // number, and its second after it, decides nothing. The verified index stays the
+    // requested one, although both pairs point to the opposite weight.
+    task load_inside_field(int unsigned fingers);
+      pulse_rst_n(4);
+      wait_settings_loaded();
+      estimate_slot(3, 2);
+      start_codes(16'h8000);
+      reg_write(SLOT_LOAD, 3);
+      settle();
+      applied_weight = model.requested() ^ 3;
+      send_rows(fingers, 16'h8000, 0, 9);
+      wait_idle();
+
+      // the loading strobe, then the second pilot pair and the data of the next slot
+      estimate_slot(3, 2);
+      applied_weight = model.requested() ^ 3;
+      send_rows(fingers, 16'h8000, 9, 7);
+      wait_idle();
+      check(model.fields_void == 1 && model.void_index != model.verified(),
+            $sformatf("bench: the field across the load would verify weight %0d, requested %0d",
+                      model.void_index, model.requested()));
+      check_status("field across the slot load", 1);
+      check_all_delivered("slot load inside a field");
+      check_counters("slot load inside a field");
     endtask
 
     task strobes_without_feedback(int count, string where);
