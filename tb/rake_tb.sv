@@ -278,6 +278,14 @@ package rake_bench_pkg;
     // bus transfers in flight
     ahb_op_t     ahb_ops [$];
 
+    // DIV_MODE change landing under DPCH traffic
+    bit          mode_change_open = 0;
+    int          mode_before = 0;
+    int          mode_kept = 0;
+    longint      closed_pilot_edge = -1;
+    longint      mode_change_gap = -1;
+    longint      closed_row = -1;
+
     function void fail(string msg);
       errors++;
       if (errors == 1)
@@ -860,6 +868,20 @@ package rake_bench_pkg;
       return 0;
     endfunction
 
+    // Until a DPCH row fits the new mode, rows are taken as combined in the old one. Only a
+    // change to a mode without weights can be sorted this way, since row_fits uses weight 0.
+    function void sort_mode_change(logic [47:0] data, longint edge_offered);
+      if (row_fits(15, next_row[15], data)) begin
+        mode_change_open = 0;
+        mode_change_gap = edge_offered - closed_pilot_edge;
+        return;
+      end
+      div_mode = mode_before;
+      closed_row = next_row[15];
+      if (rows.exists(row_key(15, next_row[15])) && rows[row_key(15, next_row[15])].pilot)
+        closed_pilot_edge = edge_offered;
+    endfunction
+
     function bit ready_next();
       case (ready_mode)
         READY_LOW: return 0;
@@ -1299,7 +1321,11 @@ package rake_bench_pkg;
           end
         end
         if (vif.comb_ready) begin
+          mode_kept = div_mode;
+          if (mode_change_open && vif.comb_code == 15)
+            sort_mode_change(vif.comb_data, offer_edge);
           on_output(int'(vif.comb_code), vif.comb_data, offer_edge, cycle);
+          div_mode = mode_kept;
           offer_open = 0;
         end
       end
@@ -3174,6 +3200,7 @@ package rake_bench_pkg;
       split_field(fingers, dpch_n, hs_n);
       mode_inside_field(fingers, dpch_n);
       load_inside_field(fingers);
+      mode_drop_stream(fingers);
     endtask
 
     // A pilot field whose first pair alone points to the opposite weight: Z of the whole
@@ -3278,6 +3305,68 @@ package rake_bench_pkg;
       check_status("field across the slot load", 1);
       check_all_delivered("slot load inside a field");
       check_counters("slot load inside a field");
+    endtask
+
+    // DIV_MODE drops to 0 while the DPCH streams five pairs a slot, four of them pilots, so
+    // the change cuts a pilot field. Every pilot of the stream points to the verified weight,
+    // so the cut field leaves it as it is whether it decides or not. A later field begun
+    // without diversity and ended in closed loop must then decide nothing.
+    task mode_drop_stream(int unsigned fingers);
+      int     verified_before;
+      longint n;
+      bit     cut_late;
+      reg_write(DPCH_CFG, 32'h0000_3005);
+      start_codes(16'h8000);
+      sym_amp = 1;
+      applied_weight = model.requested();
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      verified_before = model.verified();
+      check(model.verified_known, "bench: no field verified before the mode change");
+
+      // The drop is repeated, a little later each time, until it shows after the second pilot
+      // pair of a field. A drop that shows earlier can reach the verification together with
+      // the field's first pair, and the field is then never opened.
+      n = 10;
+      cut_late = 0;
+      for (int attempt = 0; attempt < 8 && !cut_late; attempt++) begin
+        if (attempt > 0) begin
+          reg_write(CTRL, 32'h0000_0062);
+          settle();
+        end
+        send_rows(fingers, 16'h8000, n, 40);
+        n += 40;
+        wait_cycles(40 + 7 * attempt);
+        reg_write(CTRL, 32'h0000_0060);
+        mode_before = 2;
+        mode_change_open = 1;
+        closed_pilot_edge = -1;
+        wait_idle();
+        check(!mode_change_open && closed_pilot_edge >= 0 && mode_change_gap <= 8,
+              $sformatf("bench: DIV_MODE 0 showed %0d cycles after the last closed-loop pilot pair", mode_change_gap));
+        mode_change_open = 0;
+        cut_late = !dpch_is_pilot(closed_row) || pilot_position(closed_row) >= 2;
+        $display("NOTE: DIV_MODE 0 from DPCH row %0d, %0d cycles after the last closed-loop pilot pair",
+                 closed_row + 1, mode_change_gap);
+      end
+      check(cut_late, "bench: every DIV_MODE change landed before the second pilot pair of a field");
+      check(model.verified() == verified_before, "bench: the stream changed the verified weight");
+
+      // first pilot pair without diversity, the rest in closed loop
+      send_rows(fingers, 16'h8000, n, 2);
+      n += 2;
+      wait_idle();
+      reg_write(CTRL, 32'h0000_0062);
+      settle();
+      sym_amp = 3;
+      applied_weight = verified_before ^ 3;
+      send_rows(fingers, 16'h8000, n, 4);
+      wait_idle();
+      check(model.void_index != verified_before && model.verified() == verified_before,
+            $sformatf("bench: the field would verify weight %0d, verified %0d", model.void_index, verified_before));
+      check_status("field ended in closed loop after the mode change", 1);
+      check_all_delivered("mode change in a pilot stream");
+      check_counters("mode change in a pilot stream");
     endtask
 
     task strobes_without_feedback(int count, string where);
