@@ -78,27 +78,40 @@ repaired to +0.15 ns, hold under +0.05 ns). Its closing run, run 28, recorded +0
 `hclk` stays 0.045 ns under release 1.0's margin
 ([runs/25_margins.rst](runs/25_margins.rst) gives the causes).
 
-Two mutants of the default draw survive, 1 of the 30 over all modules and 1 of the 20 in control
-logic (29 and 19 caught, against the bars of 26 and 14). Of release 1.1's seven survivors, five
-now have a check in the bench: a pilot decision taken before the field's last pair and a
-first-row mark taken from another code (`test=closed_loop`), a code read out of turn after a
-join and a backlog flag lost after a read (`test=nodiv`), and the reset synchroniser bypassed in
-functional mode (`test=resets`, which compares the cycles from reset release to `desp_ready`
-with and without `test_mode`). The two left are open:
+One mutant of the default draw survives, 1 of the 30 over all modules and none of the 20 in
+control logic (29 and 20 caught, against the bars of 26 and 14). Of release 1.1's seven
+survivors, six now have a check in the bench: a pilot decision taken before the field's last
+pair, a first-row mark taken from another code and `field_good` in the weight unit with `active`
+stuck at 1 (`test=closed_loop`), a code read out of turn after a join and a backlog flag lost
+after a read (`test=nodiv`), and the reset synchroniser bypassed in functional mode
+(`test=resets`, which compares the cycles from reset release to `desp_ready` with and without
+`test_mode`). The `field_good` mutant shows only when a closed-loop pilot pair reaches the weight
+unit after `DIV_MODE` has left closed loop, within a few cycles of the change, so the run drops
+the mode while the DPCH streams pilot pairs and repeats the drop until it falls after a field's
+second pilot pair. The one left is open:
 
 - A clock gate's `scan_en` inverted at `g_lane[4].u_lane.u_product_gate`. With `scan_en` low it
   only reloads the product register with the value that it holds, since the lane's operands
   change only at edges at which the gate is enabled. It differs only with `scan_en` high, and a
   bench run with `scan_en` high shifts the chains of the gate-level netlist, so no run has one.
   No proof of this has been run.
-- `field_good` in the weight unit with `active` stuck at 1. It shows only when the diversity mode
-  leaves closed loop and returns inside one pilot field. The specification does not say what a
-  field cut by a mode change decides, so no expected value can be written from it, and lines
-  216 and 217 of `rtl/rake_weight.sv` stay uncovered.
 
-The draw of `--seed 2` has no score: with no mutant on, `test=tags_ahb,slots` failed on the
-netlist that the command builds for that draw (DPCH_CFG read 0000000a for 0000100a), with the
-bench both before and after the added checks. Its cause is not found.
+The RTL does not meet the interface's rule that a field with pilot pairs combined in another
+`DIV_MODE` decides nothing in every case. Pilot pairs combined outside closed loop never reach
+the weight unit, so a field opened in closed loop and ended without it keeps `field_good` set,
+and the next field begun without diversity and ended in closed loop then sets the verified index
+from its closed-loop pairs. The bench therefore cuts a field by a mode change only in a stream of
+pilot pairs, where the pair that reaches the weight unit after the change clears the mark. Either
+the interface or the RTL must change before such a field can be checked.
+
+The draw of `--seed 2` has no score: with no mutant on, `test=tags_ahb,slots` fails on the
+netlist that the command builds for that draw, because `DPCH_CFG` reads 0000000a where its reset
+value 0000100a is expected. That draw holds a lost reset of `PILOT_PAIRS`, and the netlist
+clears the register from the net `hresetn | on[69]` in place of `hresetn`. Verilator 5.046 sees
+no falling edge on that net when the bench drives `hresetn` through its virtual interface, so
+the field keeps its start value 0. The RTL is not at fault. Driving the `hresetn` pin from a
+process of the bench module, as the AHB request already is, lets the run pass on that netlist.
+The change alters the pin hookup of the bench and has not been made.
 
 ## Tools
 
