@@ -344,11 +344,12 @@ c bit 2k + 1 of the slot's ``PILOT2`` entry. Over the pilot pairs of the field t
 
 from the closed-loop sums of each pilot pair. After the last pilot pair of the field (the
 ``PILOT_PAIRS``-th, or the last before a DPCH data pair) the verified index becomes
-{Re Z < 0, Im Z < 0}. A field is verified only when each of its pilot pairs is combined in
-closed-loop mode 1 with the slot number loaded. A field in which some pilot pairs are combined
-in another ``DIV_MODE`` therefore decides nothing, and the verified index stays as it was. Z
-assumes that the patterns of the two antennas are orthogonal over the field (TS 25.211 section
-5.3.2), and the decision uses no prior probability of a feedback error.
+{Re Z < 0, Im Z < 0}. A field is verified only when ``DIV_MODE`` is closed-loop mode 1 and the
+slot number is loaded from its first pilot pair to its last. A field during which ``DIV_MODE``
+leaves closed-loop mode 1, or which begins before the slot number is loaded, decides nothing,
+and the verified index stays as it was. Z assumes that the patterns of the two antennas are
+orthogonal over the field (TS 25.211 section 5.3.2), and the decision uses no prior probability
+of a feedback error.
 Until a field has been verified after ``clk`` reset, after a slot load and after the DPCH is started,
 the verified index equals the requested index.
 
