@@ -189,6 +189,7 @@ package rake_model_pkg;
     int    hs_index[15];
     bit    field_void;
     int    void_index;
+    cplx_t void_sum;
     int    fields_void;
 
     // slot sequencer
@@ -221,6 +222,7 @@ package rake_model_pkg;
       fields_done = 0;
       field_void = 0;
       void_index = 0;
+      void_sum = cx(0, 0);
       fields_void = 0;
       for (int c = 0; c < 15; c++)
         hs_index[c] = 0;
@@ -359,6 +361,7 @@ package rake_model_pkg;
       // a void field keeps the verified index and only notes what it would have given
       if (field_void) begin
         void_index = {30'd0, field_sum.re < 0, field_sum.im < 0};
+        void_sum = field_sum;
         field_void = 0;
         field_pairs = 0;
         field_sum = cx(0, 0);

@@ -3369,6 +3369,83 @@ package rake_bench_pkg;
       check_counters("mode change in a pilot stream");
     endtask
 
+    task test_field_mix();
+      int unsigned fingers;
+      fingers = 32'hF;
+      configure(2, 6, 0, fingers);
+      reg_write(DPCH_CFG, 32'h0000_3005);
+      for (int s = 0; s < 15; s++)
+        reg_write(PILOT2 + 4 * s, mix(s, 7, 3) & 16'hFFFF);
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      random_channels(fingers, 20);
+      data_mode = DATA_CLOSED;
+      sym_amp = 2;
+      noise_amp = 1;
+      decode_limit_deg = 0.0;
+      estimate_slot(3, 2);
+      start_codes(16'h8000);
+      mode_across_fields(fingers);
+      check_all_delivered("field_mix");
+      check_counters("field_mix");
+    endtask
+
+    // DIV_MODE drops to 0 after the second of four pilot pairs and returns to closed loop
+    // after the second pair of the next field. Neither field decides. The closed-loop pairs
+    // of both fields point to another weight than the verified one, so a sum carried over
+    // from the first field into the second shows in the verified index.
+    task mode_across_fields(int unsigned fingers);
+      int    verified_before;
+      cplx_t cut_sum;
+      cplx_t carried;
+      int    carried_index;
+
+      // two slots in closed loop
+      applied_weight = model.requested();
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      check(model.verified_known && model.fields_done == 2, "bench: no field verified before the mode changes");
+      verified_before = model.verified();
+      check_status("field_mix before the mode changes", 1);
+
+      // data pair and two pilot pairs in closed loop
+      applied_weight = verified_before ^ 3;
+      send_rows(fingers, 16'h8000, 10, 3);
+      wait_idle();
+      check(model.field_pairs == 2 && !model.field_void, "bench: the field was not opened in closed loop");
+      cut_sum = model.field_sum;
+
+      // last two pilot pairs, the data pair and two pilot pairs of the next field in DIV_MODE 0
+      reg_write(CTRL, 32'h0000_0060);
+      settle();
+      send_rows(fingers, 16'h8000, 13, 5);
+      wait_idle();
+      check(model.fields_void == 1 && model.field_pairs == 2 && model.field_void,
+            "bench: the next field did not begin in DIV_MODE 0");
+      check(model.verified() == verified_before, "bench: the cut field changed the verified weight");
+
+      // last two pilot pairs and the data pair in closed loop
+      reg_write(CTRL, 32'h0000_0062);
+      settle();
+      send_rows(fingers, 16'h8000, 18, 3);
+      wait_idle();
+      carried = cadd(cut_sum, model.void_sum);
+      carried_index = {30'd0, carried.re < 0, carried.im < 0};
+      check(model.fields_void == 2 && carried_index != verified_before,
+            $sformatf("bench: the closed-loop pairs of both fields give weight %0d, verified %0d", carried_index, verified_before));
+      check(model.verified() == verified_before, "bench: the field ended in closed loop changed the verified weight");
+      $display("NOTE: field_mix: verified %0d, closed-loop pairs of both fields give %0d", model.verified(), carried_index);
+      check_status("field begun in DIV_MODE 0 after a cut field", 1);
+
+      // a whole field in closed loop decides again
+      send_rows(fingers, 16'h8000, 21, 10);
+      wait_idle();
+      check(model.fields_done == 4 && model.verified() == (verified_before ^ 3),
+            $sformatf("bench: the closed-loop field after the mode changes verifies weight %0d, applied %0d",
+                      model.verified(), verified_before ^ 3));
+      check_status("field_mix after the mode changes", 1);
+    endtask
+
     task strobes_without_feedback(int count, string where);
       longint pulses;
       pulses = fbi_pulses;
@@ -3510,6 +3587,7 @@ package rake_bench_pkg;
       case (test_name)
         "sttd": test_sttd();
         "closed_loop": test_closed_loop();
+        "field_mix": test_field_mix();
         "nodiv": test_nodiv();
         "skew510": test_skew510();
         "skew_drop": test_skew_drop();
