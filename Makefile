@@ -27,7 +27,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: area-units supply-tm2 signoff model release-bench release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -215,6 +215,12 @@ xcheck:
 # unit bench of the release for the model's counterexamples
 release-bench:
 	scripts/release_bench.sh
+
+# field_mix, a run outside design.json's list that the frozen RTL fails. ECO_PATCH builds the
+# bench on a patched copy of rtl/ (make bench-field-mix ECO_PATCH=eco/field_good.patch).
+ECO_PATCH ?=
+bench-field-mix:
+	scripts/bench_field_mix.sh $(if $(ECO_PATCH),--patch $(ECO_PATCH))
 
 # the release proved equal to the frozen one, with the ingress finger select one-hot or zero
 release-equiv:
