@@ -8,8 +8,9 @@ the same cell name, the same ports and the same pins on the west, south and east
 top swaps one set of views for the other without changing its netlist.
 
 Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
-Figures marked *run 23* were measured on run 23's layout, whose views are the ones in ``views/``;
-the figures still marked *run 13* have not been measured again on it.
+Figures marked *run 29* were measured on the layout of run 29, the release run of release 1.2,
+whose views are the ones in ``views/``. The figures still marked *run 13* have not been measured
+again on it.
 
 Clocks
 ------
@@ -40,9 +41,9 @@ insertion delay from the pin to the registers as clock tree paths, which the top
 registers against. The table gives the rising edge at the register and SRAM clock pins without
 derates, counted from the clock pin as in the models. The earliest sinks of ``clk`` are the SRAM
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
-by 0.41 to 0.52 ns at the slow corner and by 0.18 to 0.23 ns at the fast corner.
+by 0.42 to 0.53 ns at the slow corner and by 0.18 to 0.24 ns at the fast corner.
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 23*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 29*)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -51,12 +52,12 @@ by 0.41 to 0.52 ns at the slow corner and by 0.18 to 0.23 ns at the fast corner.
      - typical
      - fast
    * - ``clk``
-     - 1.78 to 2.57
-     - 1.14 to 1.69
-     - 0.80 to 1.19
+     - 1.77 to 2.54
+     - 1.13 to 1.67
+     - 0.79 to 1.20
    * - ``hclk``
-     - 1.53 to 1.85
-     - 1.00 to 1.20
+     - 1.52 to 1.84
+     - 0.99 to 1.20
      - 0.70 to 0.83
 
 Resets
@@ -86,7 +87,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 23*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 29*)
    :header-rows: 1
    :widths: 14 30 8 12 18 18
 
@@ -100,39 +101,40 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.04
+     - 0.35
      - 0.11
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.90
+     - 0.93
      - 0.15
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.02
-     - 0.05
+     - 0.21
+     - 0.13
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.67
-     - 0.29
+     - 1.59
+     - 0.28
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.47
-     - 0.09
+     - 1.83
+     - 0.08
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
-measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of run 23's
-base outline and sign-off's extraction, one corner at a time; the least of them, at the slow
-corner, equals sign-off's worst setup slack of +0.0155 ns. The AHB inputs have the least hold margin
-(``ahb_wdata``) and the AHB read data the least setup margin (``ahb_rdata[6]``, +0.015 ns),
-0.02 ns below the despreader inputs (``desp_code[0]``, +0.039 ns).
+measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of run 29's
+base outline and sign-off's extraction, one corner at a time. The least setup margin is the AHB
+read data's (``ahb_rdata[8]``, +0.205 ns), which equals sign-off's worst output setup slack, and
+the despreader inputs follow (``desp_data[15]``, +0.350 ns). The least hold margin is that of the
+scan inputs in functional mode (``scan_in[1]``, +0.084 ns), then the AHB write data
+(``ahb_wdata[8]``, +0.125 ns).
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -150,13 +152,13 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 23 measured 0.168% on ``VDD`` and 0.125% on ``VSS`` at 82.0 mW (typical
+TopMetal1 pins. Run 29 measured 0.166% on ``VDD`` and 0.120% on ``VSS`` at 81.96 mW (typical
 corner, sustained workload), with every strap held at the supply along its whole length (run 13:
 0.147% and 0.115% at 82.4 mW). That assumption holds only where the chip's TopMetal2 stripes
 cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
 ``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
 ``make supply-tm2``), run 13 measured 0.155% and 0.127%, with the highest drop on ``VDD`` at an
-output buffer beside finger 3's SRAM. On run 28's layout (base outline, the same 210 points a
+output buffer beside finger 3's SRAM. On run 29's layout (base outline, the same 210 points a
 rail) the drop is 0.170% (2.04 mV) on ``VDD``, at a wire near (1765, 687) um, and 0.132% (1.58 mV)
 on ``VSS``, at the clock buffer of lane 5's product registers near (1710, 691) um.
 The drop of the chip's grid down to the straps adds to the block's, so the chip divides its
@@ -301,7 +303,7 @@ and clock to output must agree within 25 ps, which covers the slew at the first 
 port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
 corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
 1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
-ramp at the pin. The views in ``views/`` are run 23's, built with ``PIN_BUFFERS=1`` (floorplan
+ramp at the pin. The views in ``views/`` are release 1.2's (run 29), built with ``PIN_BUFFERS=1`` (floorplan
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
 every pin net a few um long, and every port's model agrees with the routed block within 1 ps at
 every corner, on both outlines, so the models' clocks arrive within 1 ps of the block's.
@@ -310,7 +312,7 @@ the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the
 table is pessimistic for setup at the top.
 
-.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 23*, base outline)
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 29*, base outline)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -320,19 +322,19 @@ table is pessimistic for setup at the top.
      - Clock to output
      - With derates, worst
    * - slow
-     - -0.000 to +0.001
-     - -0.001 to +0.001
+     - +0.001 to +0.001
+     - -0.001 to -0.000
      - -0.001 to +0.000
      - +0.26 setup, +0.17 hold
    * - typical
-     - -0.000 to +0.001
+     - +0.001 to +0.001
+     - -0.001 to -0.001
      - -0.001 to +0.000
-     - -0.001 to +0.000
-     - +0.17 setup, +0.11 hold
+     - +0.16 setup, +0.11 hold
    * - fast
-     - -0.000 to +0.001
+     - +0.001 to +0.001
+     - -0.001 to -0.001
      - -0.001 to +0.000
-     - -0.001 to +0.001
      - +0.11 setup, +0.07 hold
 
 Known limits
@@ -345,7 +347,7 @@ Known limits
   of the model's arc stands in for the block's.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
   different length (``ahb_rdata``), the earliest arrival is up to 5.1 ns (slow corner) and
-  1.8 ns (fast corner) before the model's (*run 23*), so hold at the top on those outputs is checked with
+  1.8 ns (fast corner) before the model's (*run 29*), so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
   bounds it with a one-period maximum delay instead, which a Liberty arc cannot hold, so the top

@@ -285,3 +285,13 @@ are beside this file.
      - 0
      - router 0; KLayout not run
      - see `28_closing.rst <28_closing.rst>`_
+   * - 29
+     - 17b8fda, the Makefile's defaults (12 threads, ``PIN_BUFFERS=1``); release 1.2
+     - ``make signoff`` with ``--release``: ``SIGNOFF PASS`` on both outlines, every figure equal
+       to run 28's
+     - +0.164 (sign-off); ``hclk`` +0.205
+     - 0 (sign-off)
+     - +0.057 (sign-off, fast corner)
+     - 0
+     - 0 (KLayout, both outlines)
+     - 1,318,581 um2 placed and routed, 74,443 cells, 6 SRAMs; see `29_release.rst <29_release.rst>`_

@@ -8,52 +8,59 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Routed design, run 23, the layout of release 1.1](runs/23_routed.png)
+![Routed design, run 29, the layout of release 1.2](runs/29_routed.png)
 
 ## Releases
 
-**Release 1.1 is commit 288cdf7.** Run 24, `make signoff NUM_CORES=12 PIN_BUFFERS=1
-SIGNOFF_ARGS=--release` from an empty build folder, printed `SIGNOFF PASS` on both outlines
-with `--release`. Its clone was at this commit for both sign-off runs and at the parent commit,
-which differs only in a record and a document, for the stages before them. The final outline
-and its views were built beside it in the same folder ([runs/24_release.rst](runs/24_release.rst)).
-Against release 1.0, synthesis gives adders narrower than 20 bits Han-Carlson carry trees
-(`flow/carry_trees.v`, 10,226 um2 less at equal function), and the flow runs with
-`PIN_BUFFERS=1` and an ECO in three rounds. The table gives its figures against the
-specification's targets.
+**Release 1.2 is commit 17b8fda.** Run 29, `make signoff SIGNOFF_ARGS=--release` with no other
+variable (the Makefile's defaults: 12 threads, `PIN_BUFFERS=1`) from an empty build folder in a
+fresh clone at this commit, printed `SIGNOFF PASS` on both outlines
+([runs/29_release.rst](runs/29_release.rst)). Against release 1.1, the global-route estimates
+use layer capacitances fitted to sign-off's extraction, and the ECO repairs setup paths under
++0.10 ns to +0.15 ns and hold paths under +0.05 ns. The RTL is unchanged. The table gives its
+figures against the specification's targets.
 
 | Target (the specification's) | Base outline | Final outline |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.016 ns (`ahb_rdata[6]`, an `hclk` output); `clk` +0.039 ns | same |
-| hold at the slow and fast corners (func) | met, +0.022 ns at both, an SRAM write data input | same |
-| `shift` mode 25 MHz | met; setup +2.77 ns (first recorded as +4.92 ns, one item's slack rather than the mode's worst), hold +0.031 ns | same |
-| port budgets and skew at port registers | met; port register skew at most 0.15 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | same |
-| clock pin slew | 111.6 ps, 0 of 9,647 clock pins over 150 ps | same |
-| slew and capacitance limits | met; worst 56.82 fF at an SRAM output against 64 fF | same |
-| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,566 with the tree and repair, of which 904 are spares and their ties, at `NUM_FINGERS` = 6 | same cells |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.164 ns (`u_release` `counted_q` to `drop_event`); `hclk` +0.205 ns (`ahb_rdata[8]`) | same |
+| hold at the slow and fast corners (func) | met, +0.196 ns and +0.057 ns | same |
+| `shift` mode 25 MHz | met; setup +2.80 ns, hold +0.057 ns | same |
+| port budgets and skew at port registers | met; port register skew at most 0.14 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | same |
+| clock pin slew | 102.1 ps, 0 of 9,647 clock pins over 150 ps | same |
+| slew and capacitance limits | met; worst 45.95 fF at an SRAM output against 64 fF | same |
+| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,443 with the tree and repair, at `NUM_FINGERS` = 6 | same cells |
 | accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | |
 | latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | |
 | a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs (`test=finger_silent`, `test=disable_lag511`) | |
 | 55% starting utilisation of the final core | 57.46%, pending (see Open) | |
 | base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.429 to 0.547 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.436 to 0.554 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip |
-| static IR drop 2% per rail | 0.168% (VDD) and 0.125% (VSS) fed at the TopMetal1 pin shapes, 82.0 mW at typical on `test=workload`; fed only at a TopMetal2 grid's crossings every 200 um (`make supply-tm2`), 0.170% and 0.132% on run 28's layout | same |
+| static IR drop 2% per rail | 0.166% (VDD) and 0.120% (VSS) fed at the TopMetal1 pin shapes, 81.96 mW at typical on `test=workload`; fed only at a TopMetal2 grid's crossings every 200 um (`make supply-tm2`), 0.170% and 0.132% (run 29) | same |
 | DRC and LVS with no waiver | KLayout 0 (590 rules, the kit's main deck: a release run leaves out the 272 extra rules); LVS clean | same |
 | both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) |
 
-**Release 1.0 is commit 72d348a** (run 14, [runs/14_release.rst](runs/14_release.rst)), with
-setup +0.046 ns and hold +0.037 ns and its own views. Release 1.1 has less margin on both,
-and models that agree with the routed block within 1 ps, where release 1.0's were up to 29 ps
-off at the `hclk` ports.
+Setup and hold of every group, mode and corner are compared with releases 1.0 and 1.1 in
+[runs/28_closing.rst](runs/28_closing.rst), whose run gave the same figures as run 29.
+Against release 1.1, `clk` setup rose from +0.039 to +0.164 ns, `hclk` setup from +0.0155 to
++0.205 ns and hold from +0.022 to +0.057 ns. Against release 1.0 (+0.046 ns on `clk`, +0.250 ns
+on `hclk`, +0.037 ns hold) only `hclk` setup is short, by 0.045 ns (see Open).
+
+**Release 1.1 is commit 288cdf7** (run 24, [runs/24_release.rst](runs/24_release.rst), built
+with `NUM_CORES=12 PIN_BUFFERS=1`), with setup +0.0155 ns on `hclk` and +0.039 ns on `clk` and
+hold +0.022 ns. **Release 1.0 is commit 72d348a** (run 14, [runs/14_release.rst](runs/14_release.rst)),
+with setup +0.046 ns and hold +0.037 ns and its own views, built with `PIN_BUFFERS=0`, which
+`make PIN_BUFFERS=0` still selects. Its models were up to 29 ps off at the `hclk` ports, where
+those of releases 1.1 and 1.2 agree with the routed block within 1 ps.
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
 the worst setup and hold path of each clock and mode of release 1.0 in
 [runs/13_worst_paths.txt](runs/13_worst_paths.txt) and of run 23 in
-[runs/23_worst_paths.txt](runs/23_worst_paths.txt), and of run 28 in
-[runs/28_worst_paths.txt](runs/28_worst_paths.txt). The hand-off views of both outlines (run 28,
-after release 1.1) are in [views/](views/README.md), the notes for the top level in
+[runs/23_worst_paths.txt](runs/23_worst_paths.txt) (release 1.1), and of run 28 in
+[runs/28_worst_paths.txt](runs/28_worst_paths.txt) (release 1.2). The hand-off views of both
+outlines (release 1.2: written from run 28 and rebuilt equal by run 29) are in
+[views/](views/README.md), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
@@ -68,41 +75,51 @@ Each of these has its row in [signoff/pending](signoff/pending):
   only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
   605,447 um2 of the 962,149 um2 bound.
 
-The flow at this commit differs from release 1.1 in its global-route estimates (layer
-capacitances fitted to sign-off's extraction) and in the ECO's guards (setup under +0.10 ns
-repaired to +0.15 ns, hold under +0.05 ns). Its closing run, run 28, recorded +0.164 ns setup on
-`clk`, +0.205 ns on `hclk` and +0.057 ns hold in a sign-off without `drc` and `lvs`
-(`SIGNOFF PARTIAL`, [runs/28_closing.rst](runs/28_closing.rst)), against release 1.0's +0.046,
-+0.250 and +0.037 ns. The views in [views/](views/README.md) and the figures in
-`runs/signoff.csv` are run 28's. This flow is not released until its release run passes, and
-`hclk` stays 0.045 ns under release 1.0's margin
-([runs/25_margins.rst](runs/25_margins.rst) gives the causes).
+- A pilot field cut by `DIV_MODE` 0. The interface (section Weights, Verification) verifies a
+  field only when `DIV_MODE` stays at closed-loop mode 1 from its first pilot pair to its last.
+  Pilot pairs combined outside closed loop never reach the weight unit, so in the RTL of every
+  release a field opened in closed loop and continued in `DIV_MODE` 0 keeps `field_good` set,
+  and the next field begun in `DIV_MODE` 0 and ended in closed loop verifies from the sum of
+  both fields. The bench run `+test=field_mix` shows it and fails on the RTL with 6 errors
+  (`make bench-field-mix`, outside the twelve runs that sign-off counts, since they must pass).
+  The fix, [eco/field_good.patch](eco/field_good.patch), clears the mark in every cycle without
+  closed loop or a loaded slot number. On a patched copy of the RTL `field_mix` and the twelve
+  runs pass. Its ECO on the routed database has not been made.
 
-One mutant of the default draw survives, 1 of the 30 over all modules and none of the 20 in
-control logic (29 and 20 caught, against the bars of 26 and 14). Of release 1.1's seven
-survivors, six now have a check in the bench: a pilot decision taken before the field's last
-pair, a first-row mark taken from another code and `field_good` in the weight unit with `active`
-stuck at 1 (`test=closed_loop`), a code read out of turn after a join and a backlog flag lost
-after a read (`test=nodiv`), and the reset synchroniser bypassed in functional mode
-(`test=resets`, which compares the cycles from reset release to `desp_ready` with and without
-`test_mode`). The `field_good` mutant shows only when a closed-loop pilot pair reaches the weight
-unit after `DIV_MODE` has left closed loop, within a few cycles of the change, so the run drops
-the mode while the DPCH streams pilot pairs and repeats the drop until it falls after a field's
-second pilot pair. The one left is open:
+`hclk` setup, +0.205 ns, stays 0.045 ns under release 1.0's +0.250 ns: the read select of the
+AHB read data is spread from x = 223 to 1,326 um while the pins lie between 170 and 546 um
+([runs/25_margins.rst](runs/25_margins.rst) gives the cause and the trials).
 
-- A clock gate's `scan_en` inverted at `g_lane[4].u_lane.u_product_gate`. With `scan_en` low it
-  only reloads the product register with the value that it holds, since the lane's operands
-  change only at edges at which the gate is enabled. It differs only with `scan_en` high, and a
-  bench run with `scan_en` high shifts the chains of the gate-level netlist, so no run has one.
-  No proof of this has been run.
+### Mutants
 
-The RTL does not meet the interface's rule that a field with pilot pairs combined in another
-`DIV_MODE` decides nothing in every case. Pilot pairs combined outside closed loop never reach
-the weight unit, so a field opened in closed loop and ended without it keeps `field_good` set,
-and the next field begun without diversity and ended in closed loop then sets the verified index
-from its closed-loop pairs. The bench therefore cuts a field by a mode change only in a stream of
-pilot pairs, where the pair that reaches the weight unit after the change clears the mark. Either
-the interface or the RTL must change before such a field can be checked.
+The default draw leaves one survivor: 29 of the 30 mutants over all modules and 20 of the 20 in
+control logic are caught, against the bars of 26 and 14, with 100% of the RTL's lines and 98.2%
+of its branches covered (sign-off's `mutants` and `coverage` checks on this bench). On the draw
+of `--seed 3`, 25 of 30 and 13 of 20 are caught, under both bars
+([runs/29_mutants_seed3.rst](runs/29_mutants_seed3.rst) gives each survivor and its cause).
+
+Of release 1.1's seven survivors, six have a check in the bench: a pilot decision taken before
+the field's last pair, a first-row mark taken from another code and `field_good` in the weight
+unit with `active` stuck at 1 (`test=closed_loop`), a code read out of turn after a join and a
+backlog flag lost after a read (`test=nodiv`), and the reset synchroniser bypassed in functional
+mode (`test=resets`, which compares the cycles from reset release to `desp_ready` with and
+without `test_mode`). The `field_good` mutant shows only when a closed-loop pilot pair reaches the
+weight unit after `DIV_MODE` has left closed loop, within a few cycles of the change, so the run
+drops the mode while the DPCH streams pilot pairs and repeats the drop until it falls after a
+field's second pilot pair.
+
+The seventh, `scan_en` inverted at the clock gate `g_lane[4].u_lane.u_product_gate`, survives
+the bench, because it shows only with `scan_en` high and the RTL has no scan chains. It is
+caught in two other ways:
+
+- In shift mode the gate then opens only when the lane runs. `make scan-shift-fails` inverts
+  that gate's `SCE` in the placed database and shifts a pattern through every chain of its
+  netlist: chains 4 to 6 lose their pattern, and the target passes only if a chain fails.
+- In functional mode the gate is then always open, and the proof `make proof-product-gate`
+  (SymbiYosys, in CI) shows that this changes no output: with `scan_en` low, the lane's operand
+  registers hold over every edge at which the product gate is closed, so each extra load writes
+  the value that the product register already holds, and zero operands give its reset value.
+  The proof rejects a lane whose operand gate also opens while the lane is idle.
 
 The draw of `--seed 2` has no score: with no mutant on, `test=tags_ahb,slots` fails on the
 netlist that the command builds for that draw, because `DPCH_CFG` reads 0000000a where its reset
@@ -110,8 +127,8 @@ value 0000100a is expected. That draw holds a lost reset of `PILOT_PAIRS`, and t
 clears the register from the net `hresetn | on[69]` in place of `hresetn`. Verilator 5.046 sees
 no falling edge on that net when the bench drives `hresetn` through its virtual interface, so
 the field keeps its start value 0. The RTL is not at fault. Driving the `hresetn` pin from a
-process of the bench module, as the AHB request already is, lets the run pass on that netlist.
-The change alters the pin hookup of the bench and has not been made.
+process of the bench module, as the AHB request already is, lets the run pass on that netlist,
+but changes a line of the bench that the checks added since release 1.1 leave as it was.
 
 ## Tools
 

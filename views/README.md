@@ -2,8 +2,8 @@
 
 Each outline has its own folder, `base/` and `final/`, which `make views-update-base` and
 `make views-update-final` fill from the views that `make views` builds in `build/views/`.
-Every file is generated from the routed database of its outline (run 28, the flow after release 1.1,
-whose views differ from release 1.1's run 23 and 24) by `flow/views.mk`,
+Every file is generated from the routed database of its outline (run 28, whose views the release
+run of release 1.2, run 29, rebuilt equal) by `flow/views.mk`,
 and sign-off's `rebuilt` check (signoff/rake.views.toml) proves each committed file equal to
 the one built again.
 
