@@ -2,8 +2,9 @@ Survivors of the seed 3 mutant draw
 ===================================
 
 The mutant check of sign-off was run on another draw, ``signoff run signoff/rake.toml --only
-mutants --seed 3 -j 3``, at 57efc96, with the RTL of release 1.2 and the bench after it. The bench caught 25 of the 30 mutants drawn over all
-modules (bar 26) and 13 of the 20 drawn in control logic (bar 14), so the draw fails both bars.
+mutants --seed 3 -j 3``, at 57efc96, with the RTL of release 1.2 and the bench after it. The
+bench caught 25 of the 30 mutants drawn over all modules (bar 26) and 13 of the 20 drawn in
+control logic (bar 14), so the draw fails both bars.
 The default draw scores 29 of 30 and 20 of 20, with 100% line and 98.2% branch coverage.
 
 Every survivor was repeated on the draw's mutated netlist with all twelve runs of
