@@ -27,7 +27,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: eco signoff-eco area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -119,6 +119,58 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
 include flow/outline.mk
+
+# ECO of eco/field_good.patch: metal-only on the routed base database, with the patched RTL in
+# a copy and its synthesis as the reference of the ECO's sign-off (signoff/rake_eco.toml)
+ECO := build/eco
+ECO_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(VERILOG_FILES))
+
+$(ECO)/rtl/patched: $(VERILOG_FILES) eco/field_good.patch
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -p1 -d $(ECO) < eco/field_good.patch
+	touch $@
+
+$(ECO)/1_synth.v: $(ECO)/rtl/patched design.json flow/config.mk flow/carry_trees.v
+	mkdir -p $(ECO)/logs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(ECO)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_FILES)" \
+		$(ECO)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v 2>&1 | tee $(ECO)/logs/1_synth.log
+	cp $(ECO)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $@
+
+$(ECO)/design.json: design.json scripts/eco_design.py
+	mkdir -p $(ECO)
+	/usr/bin/python3 scripts/eco_design.py design.json $@
+
+# one ECO stage for each outline, from its routed database
+define eco_stage
+$(FLOW)/$(2).odb: $(FLOW)/$(1).odb flow/eco_field_good.tcl $(ECO)/rtl/patched
+	mkdir -p $(FLOW)/logs
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_field_good.tcl 2>&1 | tee $(FLOW)/logs/$(2).log
+
+$(FLOW)/$(2).gds: $(FLOW)/$(2).odb $(FLOW)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) \
+		-rd in_def=$(abspath $(FLOW))/$(2).def \
+		-rd in_files="$(GDS_FILES)" \
+		-rd seal_file="" \
+		-rd out_file=$(abspath $(FLOW))/$(2).gds \
+		-rd tech_file=$(abspath $(FLOW))/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/$(2)_gds.log
+endef
+$(eval $(call eco_stage,6_final,6_eco))
+$(eval $(call eco_stage,7_final_outline,7_eco_outline))
+
+eco: $(FLOW)/6_eco.gds $(FLOW)/7_eco_outline.gds $(ECO)/1_synth.v $(ECO)/design.json
+
+# the ECO's own sign-off, after the field_mix run has been seen to fail on the frozen RTL
+signoff-eco: eco
+	$(MAKE) --no-print-directory views-eco views-eco_final
+	! scripts/bench_field_mix.sh > $(ECO)/logs/field_mix_frozen.log
+	grep '^BENCH FAIL field_mix' $(ECO)/logs/field_mix_frozen.log
+	signoff run signoff/rake.toml -D variant=eco -D design=$(ECO)/design.json $(SIGNOFF_ARGS)
+	signoff run signoff/rake.toml -D variant=eco_final -D design=$(ECO)/design.json $(SIGNOFF_ARGS)
 
 scan-chains: $(FLOW)/3_4_scan_chains.odb
 cts: $(FLOW)/4_2_cts_repair.odb

@@ -3,6 +3,8 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEWS_DATABASE_base ?= 6_final
 VIEWS_DATABASE_final ?= 7_final_outline
+VIEWS_DATABASE_eco ?= 6_eco
+VIEWS_DATABASE_eco_final ?= 7_eco_outline
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 VIEWS_TCL := flow/views_open.tcl flow/open.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
@@ -11,7 +13,7 @@ VIEWS_TCL := flow/views_open.tcl flow/open.tcl flow/settings.tcl $(wildcard cons
 VIEWS_COMMITTED := rake.lef rake.v.gz rake_pg.v.gz \
 	$(foreach mode,$(VIEW_MODES),rake_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),rake_$(mode)_$(corner).lib))
 
-.PHONY: views views-base views-final views-update-base views-update-final check-views check-views-final check-views-fails
+.PHONY: views views-base views-final views-eco views-eco_final views-update-base views-update-final check-views check-views-final check-views-fails
 
 views: views-base views-final
 
@@ -66,7 +68,7 @@ build/views/$(1)/rake_$(2)_$(3).lib: build/views/$(1)/input_slews_$(3).tcl flow/
 	$(PYTHON_EXE) scripts/views_lib.py $$(@D)/rake_$(2)_$(3).lib.raw $(2) $(3) > $$@
 endef
 
-$(foreach outline,base final,$(eval $(call outline_views,$(outline))) \
+$(foreach outline,base final eco eco_final,$(eval $(call outline_views,$(outline))) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 		$(eval $(call outline_model,$(outline),$(mode),$(corner))))))
 

@@ -1,9 +1,10 @@
 include = ["signoff/rake.limits.toml", "signoff/rake.$variant.toml", "signoff/rake.supply-$supply.toml", "signoff/rake.views.toml"]
-design = "design.json"
+design = "$design"
 
 [vars]
 variant = "base"
 supply = "pins"
+design = "design.json"
 
 [[mode]]
 name = "func"

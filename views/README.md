@@ -2,6 +2,9 @@
 
 Each outline has its own folder, `base/` and `final/`, which `make views-update-base` and
 `make views-update-final` fill from the views that `make views` builds in `build/views/`.
+`eco/` and `eco_final/` hold the same views of the two outlines after the metal-only ECO of
+`eco/field_good.patch` (`make views-eco` and `make views-eco_final`, committed with
+`make views-update-eco` and `make views-update-eco_final`), which the ECO's sign-off runs check.
 Every file is generated from the routed database of its outline (run 28, whose views the release
 run of release 1.2, run 29, rebuilt equal) by `flow/views.mk`,
 and sign-off's `rebuilt` check (signoff/rake.views.toml) proves each committed file equal to
