@@ -8,7 +8,8 @@ the fix is part of ``specification.rst`` and ``interface.rst``. Rows DR-1 to DR-
 first review of the plan and rows R2-1 to R2-6 from a second review of the plan after those fixes.
 Where a fix was later replaced, the table gives the fix in force.
 
-Bench runs are named by their plusargs, and every one of them passes on the current RTL. Placement
+Bench runs are named by their plusargs, and every one of them passes on the current RTL, except
+``test=field_mix`` of row E-1, which was found after release 1.2 and is fixed by an ECO. Placement
 runs are named as in ``runs/``. Rows whose check needs the clock tree or routing say planned.
 
 .. list-table::
@@ -167,3 +168,16 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        Pairs accepted behind it wait in order. Only a pair for a row that is not complete is
        dropped.
      - ``test=skew510`` (511 and 512 chips)
+   * - E-1
+     - A pilot field opened in closed loop and continued in ``DIV_MODE`` 0 kept the weight unit's
+       field mark set, because pilot pairs of other modes never reach the unit. The next field,
+       begun in ``DIV_MODE`` 0 and ended in closed loop, then verified from the sum of both
+       fields' closed-loop pairs: verified index 1 where the interface keeps 2, and five DPCH rows
+       combined with the wrong weight.
+     - serious
+     - The interface verifies a field only while ``DIV_MODE`` stays at closed-loop mode 1 from its
+       first pilot pair to its last. The mark is cleared in every cycle without closed loop or a
+       loaded slot number (``eco/field_good.patch``), applied as a metal-only ECO with a spare
+       NAND2 and INV on the routed base database (``make signoff-eco``).
+     - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the ECO's
+       sign-off, where it runs after ``test=closed_loop``)

@@ -295,3 +295,13 @@ are beside this file.
      - 0
      - 0 (KLayout, both outlines)
      - 1,318,581 um2 placed and routed, 74,443 cells, 6 SRAMs; see `29_release.rst <29_release.rst>`_
+   * - 30
+     - ECO of ``eco/field_good.patch`` on run 29's databases, 12 threads, ``--record``
+     - metal-only ECO on both outlines (``make eco``) and their sign-off runs: ``SIGNOFF PASS``
+       on both
+     - +0.1637 (sign-off); ``hclk`` +0.2049
+     - 0 (sign-off)
+     - +0.0573 (sign-off, fast corner)
+     - 0
+     - 0 (KLayout, 862 rules, both outlines)
+     - no cell added, removed, moved or resized; see `30_eco.rst <30_eco.rst>`_

@@ -14,6 +14,36 @@ rake,setup_slack_ns,0.164107
 rake,synth_cells,58599
 rake,timed_endpoints,57729
 rake,wire_length_um,4.66213e+06
+rake-eco,bench_accepted_pairs_per_cycle,1
+rake-eco,bench_latency_cycles,16
+rake-eco,cell_area_um2,1.31858e+06
+rake-eco,core_area_um2,3.20316e+06
+rake-eco,die_area_um2,3.28357e+06
+rake-eco,excepted_endpoints,18776
+rake-eco,exceptions,10
+rake-eco,hold_slack_ns,0.057289
+rake-eco,max_delays_ns,7.233
+rake-eco,period_ns,7.233
+rake-eco,power_mw,81.9588
+rake-eco,setup_slack_ns,0.16369
+rake-eco,synth_cells,58450
+rake-eco,timed_endpoints,57729
+rake-eco,wire_length_um,4.66226e+06
+rake-eco-final,bench_accepted_pairs_per_cycle,1
+rake-eco-final,bench_latency_cycles,16
+rake-eco-final,cell_area_um2,1.31858e+06
+rake-eco-final,core_area_um2,2.79954e+06
+rake-eco-final,die_area_um2,2.87637e+06
+rake-eco-final,excepted_endpoints,18776
+rake-eco-final,exceptions,10
+rake-eco-final,hold_slack_ns,0.057289
+rake-eco-final,max_delays_ns,7.233
+rake-eco-final,period_ns,7.233
+rake-eco-final,power_mw,81.9588
+rake-eco-final,setup_slack_ns,0.16369
+rake-eco-final,synth_cells,58450
+rake-eco-final,timed_endpoints,57729
+rake-eco-final,wire_length_um,4.66226e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
 rake-final,cell_area_um2,1.31858e+06

@@ -75,16 +75,20 @@ Each of these has its row in [signoff/pending](signoff/pending):
   only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
   605,447 um2 of the 962,149 um2 bound.
 
-- A pilot field cut by `DIV_MODE` 0. The interface (section Weights, Verification) verifies a
-  field only when `DIV_MODE` stays at closed-loop mode 1 from its first pilot pair to its last.
-  Pilot pairs combined outside closed loop never reach the weight unit, so in the RTL of every
-  release a field opened in closed loop and continued in `DIV_MODE` 0 keeps `field_good` set,
-  and the next field begun in `DIV_MODE` 0 and ended in closed loop verifies from the sum of
-  both fields. The bench run `+test=field_mix` shows it and fails on the RTL with 6 errors
-  (`make bench-field-mix`, outside the twelve runs that sign-off counts, since they must pass).
+- A pilot field cut by `DIV_MODE` 0 (review row E-1). The interface (section Weights,
+  Verification) verifies a field only when `DIV_MODE` stays at closed-loop mode 1 from its first
+  pilot pair to its last. Pilot pairs combined outside closed loop never reach the weight unit,
+  so in the RTL of every release a field opened in closed loop and continued in `DIV_MODE` 0
+  keeps `field_good` set, and the next field begun in `DIV_MODE` 0 and ended in closed loop
+  verifies from the sum of both fields. The bench run `+test=field_mix` fails on the RTL with 6
+  errors (`make bench-field-mix`), so it stays out of the twelve runs that `make signoff` counts.
   The fix, [eco/field_good.patch](eco/field_good.patch), clears the mark in every cycle without
-  closed loop or a loaded slot number. On a patched copy of the RTL `field_mix` and the twelve
-  runs pass. Its ECO on the routed database has not been made.
+  closed loop or a loaded slot number. It is applied as a metal-only ECO with a spare NAND2 and
+  INV on the routed database of each outline (`make eco`, `make signoff-eco`,
+  [runs/30_eco.rst](runs/30_eco.rst)). Both ECO sign-off runs printed
+  `SIGNOFF PASS` with `field_mix` among the twelve runs, setup +0.164 ns, hold +0.057 ns, no cell
+  added or moved and 0 DRC violations on 862 rules. The release run still builds the frozen
+  RTL, so the row stays until the ECO is taken into a release.
 
 `hclk` setup, +0.205 ns, stays 0.045 ns under release 1.0's +0.250 ns: the read select of the
 AHB read data is spread from x = 223 to 1,326 um while the pins lie between 170 and 546 um
@@ -134,8 +138,9 @@ but changes a line of the bench that the checks added since release 1.1 leave as
 
 The project needs the installed `signoff` command (its sign-off; only `SIGNOFF PASS` counts),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, the IHP SG13G2 kit in
-`$PDK_ROOT`, Verilator, Icarus Verilog 13, SymbiYosys for the proof of the ingress finger
-select and, for the model, the Debian package rumur.
+`$PDK_ROOT`, Verilator, Icarus Verilog 13, SymbiYosys for the proofs of the ingress finger
+select and the product gate, GNU patch for the ECO's copy of the RTL and, for the model, the
+Debian package rumur.
 `.ci/run` installs what the machine lacks.
 
 ## Use
@@ -168,6 +173,9 @@ select and, for the model, the Debian package rumur.
 | `make check-lookup` | each finger's release flags depend on its own pair numbers only, in the synthesised netlist |
 | `make model` | the Murphi model of the release protocol (outside CI) |
 | `signoff run signoff/rake.toml --only design,bench` | the testbench |
+| `make proof-product-gate` | proves that a lane's operands hold while its product gate is closed in functional mode, and that the proof rejects a lane whose operand gate opens while idle (SymbiYosys) |
+| `make bench-field-mix`, `make bench-field-mix ECO_PATCH=eco/field_good.patch` | the run `test=field_mix` on the RTL, where it fails, or on a patched copy (Verilator) |
+| `make eco`, `make signoff-eco` | the ECO of `eco/field_good.patch` on the routed database of each outline, and its sign-off runs (`-D variant=eco` and `eco_final`, with `-D design=build/eco/design.json`) |
 | `bash .ci/run` | what CI runs |
 
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
@@ -178,7 +186,9 @@ leaf net, the outline check on a moved pin, a cell and a wire in the strip and a
 low, the views check on a model with a changed setup and one with a late clock to output, the
 router-wire check on wires re-encoded by extraction, the release bench on the RTL without its
 fixes, the equivalence proof on a release with one flag term changed and on one whose skip state
-a join arms, and the lookup check on the frozen netlist. The outline check fails on the
+a join arms, the lookup check on the frozen netlist, the product gate proof on a lane whose
+operand gate opens while idle, and the shift simulation on the placed netlist with one clock
+gate's `SCE` inverted. The outline check fails on the
 delivered starting utilisation once its pending row is taken away, and the views check failed on
 run 21's models, built without `PIN_BUFFERS=1`. CI runs all but the checks that need the routed database (targets,
 outline, views, router wires and the routed scan shift), which `make signoff` runs.
