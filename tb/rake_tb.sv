@@ -2658,6 +2658,8 @@ package rake_bench_pkg;
     task test_stall();
       longint stall_start;
       longint accepted_at;
+      longint stop_outputs;
+      int     unread;
       configure(1, 6, 0, 32'hF);
       random_channels(32'hF, 20);
       estimate_slot(3, 2);
@@ -2684,6 +2686,33 @@ package rake_bench_pkg;
       check(next_row[0] == 40 && next_row[15] == 40, "rows missing after the stall");
       check_all_delivered("stall");
       check_counters("stall");
+
+      // stops landing among backlogged reads
+      // Finger 3 completes two rows of codes 1 to 15 in a burst while the east port is held, so
+      // that complete rows still wait for reads when the stop lands. Code 0 keeps running with
+      // all its rows out, so any pair of code 0 from here on is an extra one.
+      for (int trial = 0; trial < 16; trial++) begin
+        start_codes(16'hFFFE);
+        send_rows(32'h7, 16'hFFFE, 0, 2);
+        wait_sent();
+        ready_mode = READY_LOW;
+        send_rows(32'h8, 16'hFFFE, 0, 2);
+        wait_sent(400);
+        ready_mode = READY_HIGH;
+        wait_cycles(trial);
+        reg_write(CODE_STOP, 16'hFFFE);
+        stop_outputs = outputs;
+        wait_cycles(LAND_CLK);
+        wait_idle();
+        unread = 0;
+        for (int c = 1; c < 16; c++)
+          if (next_row[c] < 2)
+            unread++;
+        check(outputs > stop_outputs && unread > 0,
+              $sformatf("stop trial %0d: %0d rows out after the stop, %0d codes left unread", trial, outputs - stop_outputs, unread));
+      end
+      check(next_row[0] == 40, $sformatf("code 0 ended at row %0d after the stops, expected 40", next_row[0]));
+      check_counters("stops among reads");
     endtask
 
     task test_tags_ahb();
