@@ -2222,6 +2222,50 @@ package rake_bench_pkg;
       check(drop_maybe == 0 && drop_sure == 0, "bench: drops predicted at 511 or 512 chips");
       check_all_delivered("skew 511 and 512 chips");
       check_counters("skew 511 and 512 chips");
+
+      // finger 7 pairs behind the held pairs
+      // Every pair of finger 0 is followed in the next cycle by a pair tagged for finger 7,
+      // which is past NUM_FINGERS. A held pair of finger 0 must still be written and its row
+      // combined from all six fingers, whatever waits behind it. Each finger sends a pair every
+      // three cycles, and finger 5 trails by 13 cycles less than 512 chips, in the slot that
+      // fingers 0 and 7 leave free. Finger 0's pairs of the later codes are then held, and no
+      // other pair comes between a pair of finger 0 and the one of finger 7.
+      start_codes(16'hFFFF);
+      rows_all_fingers = 0;
+      row_count = 20;
+      lag = 512 * 36 - 13;
+      base = cycle + 20;
+      for (int n = 0; n < row_count; n++) begin
+        for (int c = 0; c < 16; c++) begin
+          send_pair(0, c, n, base + n * period + 3 * c);
+          send_raw(7, c, prng(), base + n * period + 3 * c + 1);
+          for (int f = 1; f < 5; f++)
+            send_pair(f, c, n, base + n * period + middle[f - 1] * 36 + 3 * c);
+          send_pair(5, c, n, base + n * period + lag + 3 * c);
+        end
+      end
+      hold_watch = 1;
+      hold_pairs = 0;
+      ready_low_cycles = 0;
+      ready_low_run = 0;
+      ready_low_flagged = 0;
+      wait_sent();
+      wait_idle();
+      hold_watch = 0;
+      check(hold_pairs > 0 && ready_low_cycles > 0,
+            $sformatf("finger 7 behind finger 0: %0d pairs 16 rows ahead, desp_ready low for %0d cycles, expected holds",
+                      hold_pairs, ready_low_cycles));
+      $display("NOTE: finger 7 behind finger 0: %0d pairs 16 rows ahead of an undelivered row, desp_ready low for %0d cycles",
+               hold_pairs, ready_low_cycles);
+      missing = 0;
+      for (int c = 0; c < 16; c++)
+        if (next_row[c] != row_count)
+          missing++;
+      check(missing == 0, $sformatf("%0d codes delivered other than %0d rows with finger 7 behind finger 0", missing, row_count));
+      check(rows_all_fingers == 16 * row_count,
+            $sformatf("%0d of %0d rows combined from all six fingers with finger 7 behind finger 0", rows_all_fingers, 16 * row_count));
+      check_all_delivered("finger 7 behind finger 0");
+      check_counters("finger 7 behind finger 0");
     endtask
 
     task test_skew_drop();
