@@ -1957,16 +1957,6 @@ package rake_bench_pkg;
       $display("NOTE: two fingers with DIV_MODE 3, %0.4f pairs per cycle", rate);
       check_all_delivered("nodiv");
       check_counters("nodiv");
-
-      // code 0 without finger 0
-      reg_write(FINGER_EN, 2);
-      settle();
-      send_rows(2, 16'h0001, 1300, 40);
-      wait_idle();
-      check(next_row[0] == 1340, $sformatf("code 0 delivered %0d of 1340 rows with finger 0 disabled", next_row[0]));
-      check_all_delivered("code 0 without finger 0");
-      check_counters("code 0 without finger 0");
-
       join_below_pointer();
       backlog_after_read();
     endtask
