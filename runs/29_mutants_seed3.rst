@@ -168,11 +168,9 @@ Survivors
 Checks added afterwards
 -----------------------
 
-Three of the survivors then got a check in an existing run, each seen to fail on a copy of the
+Two of the survivors then got a check in an existing run, each seen to fail on a copy of the
 RTL with its mutant applied by hand and to pass on the RTL:
 
-* mutant 28: ``test=nodiv`` runs code 0 for 40 more rows with ``FINGER_EN`` = 2 and checks every
-  row against the model;
 * mutant 109: ``test=bursts,stall`` stops codes 1 to 15 while rows that finger 3 completed behind
   a held east port are still being read, sixteen times at shifted cycles, and fails on any
   further pair of code 0 (the mutant's extra pair came out 7 times in the run);
@@ -180,8 +178,11 @@ RTL with its mutant applied by hand and to pass on the RTL:
   while finger 5 trails by just under 512 chips, and checks that every row is combined from all
   six fingers with ``DISCARD_COUNT`` unchanged.
 
-The same draw at 47303e3 (``--seed 3 -j 6``) then caught 28 of 30 over all modules and 14 of 20
-in control logic, which meets both bars. Mutant 20 was caught as well. The survivors left are
-27, 29, 91, 92, 93, 95, 98 and 106, as analysed above. The bench's twelve runs took 14.7 s in
-sign-off's bench check, with 100% of the lines and 98.8% of the branches covered.
-
+A check for mutant 28, code 0 run for 40 more rows with ``FINGER_EN`` = 2 in ``test=nodiv``,
+caught its mutant but was taken out again. Placed ahead of the join part of that run, it changed
+the part's traffic, and the default draw's mutant 97 (finger 0's enable stuck at 1 in
+``fresh_complete``) survived every run. Placed after the run's last part, it failed on the RTL,
+because that part leaves code 0 in another state. With the two checks, the same draw at 91a90ec
+(``--seed 3 -j 12``) caught 27 of 30 over all modules and 14 of 20 in control logic, which meets
+both bars. Mutant 20 was caught as well. The survivors left are 27, 28, 29, 91, 92, 93, 95, 98
+and 106, as analysed above.

@@ -97,16 +97,18 @@ AHB read data is spread from x = 223 to 1,326 um while the pins lie between 170 
 ### Mutants
 
 The default draw leaves one survivor: 29 of the 30 mutants over all modules and 20 of the 20 in
-control logic are caught, against the bars of 26 and 14, with 100% of the RTL's lines and 98.2%
-of its branches covered (sign-off's `mutants` and `coverage` checks, before the three checks
-below). On the draw of `--seed 3` the bench first caught 25 of 30 and 13 of 20, under both bars
+control logic are caught, against the bars of 26 and 14, with 100% of the RTL's lines and 98.8%
+of its branches covered (sign-off's `mutants` and `coverage` checks at 91a90ec). On the draw of `--seed 3` the bench first caught 25 of 30 and 13 of 20, under both bars
 ([runs/29_mutants_seed3.rst](runs/29_mutants_seed3.rst) gives each survivor and its cause).
-Checks added for three of those survivors (code 0 run with finger 0 disabled in `test=nodiv`,
-codes stopped while their rows are read in `test=bursts,stall`, and held pairs followed by a pair
-for a finger past `NUM_FINGERS` in `test=skew510`) raised it to 28 of 30 and 14 of 20, which
-meets both bars with eight survivors left. The check for the stopped codes depends on a stop
-landing in the cycle of a read grant, which the run's traffic gives 7 times, so later changes to
-that traffic can lose it.
+Checks added for two of those survivors (codes stopped while their rows are read in
+`test=bursts,stall`, and held pairs followed by a pair for a finger past `NUM_FINGERS` in
+`test=skew510`) raised it to 27 of 30 and 14 of 20, which meets both bars with nine survivors
+left. The check for the stopped codes depends on a stop landing in the cycle of a read grant,
+which the run's traffic gives 7 times, so later changes to that traffic can lose it. A third
+check, code 0 run with finger 0 disabled in `test=nodiv` for the draw's mutant 28, was taken out
+again: placed ahead of the join part of that run it changed the part's traffic, and the default
+draw's mutant 97 (finger 0's enable stuck at 1 in `fresh_complete`) then survived, and placed
+after the run's last part it failed on the RTL. Mutant 28 has no check.
 
 Of release 1.1's seven survivors, six have a check in the bench: a pilot decision taken before
 the field's last pair, a first-row mark taken from another code and `field_good` in the weight
