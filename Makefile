@@ -14,6 +14,8 @@ CELL_AREA ?= 956165
 # buffer beside its pin after global placement (doc/floorplan.rst, Pins). The default, 1,
 # builds the released placement and tree; 0 builds release 1.0's.
 PIN_BUFFERS ?= 1
+# cores of each sign-off run
+SIGNOFF_CORES ?= $(NUM_CORES)
 export NUM_CORES FLOW_HOME CELL_AREA PIN_BUFFERS
 
 include flow/config.mk
@@ -40,8 +42,7 @@ sums = $(patsubst %,$(STAMPS)/%.sum,$(1))
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@md5sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; md5sum $* > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # the switch's value, so that changing it reruns the stages that read it
 $(STAMPS)/pin_buffers: FORCE
@@ -118,10 +119,10 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
-include flow/outline.mk
 
 # ECO of eco/field_good.patch: metal-only on the routed base database, with the patched RTL in
-# a copy and its synthesis as the reference of the ECO's sign-off (signoff/rake_eco.toml)
+# a copy and its synthesis as the reference of the ECO's sign-off (signoff/rake.eco.toml) and
+# of the final outline's
 ECO := build/eco
 ECO_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(VERILOG_FILES))
 
@@ -143,7 +144,6 @@ $(ECO)/design.json: design.json scripts/eco_design.py
 	mkdir -p $(ECO)
 	/usr/bin/python3 scripts/eco_design.py design.json $@
 
-# one ECO stage for each outline, from its routed database
 define eco_stage
 $(FLOW)/$(2).odb: $(FLOW)/$(1).odb flow/eco_field_good.tcl $(ECO)/rtl/patched
 	mkdir -p $(FLOW)/logs
@@ -160,17 +160,16 @@ $(FLOW)/$(2).gds: $(FLOW)/$(2).odb $(FLOW)/klayout.lyt
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/$(2)_gds.log
 endef
 $(eval $(call eco_stage,6_final,6_eco))
-$(eval $(call eco_stage,7_final_outline,7_eco_outline))
 
-eco: $(FLOW)/6_eco.gds $(FLOW)/7_eco_outline.gds $(ECO)/1_synth.v $(ECO)/design.json
+eco: $(FLOW)/6_eco.gds $(ECO)/1_synth.v $(ECO)/design.json
 
 # the ECO's own sign-off, after the field_mix run has been seen to fail on the frozen RTL
 signoff-eco: eco
-	$(MAKE) --no-print-directory views-eco views-eco_final
+	$(MAKE) --no-print-directory views-eco check-views-eco
+	mkdir -p $(ECO)/logs
 	! scripts/bench_field_mix.sh > $(ECO)/logs/field_mix_frozen.log
 	grep '^BENCH FAIL field_mix' $(ECO)/logs/field_mix_frozen.log
-	signoff run signoff/rake.toml -D variant=eco -D design=$(ECO)/design.json $(SIGNOFF_ARGS)
-	signoff run signoff/rake.toml -D variant=eco_final -D design=$(ECO)/design.json $(SIGNOFF_ARGS)
+	signoff run signoff/rake.toml -D variant=eco -D design=$(ECO)/design.json -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 scan-chains: $(FLOW)/3_4_scan_chains.odb
 cts: $(FLOW)/4_2_cts_repair.odb
@@ -242,17 +241,32 @@ check-floorplan-fails: $(FLOW)/3_3_place_dp.odb
 early: $(FLOW)/3_4_scan_chains.odb
 	signoff run signoff/rake.toml --early $(FLOW)/3_4_scan_chains.odb
 
-# every result from a clean checkout: the layout, the project's own checks on it and the
-# sign-off run; outside CI, it takes hours
+# every result from a clean checkout: the base at the frozen RTL, its ECO, the final outline
+# from the ECO'd base, the project's own checks on each and their sign-off runs; outside CI,
+# it takes hours. The base is built on NUM_CORES. The final's flow then runs on FINAL_CORES
+# beside the base's checks and sign-off runs on BASE_CHECK_CORES, which together fit the
+# machine's 15 cores.
+BASE_CHECK_CORES ?= 6
 signoff: $(FLOW)/6_final.gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j2 signoff-base-side signoff-final-side
+
+.PHONY: signoff-base signoff-base-side signoff-final-side
+signoff-base-side:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(BASE_CHECK_CORES) SIGNOFF_CORES=$(BASE_CHECK_CORES) signoff-base signoff-eco
+
+signoff-final-side:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(FINAL_CORES) SIGNOFF_CORES=$(FINAL_CORES) signoff-final
+
+# the base at the frozen RTL
+signoff-base: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails \
 		views-base check-views check-views-fails
 	SCAN_DATABASE=$(FLOW)/6_final.odb $(OPENROAD) scripts/check_chains.tcl
 	scripts/scan_shift.sh 6_final
 	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh 6_final > $(FLOW)/logs/shift_broken_final.log
 	grep '^SCAN CHAIN 5 FAIL' $(FLOW)/logs/shift_broken_final.log
-	signoff run signoff/rake.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory signoff-final
+	signoff run signoff/rake.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -309,4 +323,5 @@ check-lookup: $(FLOW)/1_synth.v
 # Murphi model of the release protocol, outside CI
 model:
 	$(MAKE) --no-print-directory -f model/Makefile model
+include flow/final.mk
 include flow/views.mk

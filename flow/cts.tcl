@@ -635,4 +635,4 @@ foreach sram [sram_instances] {
 report_clock_skew
 report_clock_latency -clock clk
 
-write_db build/flow/4_1_cts.odb
+write_db $::flow_dir/4_1_cts.odb

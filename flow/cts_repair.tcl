@@ -30,4 +30,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-write_db build/flow/4_2_cts_repair.odb
+write_db $::flow_dir/4_2_cts_repair.odb

@@ -15,4 +15,4 @@ require_clean_setup
 report_worst_slack -max
 report_tns
 
-write_db build/flow/3_3_place_dp.odb
+write_db $::flow_dir/3_3_place_dp.odb

@@ -1,13 +1,13 @@
 source flow/open.tcl
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 open_stage 5_2_fill
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 detailed_route \
-  -output_drc build/flow/reports/route_drc.rpt \
+  -output_drc $::flow_dir/reports/route_drc.rpt \
   -verbose 1
 
-write_db build/flow/5_3_route.odb
+write_db $::flow_dir/5_3_route.odb
 
 # antennas that the routed wires break get diodes and another pass of the router
 # The fill leaves no room for diodes, so it comes out for the repair and goes back after.
@@ -20,11 +20,11 @@ while {[check_antennas] && $round < 3} {
     repair_antennas sg13g2_antennanp -iterations 3
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc build/flow/reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $::flow_dir/reports/route_drc.rpt -verbose 1
   } message]} {
     utl::warn FLW 90 "antenna repair stopped: $message"
     break
   }
-  write_db build/flow/5_3_route.odb
+  write_db $::flow_dir/5_3_route.odb
   incr round
 }

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/open.tcl
 source scripts/router_wires.tcl
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 
 # The ECO runs in three rounds, each a stage: 5_4_eco from the routed database, 5_5_eco from
 # the first round's, and 5_6_eco (flow/eco_buffer.tcl, which buffers slow outputs and then
@@ -223,7 +223,7 @@ set setup_misses [llength [find_timing_paths -corner slow -path_delay max -slack
 set misses [hold_misses]
 if {[dict size $misses] == 0 && [dict size $electrical] == 0 && $setup_misses == 0 && [dict size $partial] == 0} {
   utl::info FLW 84 "no hold or setup path within its guard and no electrical or annotation misses on the routed wires: the routed database is kept as it is"
-  write_db build/flow/$eco_output.odb
+  write_db $::flow_dir/$eco_output.odb
   exit
 }
 
@@ -320,7 +320,7 @@ global_route -end_incremental
 # the hold misses are left to sign-off.
 proc keep_routed_database {reason} {
   utl::warn FLW 87 "ECO routing failed ($reason): the routed database is kept, with [dict size $::misses] hold misses"
-  file copy -force build/flow/$::eco_input.odb build/flow/$::eco_output.odb
+  file copy -force $::flow_dir/$::eco_input.odb $::flow_dir/$::eco_output.odb
   exit
 }
 
@@ -330,7 +330,7 @@ proc keep_routed_database {reason} {
 # router runs again (run 09's database: one Metal1 spacing miss beside a resized buffer was
 # left after ten passes).
 proc route_touched_nets {} {
-  set report build/flow/reports/eco_drc.rpt
+  set report $::flow_dir/reports/eco_drc.rpt
   for {set attempt 0} {$attempt < 3} {incr attempt} {
     file delete $report
     if {[catch {
@@ -381,7 +381,7 @@ while {[check_antennas] && $round < 3} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db build/flow/$eco_output.odb
+write_db $::flow_dir/$eco_output.odb
 
 read_routed_parasitics $eco_output
 set partial [partly_annotated_nets]

@@ -8,9 +8,9 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_antennas
 
-write_db build/flow/6_final.odb
-write_def build/flow/6_final.def
-write_verilog build/flow/6_final.v
+write_db $::flow_dir/6_final.odb
+write_def $::flow_dir/6_final.def
+write_verilog $::flow_dir/6_final.v
 
 # timing on the routed wires
 read_routed_parasitics 6_final

@@ -41,4 +41,4 @@ report_tns
 
 source flow/spares.tcl
 
-write_db build/flow/3_1_place_gp.odb
+write_db $::flow_dir/3_1_place_gp.odb

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/open.tcl
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 open_stage 4_2_cts_repair
 set_propagated_clock [all_clocks]
 
@@ -54,7 +54,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
-global_route -congestion_iterations 50 -congestion_report_file build/flow/reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $::flow_dir/reports/congestion.rpt -verbose
 
 # signal layer capacitance, fitted to sign-off's extraction
 # The platform's values are a fit over small designs, and its Metal5 reads 0.086 fF/um, where
@@ -125,4 +125,4 @@ foreach sram [sram_instances] {
     [$sram getName] [expr {$total / $count - $arrival}] $count]
 }
 
-write_db build/flow/5_1_grt.odb
+write_db $::flow_dir/5_1_grt.odb

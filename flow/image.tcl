@@ -1,8 +1,12 @@
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
 set stage 3_3_place_dp
 if {[info exists ::env(IMAGE_STAGE)]} {
   set stage $::env(IMAGE_STAGE)
 }
-read_db build/flow/$stage.odb
+read_db $::flow_dir/$stage.odb
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
@@ -18,6 +22,6 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-file mkdir build/flow/reports
+file mkdir $::flow_dir/reports
 set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-save_image -resolution [expr {$height / 900.0}] build/flow/reports/$stage.png
+save_image -resolution [expr {$height / 900.0}] $::flow_dir/reports/$stage.png

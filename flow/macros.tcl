@@ -6,7 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
-set strip_line [expr {[[[lindex [$block getBlockages] 0] getBBox] yMin] / double($dbu)}]
+set strip_line [expr {[sram_line] / double($dbu)}]
 
 # SRAMs in finger order, by the index in the instance name
 set ordered {}
@@ -93,4 +93,4 @@ foreach entry $ordered {
 # no rows under the SRAMs and their halos
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-write_db build/flow/2_2_macros.odb
+write_db $::flow_dir/2_2_macros.odb

@@ -1,5 +1,12 @@
 source flow/settings.tcl
 
+# stage databases of the base, or of the final outline with FLOW_DIR=build/final
+if {[info exists ::env(FLOW_DIR)]} {
+  set ::flow_dir $::env(FLOW_DIR)
+} else {
+  set ::flow_dir build/flow
+}
+
 # a name in the constraints that matches nothing stops the flow
 if {[info commands ::sta::sta_warn_default] eq ""} {
   rename ::sta::sta_warn ::sta::sta_warn_default
@@ -20,12 +27,16 @@ proc read_libraries {} {
   }
 }
 
+# STAGE_INPUT names another start where the final outline skips a stage of the base
 proc open_stage {database {constraints ""}} {
+  if {[info exists ::env(STAGE_INPUT)]} {
+    set database $::env(STAGE_INPUT)
+  }
   if {$constraints eq ""} {
     set constraints $::env(SDC_FILE)
   }
   read_libraries
-  read_db build/flow/$database.odb
+  read_db $::flow_dir/$database.odb
   read_sdc $constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
   scale_wire_capacitance
@@ -74,8 +85,8 @@ proc read_routed_parasitics {name} {
     set argument [expr {$factor * $::rc_last_argument}]
     adjust_rc -cc_factor $argument -gndc_factor $argument
     set ::rc_last_argument $argument
-    write_spef build/flow/${name}_$corner.spef
-    read_spef -corner $corner build/flow/${name}_$corner.spef
+    write_spef $::flow_dir/${name}_$corner.spef
+    read_spef -corner $corner $::flow_dir/${name}_$corner.spef
   }
 }
 
@@ -135,4 +146,21 @@ proc sram_instances {} {
     }
   }
   return $found
+}
+
+# Foot of the base's north strip, a hard blockage over the core's width up to its north
+# edge, or the core's north edge where there is none (the final outline), in database units.
+# SRAMs and spare tiles end there.
+proc sram_line {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set line [$core yMax]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]
+        && [$box yMax] >= [$core yMax] && [$box yMin] > [$core yMin]} {
+      set line [expr {min($line, [$box yMin])}]
+    }
+  }
+  return $line
 }

@@ -27,4 +27,4 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db build/flow/2_5_pdn.odb
+write_db $::flow_dir/2_5_pdn.odb

@@ -6,4 +6,4 @@ repair_design -verbose
 report_worst_slack -max
 report_tns
 
-write_db build/flow/3_2_place_resized.odb
+write_db $::flow_dir/3_2_place_resized.odb

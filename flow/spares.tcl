@@ -20,10 +20,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set strip [[lindex [$block getBlockages] 0] getBBox]
 set tile [expr {round($spare_tile * $dbu)}]
 set columns [expr {int(ceil(double([$core dx]) / $tile))}]
-set rows [expr {int(ceil(double([$strip yMin] - [$core yMin]) / $tile))}]
+set rows [expr {int(ceil(double([sram_line] - [$core yMin]) / $tile))}]
+
+# groups that the netlist already holds are moved to the tiles, and none are added
+set present 0
+while {[$block findInst spare_${present}_flop] ne "NULL"} {
+  incr present
+}
 
 # cell area and centre of each tile
 set logic_count 0
@@ -33,7 +38,7 @@ set sum_y [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]]
-      || [string match sg13g2_decap* [$master getName]]} {
+      || [string match sg13g2_decap* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   incr logic_count
@@ -52,7 +57,11 @@ foreach inst [$block getInsts] {
   dict set sum_y $key [expr {[dict get $sum_y $key] + $cell_area * $y}]
 }
 set group_size [expr {[llength $spare_masters] / 3}]
-set groups [expr {max(1, round($spare_fraction * $logic_count / $group_size))}]
+if {$present} {
+  set groups $present
+} else {
+  set groups [expr {max(1, round($spare_fraction * $logic_count / $group_size))}]
+}
 
 # groups by largest remainder of each tile's share of the area
 set total 0.0
@@ -88,6 +97,30 @@ proc spare_tie {name master_name pin location} {
   return $net
 }
 
+# A gate that an ECO took is logic now and stays where placement put it.
+proc move_spare_group {index location} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match spare_${index}_* [$inst getName]]} {
+      continue
+    }
+    set taken 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie* [$net getName]]
+          && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      utl::info FLW 76 "[$inst getName] is in use and keeps its place"
+      continue
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # scan enable as the other scan flops have it, behind its port buffer
 set scan_enable ""
 foreach inst [$block getInsts] {
@@ -107,6 +140,11 @@ dict for {key count} $counts {
   set value [dict get $area $key]
   set location [list [expr {round([dict get $sum_x $key] / $value)}] [expr {round([dict get $sum_y $key] / $value)}]]
   for {set group 0} {$group < $count} {incr group} {
+    if {$present} {
+      move_spare_group $index $location
+      incr index
+      continue
+    }
     set low [spare_tie spare_${index}_tielo sg13g2_tielo L_LO $location]
     set high [spare_tie spare_${index}_tiehi sg13g2_tiehi L_HI $location]
     foreach {kind master_name pins} $spare_masters {
@@ -132,8 +170,19 @@ dict for {key count} $counts {
 global_connect
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![string match *_flop [$inst getName]]} {
-    $inst setDoNotTouch 1
+    set taken 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_*_tie* [[$iterm getNet] getName]]} {
+        set taken 1
+      }
+    }
+    if {!$taken} {
+      $inst setDoNotTouch 1
+    }
   }
+}
+if {$present} {
+  utl::info FLW 79 "$present spare groups moved, none added"
 }
 utl::info FLW 75 [format "%d spare groups of %d cells (%d cells with ties) for %d cells, in %d of %d tiles of %.0f um" \
   $index $group_size [expr {$index * ($group_size + 2)}] $logic_count $filled [expr {$columns * $rows}] $spare_tile]

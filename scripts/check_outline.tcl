@@ -1,9 +1,17 @@
 source flow/settings.tcl
 
-read_db build/flow/6_final.odb
+set base_database build/flow/6_eco.odb
+set final_database build/final/6_final.odb
+foreach {name variable} {OUTLINE_BASE base_database OUTLINE_FINAL final_database} {
+  if {[info exists env($name)] && $env($name) ne ""} {
+    set $variable $env($name)
+  }
+}
+read_db $base_database
 set base [ord::get_db_block]
+set final_path $final_database
 set final_database [odb::dbDatabase_create]
-odb::read_db $final_database build/flow/7_final_outline.odb
+odb::read_db $final_database $final_path
 set final [[$final_database getChip] getBlock]
 if {[info exists env(OUTLINE_CASE)] && $env(OUTLINE_CASE) ne ""} {
   source $env(OUTLINE_CASE)

@@ -55,12 +55,27 @@ if {$routed} {
   puts "parasitics: estimated from placement"
 }
 
+# The final outline is the base less its strip, so the aspect and the strip are judged
+# on the base alone.
+set outline base
+if {[info exists env(TARGETS_OUTLINE)] && $env(TARGETS_OUTLINE) ne ""} {
+  set outline $env(TARGETS_OUTLINE)
+}
+if {$outline ni {base final}} {
+  judge 0 "outline '$outline' is neither base nor final"
+  exit 1
+}
+
 # base die aspect
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-judge [expr {abs($aspect / $base_aspect - 1.0) <= 0.005}] \
-  [format "base die %.2f x %.2f um, aspect %.4f:1 (%.1f:1 within 0.5%%)" [um [$die dx]] [um [$die dy]] $aspect $base_aspect]
+if {$outline eq "base"} {
+  judge [expr {abs($aspect / $base_aspect - 1.0) <= 0.005}] \
+    [format "base die %.2f x %.2f um, aspect %.4f:1 (%.1f:1 within 0.5%%)" [um [$die dx]] [um [$die dy]] $aspect $base_aspect]
+} else {
+  puts [format "INFO: final die %.2f x %.2f um; aspect and strip are judged on the base" [um [$die dx]] [um [$die dy]]]
+}
 
 # strip
 set strip ""
@@ -70,19 +85,23 @@ foreach blockage [$block getBlockages] {
     set strip $box
   }
 }
-if {$strip eq ""} {
+if {$outline eq "final"} {
+  judge [expr {$strip eq ""}] "no placement blockage along the north edge of the final core"
+  set strip_line [$core yMax]
+} elseif {$strip eq ""} {
   judge 0 "a hard placement blockage runs along the north edge of the core"
   exit 1
+} else {
+  set strip_line [$strip yMin]
+  judge [expr {[$strip xMin] <= [$core xMin] && [$strip xMax] >= [$core xMax]}] \
+    [format "strip spans %.2f to %.2f um, core %.2f to %.2f um" \
+      [um [$strip xMin]] [um [$strip xMax]] [um [$core xMin]] [um [$core xMax]]]
+  set strip_height [um [expr {[$core yMax] - $strip_line}]]
+  set strip_target [expr {$strip_fraction * [um [$die dy]]}]
+  judge [expr {abs($strip_height - $strip_target) <= $row_height}] \
+    [format "strip %.2f um high, %.2f%% of the die (%.2f um within one row)" \
+      $strip_height [expr {100.0 * $strip_height / [um [$die dy]]}] $strip_target]
 }
-set strip_line [$strip yMin]
-judge [expr {[$strip xMin] <= [$core xMin] && [$strip xMax] >= [$core xMax]}] \
-  [format "strip spans %.2f to %.2f um, core %.2f to %.2f um" \
-    [um [$strip xMin]] [um [$strip xMax]] [um [$core xMin]] [um [$core xMax]]]
-set strip_height [um [expr {[$core yMax] - $strip_line}]]
-set strip_target [expr {$strip_fraction * [um [$die dy]]}]
-judge [expr {abs($strip_height - $strip_target) <= $row_height}] \
-  [format "strip %.2f um high, %.2f%% of the die (%.2f um within one row)" \
-    $strip_height [expr {100.0 * $strip_height / [um [$die dy]]}] $strip_target]
 
 # final core
 # The frozen cell area comes from the environment as the Makefile exports it, or else
