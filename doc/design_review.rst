@@ -6,10 +6,13 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 power plans, and the design's own hazards. Every fault below was shown with a failing case, and
 the fix is part of ``specification.rst`` and ``interface.rst``. Rows DR-1 to DR-11 come from the
 first review of the plan and rows R2-1 to R2-6 from a second review of the plan after those fixes.
+Rows OC-1 to OC-5 come from a review of the plan for the final outline, implemented again from
+the base after its ECO.
 Where a fix was later replaced, the table gives the fix in force.
 
 Bench runs are named by their plusargs, and every one of them passes on the current RTL, except
-``test=field_mix`` of row E-1, which was found after release 1.2 and is fixed by an ECO. Placement
+``test=field_mix`` of row E-1, which was found after release 1.2 and fails on the frozen RTL. It
+passes on the ECO's patched copy, which both delivered outlines carry. Placement
 runs are named as in ``runs/``. Rows whose check needs the clock tree or routing say planned.
 
 .. list-table::
@@ -181,3 +184,51 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        NAND2 and INV on the routed base database (``make signoff-eco``).
      - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the ECO's
        sign-off, where it runs after ``test=closed_loop``)
+   * - OC-1
+     - The ECO'd base netlist already holds the spare groups (904 cells), the clock tree, the pin
+       and SRAM clock buffers, the hold delay cells and the SRAM diodes. Implemented again from
+       it, the placement stage's spare script would create ``spare_0_tielo`` a second time and
+       stop on the name, deleting the old groups first would take out the ECO's two gates, and
+       counting anew over the routed cells would add 11 groups. The tree, ECO and route stages
+       would create names that exist in the same way.
+     - serious
+     - Every buffer, delay cell, dummy load, diode and fill cell that the base flow inserted is
+       taken out before the final's floorplan (``flow/final_netlist.tcl``). The base's spare
+       groups are moved under their names, none added, and a gate that the ECO took keeps its
+       place.
+     - the final flow's run record (runs/31_final_outline.rst); ``frozen`` logic of the final
+   * - OC-2
+     - The SRAM and spare scripts took the strip line from the first placement blockage, which the
+       final does not have, so the stage would stop. The target check judged a 1.6:1 die with a
+       strip and ran only on the base, as did the chain check and the scan shift, so the final's
+       new tree, scan wiring and hold cells would go unmeasured.
+     - serious
+     - Shared scripts take the lower of the core's north edge and the strip's foot. The target,
+       chain and shift checks run on the final's routed database, with the aspect and the strip
+       judged on the base alone.
+     - ``make check-targets-final`` and ``check-targets-final-fails``, ``make scan-shift-final``,
+       in ``make signoff``
+   * - OC-3
+     - A final configuration that takes the frozen RTL's synthesis and ``design.json`` would fail
+       ``equiv`` and ``rtl`` on the field mark's next state once the final carries the ECO's
+       gates, and its bench would run without ``test=field_mix``.
+     - serious
+     - The final is signed off against the ECO'd RTL copy, its synthesis and the ECO's bench runs.
+     - sign-off of ``rake-final`` with ``test=field_mix`` among its runs
+   * - OC-4
+     - The supply pins are the TopMetal1 straps, which on a grid built for the final core end
+       177.66 um lower than in the base, so the ``pins`` key of the final's ``[frozen]`` table was
+       expected to fail on ``VDD`` and ``VSS``.
+     - serious
+     - An exception for ``VDD`` and ``VSS`` was planned. The check reports no change on either
+       supply pin and fails an exception that matches no change, so the table keeps ``pins``
+       without one.
+     - ``frozen`` of ``rake-final`` (pins: 0 changes)
+   * - OC-5
+     - The final's flow needs the routed, ECO'd base, so it cannot overlap the base's placement
+       and routing. Serially the release run would take about 3.9 hours at run 29's speed.
+     - serious
+     - ``make signoff`` runs the final's flow on 8 threads beside the base's checks and sign-off
+       runs on 6, and the stage times are recorded. A release is declared only if its run ends
+       inside one session.
+     - the release run's record with stage times

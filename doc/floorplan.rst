@@ -207,22 +207,30 @@ covers the strip too. Nothing is drawn on TopMetal2.
 Final outline
 -------------
 
-The final outline is cut from the base's final database by ``make outline``, which writes it
-beside the base as ``7_final_outline.odb`` with its DEF and GDS. The north edges of the die and
-of the core move down by the strip, 47 rows or 177.66 um, so the core ends on the strip line and
-the die keeps its 11.34 um margin above it. The strip's rows, its placement blockage, the rails
-and via stacks above the strip line and any fill in the strip are removed. The netlist, the
-placement, the clock tree, the signal routing and the signal pins are those of the base. The
-stage stops if a cell other than fill, a signal wire or a signal pin lies in the strip.
+The final outline is implemented again from the routed base after its ECO (``6_eco.odb``) into
+``build/final/`` by the same stages as the base, so that its placement, clock tree and routing
+are made for the smaller core. ``flow/final_netlist.tcl`` first takes out every cell that the base
+flow inserted: the clock tree buffers and dummy loads, the port and clock pin buffers, the SRAM
+clock buffers and repeaters, the repair, hold and ECO buffers, the diodes and the fill. A buffer's
+input and output nets are joined, and the net that holds a port keeps its name. Registers,
+gates, clock gates, ties and the spare groups, the two gates that the ECO took included, keep
+their names, and so do the scan chain connections, so the chains keep the base's order. The
+netlist is written flat, and the floorplan stage gives every name back its hierarchy divider and
+stops if a cell is not found in the base under its name. The final flow's own tree, repairs and
+diodes then create no name that the netlist holds.
 
-The cut crosses the grid, which is repaired as follows:
-
-* The TopMetal1 straps, and with them the supply pins, end where pdngen ends straps at a core
-  edge. The rail on the new core edge is VSS, so a VSS strap ends 0.63 um above the core, over
-  its TopVia1 on that rail, and a VDD strap 0.22 um above it, at the outer edge of the rail.
-* The rail on the strip line keeps its full width and its via stacks as the north edge of the
-  grid. Over the SRAM halos it has no row below it.
-* Routing tracks and global-routing cells at or above the new die edge are dropped.
+The floorplan stage (``flow/final_floorplan.tcl``) sets the die and core to the base's less the
+strip, 47 rows or 177.66 um, so the core ends on the base's strip line and the die keeps its
+11.34 um margin above it. Every west, south and east signal pin is copied from the base database
+by query with its layer, shape and coordinates. The SRAMs are placed by ``flow/macros.tcl``
+against the final core's north edge, which is the base's strip line. That script and
+``flow/spares.tcl`` take the line from the core's north edge or the foot of the strip, whichever
+is lower, and find no strip in the final. The grid is built for the final core, and placement,
+clock tree, repair, global routing, fill, detailed routing, the three ECO rounds and the final
+stage follow as in the base. The pins, scan and tie stages of the base are left out, since their
+results come with the netlist. The base's 113 spare groups are moved to the centres of the
+final's tiles and none are added. A spare gate that the ECO took is logic and stays where
+placement puts it.
 
 .. list-table::
    :header-rows: 1
@@ -236,10 +244,6 @@ The cut crosses the grid, which is repaired as follows:
      - 2,271.84 x 1,232.28 um, 326 rows
    * - frozen netlist and SRAMs over the final core
      - 54.8%
-   * - routed cells and SRAMs over the final core, fill left out
-     - 64.0%
-
-The routed figure includes the clock trees, the repair buffers and the ties.
 
 Routing layers
 --------------
@@ -276,8 +280,8 @@ tracks differ from the above, or when anything lies on TopMetal2. ``make check-f
 runs it on the same database with ``desp_valid`` moved to the north edge
 (``tests/cases/north_pin.tcl``) and passes only if the check fails.
 
-``make check-outline`` runs ``scripts/check_outline.tcl`` on the base's and the final outline's
-databases. It fails when the final die and core are not the base's less the strip, when the
+``make check-outline`` runs ``scripts/check_outline.tcl`` on the routed databases of the base
+after its ECO and of the final outline. It fails when the final die and core are not the base's less the strip, when the
 frozen cell area and the SRAMs fill the final core at other than 55% within 0.5 points, when a
 signal pin differs in layer, place or size between the outlines or a supply pin other than at its
 north end, when a pin lies outside the final die, or when a cell other than fill, a signal wire
@@ -287,6 +291,11 @@ in the strip (``tests/cases/filled_strip.tcl``) and on a final outline cut 30 ro
 (``tests/cases/short_core.tcl``).
 
 The final outline is signed off as the variant ``final`` of the sign-off configuration
-(``signoff run signoff/rake.toml -D variant=final``) under the same limits, with its own goal on
-the die area. Its layout is held to the base's final database in everything but the outline and
-the supply nets. ``make signoff`` builds and signs off both outlines.
+(``signoff run signoff/rake.toml -D variant=final -D design=build/eco/design.json``) under the
+same limits, with its own goal on the die area, against the ECO's patched RTL, its synthesis and
+its bench runs. Its ports, logic, pins and pin order are held to the ECO'd base database, where
+only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ and every
+register keeps its name. ``make check-targets-final`` and ``make scan-shift-final`` measure the
+SRAM clock lead, the port register arrival, the chains and a shift through every chain on the
+final's routed database as on the base's, with the aspect and the strip judged on the base alone.
+``make signoff`` builds and signs off the base, its ECO and the final outline.

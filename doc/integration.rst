@@ -3,9 +3,16 @@ Integration notes
 
 Winterset-RAKE is delivered as the hard block ``rake`` in IHP SG13G2, in two outlines. The base
 outline serves until the top level approves the growth of the HS-DSCH soft buffer. The final
-outline then replaces it, cut at the line of the strip along the north edge. Both outlines have
-the same cell name, the same ports and the same pins on the west, south and east edges, so the
-top swaps one set of views for the other without changing its netlist.
+outline then replaces it, without the strip along the north edge. Both outlines have the same
+cell name, the same ports and the same pins on the west, south and east edges, so the top swaps
+one set of views for the other without changing its netlist.
+
+Both outlines carry the netlist of the frozen RTL with ``eco/field_good.patch`` (review row E-1).
+The base outline is the base layout after that patch was applied as a metal-only ECO, in which a
+spare NAND2 and INV take the new term and five nets are rerouted. The final outline is
+implemented again from that netlist in its own core: its registers, gates, clock gates and spare
+cells are the base's under the same names, and its clock tree, buffers, hold cells, placement and
+routing are its own.
 
 Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
 Figures marked *run 29* were measured on the layout of run 29, the release run of release 1.2,
@@ -249,7 +256,8 @@ else, under a hard placement blockage. When the top level approves the final out
 the strip and replaces every view of the base outline by that of the final outline. The final
 die is 2,292.00 x 1,254.96 um, the base die less the 177.66 um strip, and the pins on the west,
 south and east edges keep their coordinates. The TopMetal1 supply straps end at the new north
-edge. Each outline is signed off on its own layout, with its own views.
+edge. Each outline is signed off on its own layout, with its own views (``views/eco`` for the base
+outline and ``views/final`` for the final outline).
 
 Hand-off views
 --------------

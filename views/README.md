@@ -1,14 +1,12 @@
 # Hand-off views of the block rake
 
-Each outline has its own folder, `base/` and `final/`, which `make views-update-base` and
-`make views-update-final` fill from the views that `make views` builds in `build/views/`.
-`eco/` and `eco_final/` hold the same views of the two outlines after the metal-only ECO of
-`eco/field_good.patch` (`make views-eco` and `make views-eco_final`, committed with
-`make views-update-eco` and `make views-update-eco_final`), which the ECO's sign-off runs check.
-Every file is generated from the routed database of its outline (run 28, whose views the release
-run of release 1.2, run 29, rebuilt equal) by `flow/views.mk`,
-and sign-off's `rebuilt` check (signoff/rake.views.toml) proves each committed file equal to
-the one built again.
+The block is delivered in two outlines, each with its own folder: `eco/` holds the views of the
+base outline after the metal-only ECO of `eco/field_good.patch`, and `final/` those of the final
+outline, which is implemented again from that database. `base/` holds the views of the base at the
+frozen RTL, which its own sign-off run checks. `make views` builds every folder in `build/views/`,
+and `make views-update-base`, `views-update-eco` and `views-update-final` copy them here. Every
+file is generated from the routed database of its outline by `flow/views.mk`, and sign-off's
+`rebuilt` check (signoff/rake.views.toml) proves each committed file equal to the one built again.
 
 | File | Content | Generator |
 |---|---|---|
