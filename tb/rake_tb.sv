@@ -3711,11 +3711,20 @@ module rake_tb;
     ahb_wdata <= ports.ahb_wdata;
   end
 
+  // hresetn, passed on in the same time step
+  // With the pin driven straight through the virtual interface, the simulator (Verilator 5.046)
+  // saw no falling edge on a net that a netlist derives from it, such as hresetn | on[69] of a
+  // lost-reset mutant.
+  logic hresetn = 1;
+
+  always @(posedge ports.hresetn or negedge ports.hresetn)
+    hresetn = ports.hresetn;
+
   rake dut (
     .clk(ports.clk),
     .rst_n(ports.rst_n),
     .hclk(ports.hclk),
-    .hresetn(ports.hresetn),
+    .hresetn(hresetn),
     .desp_valid(ports.desp_valid),
     .desp_data(ports.desp_data),
     .desp_finger(ports.desp_finger),
