@@ -1959,6 +1959,26 @@ package rake_bench_pkg;
       check_counters("nodiv");
       join_below_pointer();
       backlog_after_read();
+      last_lanes_without_diversity();
+    endtask
+
+    // the two highest fingers, whose lanes no other part runs without diversity
+    task last_lanes_without_diversity();
+      int unsigned fingers;
+      fingers = (32'h3 << (nf - 2));
+      stop_codes(16'hFFFF);
+      wait_cycles(60);
+      configure(0, 3, 0, fingers);
+      random_channels(fingers, 20);
+      estimate_slot(3, 2);
+      start_codes(16'h0003);
+      rand_amp = 60;
+      send_rows(fingers, 16'h0003, 0, 24);
+      wait_idle();
+      check(next_row[0] == 24 && next_row[1] == 24,
+            $sformatf("codes 0 and 1 delivered %0d and %0d of 24 rows from fingers %0d and %0d", next_row[0], next_row[1], nf - 2, nf - 1));
+      check_all_delivered("last lanes without diversity");
+      check_counters("last lanes without diversity");
     endtask
 
     // Finger 4 alone completes one row of every other code, codes 0 to 7 first, then five rows
@@ -3274,6 +3294,7 @@ package rake_bench_pkg;
       mode_inside_field(fingers, dpch_n);
       load_inside_field(fingers);
       mode_drop_stream(fingers);
+      edge_decisions(fingers);
     endtask
 
     // A pilot field whose first pair alone points to the opposite weight: Z of the whole
@@ -3440,6 +3461,50 @@ package rake_bench_pkg;
       check_status("field ended in closed loop after the mode change", 1);
       check_all_delivered("mode change in a pilot stream");
       check_counters("mode change in a pilot stream");
+    endtask
+
+    // Feedback decisions on the edge of their sign, carried by finger 0 while the other fingers
+    // have h2 = 0: Re X = 0 in an even slot, which gives 0, Im X = 256 in an odd slot, and
+    // Re X = 24 in an even slot from h1 = -12 and h2 = -2, whose lowest Booth digit is -2.
+    // Estimates of a filter shift of 0 are multiples of 4, so the last case filters with a
+    // shift of 1 to reach h2 = -2.
+    task edge_decisions(int unsigned fingers);
+      longint expected;
+      cplx_t x;
+      bit odd;
+      configure(2, 6, 0, fingers);
+      for (int f = 0; f < 16; f++) begin
+        ch1[f] = cx(5 + f, 3 - f);
+        ch2[f] = cx(0, 0);
+      end
+      for (int k = 0; k < 3; k++) begin
+        odd = model.slot_number != 14 && model.slot_number % 2 == 0;
+        if (odd != (k == 1))
+          estimate_slot(3, 2);
+        case (k)
+          0: begin
+            ch1[0] = cx(3, -2);
+            ch2[0] = cx(0, 0);
+            expected = 0;
+          end
+          1: begin
+            ch1[0] = cx(4, 0);
+            ch2[0] = cx(0, 4);
+            expected = 256;
+          end
+          default: begin
+            ch1[0] = cx(-10, 0);
+            ch2[0] = cx(-1, 0);
+            expected = 24;
+            configure(2, 6, 1, fingers);
+          end
+        endcase
+        estimate_slot(3, 2);
+        x = model.cross_sum(enabled_mask());
+        check(model.slot_loaded && (k == 1 ? x.im : x.re) == expected && model.slot_number % 2 == (k == 1),
+              $sformatf("bench: edge decision %0d taken from X = (%0d, %0d) in slot %0d", k, x.re, x.im, model.slot_number));
+      end
+      check_status("decisions on the edge of their sign", 1);
     endtask
 
     task test_field_mix();
