@@ -186,6 +186,7 @@ package rake_model_pkg;
     int    field_pairs;
     cplx_t field_sum;
     int    fields_done;
+    int    fields_q_minus_one;
     int    hs_index[15];
     bit    field_void;
     int    void_index;
@@ -220,6 +221,7 @@ package rake_model_pkg;
       field_pairs = 0;
       field_sum = cx(0, 0);
       fields_done = 0;
+      fields_q_minus_one = 0;
       field_void = 0;
       void_index = 0;
       void_sum = cx(0, 0);
@@ -370,6 +372,8 @@ package rake_model_pkg;
       end
       verified_index = {30'd0, field_sum.re < 0, field_sum.im < 0};
       verified_known = 1;
+      if (field_sum.im == -1)
+        fields_q_minus_one++;
       field_pairs = 0;
       field_sum = cx(0, 0);
       fields_done++;

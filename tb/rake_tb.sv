@@ -3295,6 +3295,7 @@ package rake_bench_pkg;
       load_inside_field(fingers);
       mode_drop_stream(fingers);
       edge_decisions(fingers);
+      fields_near_zero(fingers);
     endtask
 
     // A pilot field whose first pair alone points to the opposite weight: Z of the whole
@@ -3505,6 +3506,37 @@ package rake_bench_pkg;
               $sformatf("bench: edge decision %0d taken from X = (%0d, %0d) in slot %0d", k, x.re, x.im, model.slot_number));
       end
       check_status("decisions on the edge of their sign", 1);
+    endtask
+
+    // Pilot fields of one pair whose Z lies within a few units of zero: pairs of random data
+    // of amplitude 1 and h2 = 1 on finger 0 alone, so that some fields give Im Z = -1 exactly.
+    // The estimate takes a filter shift of 2 from h2 = 0 to reach 1. The output is not shifted,
+    // so that the verified weight shows in the data rows after each field.
+    task fields_near_zero(int unsigned fingers);
+      int fields_before;
+      for (int f = 0; f < 16; f++) begin
+        ch1[f] = cx(1, 0);
+        ch2[f] = cx(0, 0);
+      end
+      configure(2, 0, 0, fingers);
+      estimate_slot(3, 2);
+      ch2[0] = cx(1, 0);
+      configure(2, 0, 2, fingers);
+      estimate_slot(3, 2);
+      check(model.h2[0].re == 1 && model.h2[0].im == 0, $sformatf("bench: h2 of finger 0 is %0d, %0d", model.h2[0].re, model.h2[0].im));
+      stop_codes(16'h8000);
+      reg_write(DPCH_CFG, 32'h0000_0005);
+      start_codes(16'h8000);
+      data_mode = DATA_RANDOM;
+      rand_amp = 1;
+      fields_before = model.fields_q_minus_one;
+      send_rows(fingers, 16'h8000, 0, 150);
+      wait_idle();
+      check(model.fields_q_minus_one - fields_before >= 2,
+            $sformatf("bench: %0d pilot fields with Im Z = -1", model.fields_q_minus_one - fields_before));
+      check_status("pilot fields near zero", 1);
+      check_all_delivered("pilot fields near zero");
+      check_counters("pilot fields near zero");
     endtask
 
     task test_field_mix();
