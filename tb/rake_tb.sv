@@ -1960,6 +1960,46 @@ package rake_bench_pkg;
       join_below_pointer();
       backlog_after_read();
       last_lanes_without_diversity();
+      dpch_join_below_pointer();
+    endtask
+
+    // Finger 2 joins the DPCH eight pairs below its read pointer, while fingers 0 and 1 have
+    // the next eight rows waiting. Its late pairs are discarded, and every waiting row must
+    // still be combined with its pair.
+    task dpch_join_below_pointer();
+      longint join_number;
+      longint first;
+      longint discarded_before;
+      stop_codes(16'hFFFF);
+      wait_cycles(60);
+      configure(0, 3, 0, 3);
+      random_channels(7, 20);
+      estimate_slot(3, 2);
+      start_codes(16'h8000);
+      send_rows(3, 16'h8000, 0, 40);
+      wait_idle();
+      discarded_before = discard_sure;
+      for (int trial = 0; trial < 4; trial++) begin
+        first = next_row[15];
+        join_number = first - 8;
+        reg_write(FINGER_JOIN + 8, 32'(join_number << 16));
+        reg_write(FINGER_EN, 7);
+        settle();
+        estimate_slot(3, 2);
+        send_rows(3, 16'h8000, first, 8);
+        wait_sent();
+        wait_cycles(trial);
+        for (longint n = join_number; n < first + 8; n++)
+          send_pair(2, 15, n, 0);
+        wait_idle();
+        check(next_row[15] == first + 8, $sformatf("DPCH delivered row %0d, expected %0d", next_row[15], first + 8));
+        reg_write(FINGER_EN, 3);
+        wait_cycles(LAND_CLK + 10);
+        wait_idle();
+      end
+      check(discard_sure - discarded_before == 32, $sformatf("bench: %0d late pairs of finger 2, expected 32", discard_sure - discarded_before));
+      check_all_delivered("finger 2 joined below the DPCH pointer");
+      check_counters("finger 2 joined below the DPCH pointer");
     endtask
 
     // the two highest fingers, whose lanes no other part runs without diversity
