@@ -3505,10 +3505,10 @@ package rake_bench_pkg;
     endtask
 
     // Feedback decisions on the edge of their sign, carried by finger 0 while the other fingers
-    // have h2 = 0: Re X = 0 in an even slot, which gives 0, Im X = 256 in an odd slot, and
-    // Re X = 24 in an even slot from h1 = -12 and h2 = -2, whose lowest Booth digit is -2.
-    // Estimates of a filter shift of 0 are multiples of 4, so the last case filters with a
-    // shift of 1 to reach h2 = -2.
+    // have h2 = 0: Re X = 0 in an even slot, which gives 0, Im X = 256 in an odd slot,
+    // Re X = 24 in an even slot from h1 = -12 and h2 = -2, whose lowest Booth digit is -2, and
+    // Re X = -1 in an even slot. Estimates of a filter shift of 0 are multiples of 4, so the
+    // last two cases filter with a shift of 1 or 2, the last one from estimates of zero.
     task edge_decisions(int unsigned fingers);
       longint expected;
       cplx_t x;
@@ -3518,7 +3518,13 @@ package rake_bench_pkg;
         ch1[f] = cx(5 + f, 3 - f);
         ch2[f] = cx(0, 0);
       end
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (k == 3) begin
+          ch1[0] = cx(0, 0);
+          ch2[0] = cx(0, 0);
+          configure(2, 6, 0, fingers);
+          estimate_slot(3, 2);
+        end
         odd = model.slot_number != 14 && model.slot_number % 2 == 0;
         if (odd != (k == 1))
           estimate_slot(3, 2);
@@ -3533,11 +3539,17 @@ package rake_bench_pkg;
             ch2[0] = cx(0, 4);
             expected = 256;
           end
-          default: begin
+          2: begin
             ch1[0] = cx(-10, 0);
             ch2[0] = cx(-1, 0);
             expected = 24;
             configure(2, 6, 1, fingers);
+          end
+          default: begin
+            ch1[0] = cx(1, 0);
+            ch2[0] = cx(-1, 0);
+            expected = -1;
+            configure(2, 6, 2, fingers);
           end
         endcase
         estimate_slot(3, 2);
