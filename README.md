@@ -98,7 +98,7 @@ AHB read data is spread from x = 223 to 1,326 um while the pins lie between 170 
 
 The default draw leaves one survivor: 29 of the 30 mutants over all modules and 20 of the 20 in
 control logic are caught, against the bars of 26 and 14, with 100% of the RTL's lines and 98.8%
-of its branches covered (sign-off's `mutants` and `coverage` checks at 91a90ec). On the draw of `--seed 3` the bench first caught 25 of 30 and 13 of 20, under both bars
+of its branches covered (sign-off's `mutants` and `coverage` checks at 91a90ec, and the same at dad76b4). On the draw of `--seed 3` the bench first caught 25 of 30 and 13 of 20, under both bars
 ([runs/29_mutants_seed3.rst](runs/29_mutants_seed3.rst) gives each survivor and its cause).
 Checks added for two of those survivors (codes stopped while their rows are read in
 `test=bursts,stall`, and held pairs followed by a pair for a finger past `NUM_FINGERS` in
@@ -133,14 +133,28 @@ caught in two other ways:
   the value that the product register already holds, and zero operands give its reset value.
   The proof rejects a lane whose operand gate also opens while the lane is idle.
 
-The draw of `--seed 2` has no score: with no mutant on, `test=tags_ahb,slots` fails on the
-netlist that the command builds for that draw, because `DPCH_CFG` reads 0000000a where its reset
-value 0000100a is expected. That draw holds a lost reset of `PILOT_PAIRS`, and the netlist
-clears the register from the net `hresetn | on[69]` in place of `hresetn`. Verilator 5.046 sees
-no falling edge on that net when the bench drives `hresetn` through its virtual interface, so
-the field keeps its start value 0. The RTL is not at fault. Driving the `hresetn` pin from a
-process of the bench module, as the AHB request already is, lets the run pass on that netlist,
-but changes a line of the bench that the checks added since release 1.1 leave as it was.
+The draw of `--seed 2` first had no score. With no mutant on, `test=tags_ahb,slots` failed on
+the netlist that the command builds for that draw, because its lost reset of `PILOT_PAIRS` clears
+the register from the net `hresetn | on[69]`, and Verilator 5.046 saw no falling edge on that net
+while the bench drove `hresetn` through its virtual interface. The bench now drives the pin from
+a process of `rake_tb`, as it already drives the AHB request, with the interface's value copied
+in the same time step, and its runs print the same lines as before. The draw then caught 25 of 30 and 15 of 20, under the bar of 26
+([runs/31_mutants_seed2.rst](runs/31_mutants_seed2.rst) gives each survivor and its cause).
+Checks added at the end of two runs catch six of its ten survivors: feedback decisions on the
+edge of their sign and pilot fields whose sum comes within one of zero in `test=closed_loop`
+(mutants 0, 22, 24 and 106), and fingers 4 and 5 without diversity and finger 2 joined below the
+DPCH read pointer in `test=nodiv` (mutants 93 and 27). The four left, three of the lanes' operand
+control and the settling count of the `hclk` side, are argued without proof to change no output
+that the interface fixes.
+
+At dad76b4 the three draws score as follows, each with 100% of the RTL's 1,218 lines and 98.8% of
+its 496 branches covered.
+
+| Draw | All modules (bar 26) | Control logic (bar 14) | Survivors |
+|---|---|---|---|
+| default | 29 of 30 | 20 of 20 | 3 |
+| `--seed 2` | 29 of 30 | 17 of 20 | 14, 96, 99, 103 |
+| `--seed 3` | 27 of 30 | 14 of 20 | 27, 28, 29, 91, 92, 93, 95, 98, 106 |
 
 ## Tools
 
