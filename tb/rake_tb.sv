@@ -1959,6 +1959,66 @@ package rake_bench_pkg;
       check_counters("nodiv");
       join_below_pointer();
       backlog_after_read();
+      last_lanes_without_diversity();
+      dpch_join_below_pointer();
+    endtask
+
+    // Finger 2 joins the DPCH eight pairs below its read pointer, while fingers 0 and 1 have
+    // the next eight rows waiting. Its late pairs are discarded, and every waiting row must
+    // still be combined with its pair.
+    task dpch_join_below_pointer();
+      longint join_number;
+      longint first;
+      longint discarded_before;
+      stop_codes(16'hFFFF);
+      wait_cycles(60);
+      configure(0, 3, 0, 3);
+      random_channels(7, 20);
+      estimate_slot(3, 2);
+      start_codes(16'h8000);
+      send_rows(3, 16'h8000, 0, 40);
+      wait_idle();
+      discarded_before = discard_sure;
+      for (int trial = 0; trial < 4; trial++) begin
+        first = next_row[15];
+        join_number = first - 8;
+        reg_write(FINGER_JOIN + 8, 32'(join_number << 16));
+        reg_write(FINGER_EN, 7);
+        settle();
+        estimate_slot(3, 2);
+        send_rows(3, 16'h8000, first, 8);
+        wait_sent();
+        wait_cycles(trial);
+        for (longint n = join_number; n < first + 8; n++)
+          send_pair(2, 15, n, 0);
+        wait_idle();
+        check(next_row[15] == first + 8, $sformatf("DPCH delivered row %0d, expected %0d", next_row[15], first + 8));
+        reg_write(FINGER_EN, 3);
+        wait_cycles(LAND_CLK + 10);
+        wait_idle();
+      end
+      check(discard_sure - discarded_before == 32, $sformatf("bench: %0d late pairs of finger 2, expected 32", discard_sure - discarded_before));
+      check_all_delivered("finger 2 joined below the DPCH pointer");
+      check_counters("finger 2 joined below the DPCH pointer");
+    endtask
+
+    // the two highest fingers, whose lanes no other part runs without diversity
+    task last_lanes_without_diversity();
+      int unsigned fingers;
+      fingers = (32'h3 << (nf - 2));
+      stop_codes(16'hFFFF);
+      wait_cycles(60);
+      configure(0, 3, 0, fingers);
+      random_channels(fingers, 20);
+      estimate_slot(3, 2);
+      start_codes(16'h0003);
+      rand_amp = 60;
+      send_rows(fingers, 16'h0003, 0, 24);
+      wait_idle();
+      check(next_row[0] == 24 && next_row[1] == 24,
+            $sformatf("codes 0 and 1 delivered %0d and %0d of 24 rows from fingers %0d and %0d", next_row[0], next_row[1], nf - 2, nf - 1));
+      check_all_delivered("last lanes without diversity");
+      check_counters("last lanes without diversity");
     endtask
 
     // Finger 4 alone completes one row of every other code, codes 0 to 7 first, then five rows
@@ -3274,6 +3334,8 @@ package rake_bench_pkg;
       mode_inside_field(fingers, dpch_n);
       load_inside_field(fingers);
       mode_drop_stream(fingers);
+      edge_decisions(fingers);
+      fields_near_zero(fingers);
     endtask
 
     // A pilot field whose first pair alone points to the opposite weight: Z of the whole
@@ -3440,6 +3502,93 @@ package rake_bench_pkg;
       check_status("field ended in closed loop after the mode change", 1);
       check_all_delivered("mode change in a pilot stream");
       check_counters("mode change in a pilot stream");
+    endtask
+
+    // Feedback decisions on the edge of their sign, carried by finger 0 while the other fingers
+    // have h2 = 0: Re X = 0 in an even slot, which gives 0, Im X = 256 in an odd slot,
+    // Re X = 24 in an even slot from h1 = -12 and h2 = -2, whose lowest Booth digit is -2, and
+    // Re X = -1 in an even slot. Estimates of a filter shift of 0 are multiples of 4, so the
+    // last two cases filter with a shift of 1 or 2, the last one from estimates of zero.
+    task edge_decisions(int unsigned fingers);
+      longint expected;
+      cplx_t x;
+      bit odd;
+      configure(2, 6, 0, fingers);
+      for (int f = 0; f < 16; f++) begin
+        ch1[f] = cx(5 + f, 3 - f);
+        ch2[f] = cx(0, 0);
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (k == 3) begin
+          ch1[0] = cx(0, 0);
+          ch2[0] = cx(0, 0);
+          configure(2, 6, 0, fingers);
+          estimate_slot(3, 2);
+        end
+        odd = model.slot_number != 14 && model.slot_number % 2 == 0;
+        if (odd != (k == 1))
+          estimate_slot(3, 2);
+        case (k)
+          0: begin
+            ch1[0] = cx(3, -2);
+            ch2[0] = cx(0, 0);
+            expected = 0;
+          end
+          1: begin
+            ch1[0] = cx(4, 0);
+            ch2[0] = cx(0, 4);
+            expected = 256;
+          end
+          2: begin
+            ch1[0] = cx(-10, 0);
+            ch2[0] = cx(-1, 0);
+            expected = 24;
+            configure(2, 6, 1, fingers);
+          end
+          default: begin
+            ch1[0] = cx(1, 0);
+            ch2[0] = cx(-1, 0);
+            expected = -1;
+            configure(2, 6, 2, fingers);
+          end
+        endcase
+        estimate_slot(3, 2);
+        x = model.cross_sum(enabled_mask());
+        check(model.slot_loaded && (k == 1 ? x.im : x.re) == expected && model.slot_number % 2 == (k == 1),
+              $sformatf("bench: edge decision %0d taken from X = (%0d, %0d) in slot %0d", k, x.re, x.im, model.slot_number));
+      end
+      check_status("decisions on the edge of their sign", 1);
+    endtask
+
+    // Pilot fields of one pair whose Z lies within a few units of zero: pairs of random data
+    // of amplitude 1 and h2 = 1 on finger 0 alone, so that some fields give Im Z = -1 exactly.
+    // The estimate takes a filter shift of 2 from h2 = 0 to reach 1. The output is not shifted,
+    // so that the verified weight shows in the data rows after each field.
+    task fields_near_zero(int unsigned fingers);
+      int fields_before;
+      for (int f = 0; f < 16; f++) begin
+        ch1[f] = cx(1, 0);
+        ch2[f] = cx(0, 0);
+      end
+      configure(2, 0, 0, fingers);
+      estimate_slot(3, 2);
+      ch2[0] = cx(1, 0);
+      configure(2, 0, 2, fingers);
+      estimate_slot(3, 2);
+      check(model.h2[0].re == 1 && model.h2[0].im == 0, $sformatf("bench: h2 of finger 0 is %0d, %0d", model.h2[0].re, model.h2[0].im));
+      stop_codes(16'h8000);
+      reg_write(DPCH_CFG, 32'h0000_0005);
+      start_codes(16'h8000);
+      data_mode = DATA_RANDOM;
+      rand_amp = 1;
+      fields_before = model.fields_q_minus_one;
+      send_rows(fingers, 16'h8000, 0, 150);
+      wait_idle();
+      check(model.fields_q_minus_one - fields_before >= 2,
+            $sformatf("bench: %0d pilot fields with Im Z = -1", model.fields_q_minus_one - fields_before));
+      check_status("pilot fields near zero", 1);
+      check_all_delivered("pilot fields near zero");
+      check_counters("pilot fields near zero");
     endtask
 
     task test_field_mix();
@@ -3711,11 +3860,20 @@ module rake_tb;
     ahb_wdata <= ports.ahb_wdata;
   end
 
+  // hresetn, passed on in the same time step
+  // With the pin driven straight through the virtual interface, the simulator (Verilator 5.046)
+  // saw no falling edge on a net that a netlist derives from it, such as hresetn | on[69] of a
+  // lost-reset mutant.
+  logic hresetn = 1;
+
+  always @(posedge ports.hresetn or negedge ports.hresetn)
+    hresetn = ports.hresetn;
+
   rake dut (
     .clk(ports.clk),
     .rst_n(ports.rst_n),
     .hclk(ports.hclk),
-    .hresetn(ports.hresetn),
+    .hresetn(hresetn),
     .desp_valid(ports.desp_valid),
     .desp_data(ports.desp_data),
     .desp_finger(ports.desp_finger),
