@@ -196,7 +196,7 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        taken out before the final's floorplan (``flow/final_netlist.tcl``). The base's spare
        groups are moved under their names, none added, and a gate that the ECO took keeps its
        place.
-     - the final flow's run record (runs/31_final_outline.rst); ``frozen`` logic of the final
+     - the final flow's run record (runs/32_final_outline.rst); ``frozen`` logic of the final
    * - OC-2
      - The SRAM and spare scripts took the strip line from the first placement blockage, which the
        final does not have, so the stage would stop. The target check judged a 1.6:1 die with a

@@ -232,6 +232,13 @@ results come with the netlist. The base's 113 spare groups are moved to the cent
 final's tiles and none are added. A spare gate that the ECO took is logic and stays where
 placement puts it.
 
+The final's database is flat, so its cell and net names hold the hierarchy divider as a plain
+character (``u_release/_36171_``), where the base's database resolves them through its module
+instances. OpenROAD's SPEF reader splits such a name at the divider and finds no cell, so the ECO
+rounds, the final stage and the target check escape the names in the database and in the name
+map of a copy of each SPEF while it is read (``read_block_spef`` in ``flow/open.tcl``). The
+views check reads the final's SPEF in the same way.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50

@@ -86,8 +86,52 @@ proc read_routed_parasitics {name} {
     adjust_rc -cc_factor $argument -gndc_factor $argument
     set ::rc_last_argument $argument
     write_spef $::flow_dir/${name}_$corner.spef
-    read_spef -corner $corner $::flow_dir/${name}_$corner.spef
+    read_block_spef $corner $::flow_dir/${name}_$corner.spef
   }
+}
+
+# The final outline's block is flat, and its cell and net names hold the hierarchy
+# divider (u_release/_36171_). read_spef splits such a name at the divider and finds no
+# cell, which left 22,502 nets partly annotated in the final's first ECO round. In a flat
+# block the names are escaped in the database and in a copy of the file's name map while
+# it is read, and given back after.
+proc escape_block_names {from to} {
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string first $from $name] >= 0} {
+      $object rename [string map [list $from $to] $name]
+    }
+  }
+}
+
+proc read_block_spef {corner file} {
+  if {[llength [[ord::get_db_block] getModInsts]] > 0} {
+    read_spef -corner $corner $file
+    return
+  }
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set start [string first "\n*NAME_MAP" $text]
+  set end [string first "\n*PORTS" $text $start]
+  if {$end < 0} {
+    set end [string first "\n*D_NET" $text $start]
+  }
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 115 "no name map found in $file"
+  }
+  set escaped $file.escaped
+  set output [open $escaped w]
+  puts -nonewline $output [string range $text 0 $start]
+  puts -nonewline $output [string map {/ \\/} [string range $text [expr {$start + 1}] $end]]
+  puts -nonewline $output [string range $text [expr {$end + 1}] end]
+  close $output
+  unset text
+  escape_block_names / \\/
+  read_spef -corner $corner $escaped
+  escape_block_names \\/ /
+  file delete $escaped
 }
 
 # repair_timing can string dozens of rebuffer cells, one after another, on a path and

@@ -16,7 +16,7 @@ proc open_views {corners} {
   }
   read_db $::env(VIEWS_DATABASE)
   foreach corner $corners {
-    read_spef -corner $corner $::views/rake_$corner.spef
+    read_block_spef $corner $::views/rake_$corner.spef
   }
   set ::clock_tree_built 1
 }
