@@ -3267,6 +3267,48 @@ package rake_bench_pkg;
                       func_edges, test_edges));
       wait_cycles(20);
       check(vif.desp_ready == 1, "desp_ready fell when test_mode returned to 0");
+
+      hresetn_phases();
+    endtask
+
+    // hresetn pulses at each hclk cycle of the settings loop, one and three cycles long
+    // After its reset the hclk side holds the status acknowledge through seven edges of its
+    // settle count, so the first status copy lands at the ninth edge at the earliest and the
+    // first eight reads after the release give the reset value of STATUS.
+    task hresetn_phases();
+      logic [31:0] settled;
+      logic [31:0] value;
+      int first_loaded;
+      note("hresetn at each phase of the handshakes");
+      reg_read(STATUS, settled);
+      check(settled[16] == 1, $sformatf("bench: STATUS %08h before the hresetn pulses, SETTINGS_LOADED expected", settled));
+      for (int k = 0; k < 16; k++) begin
+        repeat (k % 8) @(posedge vif.hclk);
+        #(hclk_period * 0.29);
+        vif.hresetn = 0;
+        repeat (k < 8 ? 1 : 3) @(posedge vif.hclk);
+        vif.hresetn <= 1;
+        ahb_ops = {};
+        for (int i = 0; i < 28; i++)
+          ahb_ops.push_back(make_op(0, STATUS, 0, 2));
+        ahb_run(1);
+        first_loaded = -1;
+        foreach (ahb_ops[i]) begin
+          value = ahb_ops[i].rdata;
+          check(ahb_ops[i].resp == 0 && ahb_ops[i].waits == 0,
+                $sformatf("pulse %0d: read %0d after hresetn: response or wait state", k, i));
+          if (first_loaded < 0 && value != 0)
+            first_loaded = i;
+          if (i < 8)
+            check(value == 0, $sformatf("pulse %0d: STATUS reads %08h in read %0d after hresetn, expected 0", k, value, i));
+          else if (i >= 24)
+            check(value == settled, $sformatf("pulse %0d: STATUS reads %08h in read %0d after hresetn, expected %08h", k, value, i, settled));
+          else
+            check(value == 0 || value == settled,
+                  $sformatf("pulse %0d: STATUS reads %08h in read %0d after hresetn, expected 0 or %08h", k, value, i, settled));
+        end
+        $display("NOTE: pulse %0d: STATUS first loaded in read %0d after hresetn", k, first_loaded);
+      end
     endtask
 
     task test_closed_loop();
