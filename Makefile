@@ -29,7 +29,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: eco signoff-eco area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: eco signoff-eco area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate proof-lane-mutants release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -296,6 +296,11 @@ release-equiv:
 # so extra loads of the product register write the value that it holds
 proof-product-gate:
 	scripts/product_gate_proof.sh
+
+# the seed 2 draw's mutants 14, 96 and 99 change no output of the combiner while grants are
+# at least two cycles apart, and the proofs reject two lanes that do
+proof-lane-mutants:
+	scripts/lane_mutant_proof.sh
 
 # the proofs must fail on a release with one flag term changed and on one whose skip
 # state a join sets
