@@ -143,17 +143,34 @@ in the same time step, and its runs print the same lines as before. The draw the
 Checks added at the end of two runs catch six of its ten survivors: feedback decisions on the
 edge of their sign and pilot fields whose sum comes within one of zero in `test=closed_loop`
 (mutants 0, 22, 24 and 106), and fingers 4 and 5 without diversity and finger 2 joined below the
-DPCH read pointer in `test=nodiv` (mutants 93 and 27). The four left, three of the lanes' operand
-control and the settling count of the `hclk` side, are argued without proof to change no output
-that the interface fixes.
+DPCH read pointer in `test=nodiv` (mutants 93 and 27). That left four survivors at dad76b4, each
+with an argument and no proof.
 
-At dad76b4 the three draws score as follows, each with 100% of the RTL's 1,218 lines and 98.8% of
-its 496 branches covered.
+Mutant 103, the settling count of the `hclk` side inverted, lets the first status copy after
+`hresetn` land four or five `hclk` cycles early. `test=resets` now ends with sixteen `hresetn`
+pulses at each `hclk` cycle of the settings loop and requires the reset value of `STATUS` in the
+first eight reads after each release, which the settling count guarantees. The check fixes a
+timing that the interface leaves open. The hazard that the count guards against, a request or
+acknowledge in flight across the reset pairing with a new one, is still argued only, since
+zero-delay simulation has no synchroniser delays.
+
+Mutants 14, 96 and 99 change the lanes' operand control, and `make proof-lane-mutants` proves
+that none of them changes an output of the combiner, from reset with `scan_en` low and captures
+at least two cycles apart. The mutated lane loads its product register from the RTL lane's
+operands at every edge up to the last product of each pair (mutant 14 at every edge). Two copies
+of the combiner, fed that lane's products equal up to the last product and free after it, give
+equal outputs in every cycle, and `ver_sum` in every cycle of `ver_acc`. The proofs reject the
+draw's mutant 93, a lane that ends a pair with diversity after three products, a window one
+product short and free products. The combiner step is proved for the lane positions of mutants 96
+and 99 only ([runs/31_mutants_seed2.rst](runs/31_mutants_seed2.rst), section Proof of mutants 14,
+96 and 99). The target takes about 7 minutes and is not part of CI.
+
+At 35f3e62 the three draws score as follows, each with 100% of the RTL's 1,218 lines and 98.8% of its 496 branches covered.
 
 | Draw | All modules (bar 26) | Control logic (bar 14) | Survivors |
 |---|---|---|---|
 | default | 29 of 30 | 20 of 20 | 3 |
-| `--seed 2` | 29 of 30 | 17 of 20 | 14, 96, 99, 103 |
+| `--seed 2` | 29 of 30 | 18 of 20 | 14, 96, 99 (proved to change no output) |
 | `--seed 3` | 27 of 30 | 14 of 20 | 27, 28, 29, 91, 92, 93, 95, 98, 106 |
 
 ## Tools
@@ -161,7 +178,7 @@ its 496 branches covered.
 The project needs the installed `signoff` command (its sign-off; only `SIGNOFF PASS` counts),
 OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), KLayout, the IHP SG13G2 kit in
 `$PDK_ROOT`, Verilator, Icarus Verilog 13, SymbiYosys for the proofs of the ingress finger
-select and the product gate, GNU patch for the ECO's copy of the RTL and, for the model, the
+select, the product gate and the lane mutants, GNU patch for the ECO's copy of the RTL and, for the model, the
 Debian package rumur.
 `.ci/run` installs what the machine lacks.
 
@@ -196,6 +213,7 @@ Debian package rumur.
 | `make model` | the Murphi model of the release protocol (outside CI) |
 | `signoff run signoff/rake.toml --only design,bench` | the testbench |
 | `make proof-product-gate` | proves that a lane's operands hold while its product gate is closed in functional mode, and that the proof rejects a lane whose operand gate opens while idle (SymbiYosys) |
+| `make proof-lane-mutants` | proves that the seed 2 draw's mutants 14, 96 and 99 change no output of the combiner, and that the proofs reject the draw's mutant 93, a lane that ends a pair with diversity after three products, a window one product short and free products (SymbiYosys, ABC) |
 | `make bench-field-mix`, `make bench-field-mix ECO_PATCH=eco/field_good.patch` | the run `test=field_mix` on the RTL, where it fails, or on a patched copy (Verilator) |
 | `make eco`, `make signoff-eco` | the ECO of `eco/field_good.patch` on the routed database of each outline, and its sign-off runs (`-D variant=eco` and `eco_final`, with `-D design=build/eco/design.json`) |
 | `bash .ci/run` | what CI runs |
@@ -209,11 +227,15 @@ low, the views check on a model with a changed setup and one with a late clock t
 router-wire check on wires re-encoded by extraction, the release bench on the RTL without its
 fixes, the equivalence proof on a release with one flag term changed and on one whose skip state
 a join arms, the lookup check on the frozen netlist, the product gate proof on a lane whose
-operand gate opens while idle, and the shift simulation on the placed netlist with one clock
+operand gate opens while idle, the lane mutant proofs on the seed 2 draw's mutant 93, a lane that
+ends a pair with diversity after three products, a window one product short and free products,
+the resets run's `hresetn` pulses on the RTL with the `hclk` settling count inverted, and the
+shift simulation on the placed netlist with one clock
 gate's `SCE` inverted. The outline check fails on the
 delivered starting utilisation once its pending row is taken away, and the views check failed on
-run 21's models, built without `PIN_BUFFERS=1`. CI runs all but the checks that need the routed database (targets,
-outline, views, router wires and the routed scan shift), which `make signoff` runs.
+run 21's models, built without `PIN_BUFFERS=1`. CI runs all but the lane mutant proofs and the checks that
+need the routed database (targets, outline, views, router wires and the routed scan shift), which
+`make signoff` runs.
 
 Documents are in `doc/`: the specification, the interface (ports, registers and arithmetic),
 the floorplan derivation with the netlist's history after the freeze, integration notes, the
