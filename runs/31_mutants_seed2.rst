@@ -293,7 +293,7 @@ combiner step.
      - data proof with the products free inside the window
      - fails at step 7
 
-The target took 7 min 20 s on one core. It is not part of CI.
+The target took 7 min 20 s, with at most two solver processes at a time. It is not part of CI.
 
 Notes
 -----
