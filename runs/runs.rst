@@ -305,3 +305,15 @@ are beside this file.
      - 0
      - 0 (KLayout, 862 rules, both outlines)
      - no cell added, removed, moved or resized; see `30_eco.rst <30_eco.rst>`_
+   * - 32
+     - b1215ff for the base and its ECO; the final's ECO rounds at 19becde and its sign-off at b78f550; 12,
+       8 and 6 threads, ``--record``
+     - ``make signoff``: base, ECO and the final outline implemented from the ECO'd base;
+       ``SIGNOFF PASS`` for ``rake`` and ``rake-eco``, ``rake-final`` 29 checks passed with drc unfinished when recorded
+     - ``rake-eco`` +0.1637, ``hclk`` +0.2049; ``rake-final`` +0.1016, ``hclk`` +0.2717
+       (sign-off)
+     - 0 (sign-off)
+     - +0.0573 and +0.0527 (sign-off, fast corner)
+     - 0 (both outlines)
+     - 0 (KLayout, base after its ECO); final not yet read
+     - see `32_final_outline.rst <32_final_outline.rst>`_

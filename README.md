@@ -12,7 +12,7 @@ followed by the project's own OpenROAD stages to GDS.
 
 ## Releases
 
-**Release 1.2 is commit 17b8fda.** Run 29, `make signoff SIGNOFF_ARGS=--release` with no other
+**Release 1.2 is commit 17b8fda**, rebuilt with `git checkout 17b8fda && make signoff` in a clone with an empty build folder. Its final outline is cut from the base's routed database, and its hand-off carries the frozen RTL. Run 29, `make signoff SIGNOFF_ARGS=--release` with no other
 variable (the Makefile's defaults: 12 threads, `PIN_BUFFERS=1`) from an empty build folder in a
 fresh clone at this commit, printed `SIGNOFF PASS` on both outlines
 ([runs/29_release.rst](runs/29_release.rst)). Against release 1.1, the global-route estimates
@@ -66,33 +66,51 @@ in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
 
 ## Open
 
-Each of these has its row in [signoff/pending](signoff/pending):
+Release 1.3 is not declared. Its closing run, run 32
+([runs/32_final_outline.rst](runs/32_final_outline.rst)), built the base at the frozen RTL,
+the ECO of [eco/field_good.patch](eco/field_good.patch) on it and the final outline implemented
+again from the ECO'd base, and printed `SIGNOFF PASS` for `rake` and `rake-eco` in one
+`make signoff SIGNOFF_ARGS=--record`. The final's first ECO round then read its extraction
+with 22,502 nets partly annotated, because its flat database holds the hierarchy divider in its
+names. The run was stopped there, the SPEF reading was fixed, and the final went on from its
+routed database to a sign-off run in which 29 checks passed and none failed, with drc unfinished
+when this was written,
+with no pin moved (`make check-outline`). The release run, one uninterrupted
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder, has not been run, and release
+1.2 stays the latest release.
 
-- Starting utilisation of the final core: 57.83% in release 1.0 and 57.46% with the carry trees
-  of release 1.1, against the specification's 55%. The outline was fixed at the RTL freeze at
-  54.8%, and the fix of review row R2-5 added 78,442 um2 of scan-inserted area. Of the trials
-  that recover area at equal function ([runs/18_area_recovery.rst](runs/18_area_recovery.rst)),
-  only the carry trees by width kept setup. The 9,534 flops of the function's state alone take
-  605,447 um2 of the 962,149 um2 bound.
+The final outline's `clk` setup, +0.102 ns, and hold, +0.053 ns, fall short of the base's
++0.164 and +0.057 ns. The `clk` path runs from `u_ingress.pair_code_select[10]` to
+`u_release/wr_valid`, and the final's flow reached global route 0.15 ns worse than the base's
+(-0.29 against -0.14 ns). Its placement holds the scan chains in the base's order, which the
+base stitches only after placement, and it uses 8.7% more routing in a core 12.4% smaller. Its
+ECO rounds stopped at +0.10 ns in their own extraction, where the base's reached +0.16 ns. The
+hold path ends at an SRAM data input (`u_deskew.write_data[3]` to finger 0's SRAM), which the
+ECO repairs only under +0.05 ns. `hclk` setup, +0.272 ns, is above both the base's +0.205 ns and
+release 1.0's +0.250 ns. In the base the read select of the AHB read data is spread from x = 223
+to 1,326 um while the pins lie between 170 and 546 um ([runs/25_margins.rst](runs/25_margins.rst)).
+Two trials that placed the `hclk` registers and the read select at the AHB pins made `clk` setup
+over 3 ns worse at placement and were not taken (the record gives both).
 
-- A pilot field cut by `DIV_MODE` 0 (review row E-1). The interface (section Weights,
-  Verification) verifies a field only when `DIV_MODE` stays at closed-loop mode 1 from its first
-  pilot pair to its last. Pilot pairs combined outside closed loop never reach the weight unit,
-  so in the RTL of every release a field opened in closed loop and continued in `DIV_MODE` 0
-  keeps `field_good` set, and the next field begun in `DIV_MODE` 0 and ended in closed loop
-  verifies from the sum of both fields. The bench run `+test=field_mix` fails on the RTL with 6
-  errors (`make bench-field-mix`), so it stays out of the twelve runs that `make signoff` counts.
-  The fix, [eco/field_good.patch](eco/field_good.patch), clears the mark in every cycle without
-  closed loop or a loaded slot number. It is applied as a metal-only ECO with a spare NAND2 and
-  INV on the routed database of each outline (`make eco`, `make signoff-eco`,
-  [runs/30_eco.rst](runs/30_eco.rst)). Both ECO sign-off runs printed
-  `SIGNOFF PASS` with `field_mix` among the twelve runs, setup +0.164 ns, hold +0.057 ns, no cell
-  added or moved and 0 DRC violations on 862 rules. The release run still builds the frozen
-  RTL, so the row stays until the ECO is taken into a release.
+Starting utilisation has its row in [signoff/pending](signoff/pending): 57.83% of the final core
+in release 1.0 and 57.46% with the carry trees of release 1.1, against the specification's 55%.
+The outline was fixed at the RTL freeze at 54.8%, and the fix of review row R2-5 added 78,442
+um2 of scan-inserted area. Of the trials that recover area at equal function
+([runs/18_area_recovery.rst](runs/18_area_recovery.rst)), only the carry trees by width kept
+setup. The 9,534 flops of the function's state alone take 605,447 um2 of the 962,149 um2 bound.
 
-`hclk` setup, +0.205 ns, stays 0.045 ns under release 1.0's +0.250 ns: the read select of the
-AHB read data is spread from x = 223 to 1,326 um while the pins lie between 170 and 546 um
-([runs/25_margins.rst](runs/25_margins.rst) gives the cause and the trials).
+A pilot field cut by `DIV_MODE` 0 (review row E-1) keeps its row in signoff/pending until both
+delivered outlines have a full `SIGNOFF PASS` with `field_mix` among their runs: `rake-eco` has
+one in run 32, and `rake-final` passed every check it had finished. The interface (section
+Weights, Verification) verifies a field only when `DIV_MODE` stays at closed-loop mode 1 from its
+first pilot pair to its last. In the frozen RTL a field opened in closed loop and continued in
+`DIV_MODE` 0 keeps `field_good` set, and the next field begun in `DIV_MODE` 0 and ended in
+closed loop verifies from the sum of both fields. `+test=field_mix` fails on the frozen RTL with
+6 errors (`make bench-field-mix`). [eco/field_good.patch](eco/field_good.patch) clears the mark
+in every cycle without closed loop or a loaded slot number and is applied as a metal-only ECO
+with a spare NAND2 and INV on the base's routed database, which `make signoff` now builds and
+from which the final outline is implemented. The base at the frozen RTL (`rake`) and every
+release up to 1.2 still carry the fault.
 
 ### Mutants
 
