@@ -182,8 +182,9 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        first pilot pair to its last. The mark is cleared in every cycle without closed loop or a
        loaded slot number (``eco/field_good.patch``), applied as a metal-only ECO with a spare
        NAND2 and INV on the routed base database (``make signoff-eco``).
-     - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the ECO's
-       sign-off, where it runs after ``test=closed_loop``)
+     - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the
+       sign-off of both delivered outlines, ``rake-eco`` and ``rake-final``, in run 32, where it
+       runs after ``test=closed_loop``)
    * - OC-1
      - The ECO'd base netlist already holds the spare groups (904 cells), the clock tree, the pin
        and SRAM clock buffers, the hold delay cells and the SRAM diodes. Implemented again from

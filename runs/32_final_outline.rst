@@ -18,8 +18,7 @@ Verdicts
 
     SIGNOFF PASS rake: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS rake-eco: 31 passed; not applicable: levels, faults, record
-    rake-final: 29 checks passed and none failed when this record was written; drc was
-    still running (KLayout, 26 minutes in)
+    SIGNOFF PASS rake-final: 31 passed; not applicable: levels, faults, record
 
 Both runs of the base recorded figures equal to ``runs/signoff.csv``, which did not change, and
 the worst setup and hold slacks of ``rake-eco`` equal run 30's (``clk`` +0.1637 ns, ``hclk``
@@ -215,6 +214,5 @@ Unchecked
 The final's three ECO rounds ran only with the fix, so the record has no sign-off of a final
 built in one uninterrupted ``make signoff``. The release run is that check.
 
-The final's sign-off had not ended when this record was written: drc was still running, so
-``rake-final`` has no verdict here and the pending row of review row E-1 stays. No release run
-was made.
+Both delivered outlines now pass sign-off with ``test=field_mix`` among their runs, so the
+pending row of review row E-1 is removed. No release run was made.

@@ -309,11 +309,11 @@ are beside this file.
      - b1215ff for the base and its ECO; the final's ECO rounds at 19becde and its sign-off at b78f550; 12,
        8 and 6 threads, ``--record``
      - ``make signoff``: base, ECO and the final outline implemented from the ECO'd base;
-       ``SIGNOFF PASS`` for ``rake`` and ``rake-eco``, ``rake-final`` 29 checks passed with drc unfinished when recorded
+       ``SIGNOFF PASS`` for ``rake`` and ``rake-eco``, ``SIGNOFF PASS`` for ``rake-final`` (31 passed)
      - ``rake-eco`` +0.1637, ``hclk`` +0.2049; ``rake-final`` +0.1016, ``hclk`` +0.2717
        (sign-off)
      - 0 (sign-off)
      - +0.0573 and +0.0527 (sign-off, fast corner)
      - 0 (both outlines)
-     - 0 (KLayout, base after its ECO); final not yet read
+     - 0 (KLayout, both outlines)
      - see `32_final_outline.rst <32_final_outline.rst>`_

@@ -46,16 +46,16 @@ rake-eco-final,timed_endpoints,57729
 rake-eco-final,wire_length_um,4.66226e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.31858e+06
+rake-final,cell_area_um2,1.32215e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
-rake-final,excepted_endpoints,18776
+rake-final,excepted_endpoints,18774
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.057296
+rake-final,hold_slack_ns,0.052702
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,81.959
-rake-final,setup_slack_ns,0.164107
-rake-final,synth_cells,58599
-rake-final,timed_endpoints,57729
-rake-final,wire_length_um,4.66213e+06
+rake-final,power_mw,82.4005
+rake-final,setup_slack_ns,0.101632
+rake-final,synth_cells,58450
+rake-final,timed_endpoints,57728
+rake-final,wire_length_um,5.06948e+06
