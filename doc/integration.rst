@@ -15,8 +15,10 @@ cells are the base's under the same names, and its clock tree, buffers, hold cel
 routing are its own.
 
 Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
-Figures marked *run 29* were measured on the layout of run 29, the release run of release 1.2,
-whose views are the ones in ``views/``. The figures still marked *run 13* have not been measured
+Figures marked *run 29* were measured on the base layout of run 29, the release run of release
+1.2, which the ECO of review row E-1 changed only in two spare gates and five rerouted nets.
+Figures marked *run 33* were measured on the final outline of run 33, the release run of release
+1.3, which rebuilt the views in ``views/`` equal to the committed ones. The figures still marked *run 13* have not been measured
 again on it.
 
 Clocks
@@ -50,22 +52,34 @@ derates, counted from the clock pin as in the models. The earliest sinks of ``cl
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
 by 0.42 to 0.53 ns at the slow corner and by 0.18 to 0.24 ns at the fast corner.
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 29*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns; base *run 29*, final *run 33*)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 22 26 26 26
 
-   * - Clock
+   * - Clock, outline
      - slow
      - typical
      - fast
-   * - ``clk``
+   * - ``clk``, base
      - 1.77 to 2.54
      - 1.13 to 1.67
      - 0.79 to 1.20
-   * - ``hclk``
+   * - ``clk``, final
+     - 1.78 to 2.63
+     - 1.14 to 1.72
+     - 0.80 to 1.22
+   * - ``hclk``, base
      - 1.52 to 1.84
      - 0.99 to 1.20
      - 0.70 to 0.83
+   * - ``hclk``, final
+     - 1.52 to 1.85
+     - 0.99 to 1.20
+     - 0.69 to 0.83
+
+The final outline has its own clock trees, so the top takes the insertion delays from the views
+of the outline that it holds. Its SRAM clock pins lead the registers' mean arrival by 0.39 to
+0.58 ns at the slow corner (``make check-targets-final``).
 
 Resets
 ------
@@ -94,46 +108,46 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 29*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns; base *run 29*, final *run 33*)
    :header-rows: 1
-   :widths: 14 30 8 12 18 18
+   :widths: 12 28 8 10 21 21
 
    * - Edge
      - Ports
      - Clock
      - Budget in and out
-     - Setup margin, slow
-     - Hold margin, fast
+     - Setup margin, slow: base, final
+     - Hold margin, fast: base, final
    * - west
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.35
-     - 0.11
+     - 0.35, 0.13
+     - 0.11, 0.10
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.93
-     - 0.15
+     - 0.93, 0.94
+     - 0.15, 0.12
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.21
-     - 0.13
+     - 0.21, 0.27
+     - 0.13, 0.10
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.59
-     - 0.28
+     - 1.59, 2.16
+     - 0.28, 0.10
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.83
-     - 0.08
+     - 1.83, 1.59
+     - 0.08, 0.11
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
 measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of run 29's
@@ -141,7 +155,10 @@ base outline and sign-off's extraction, one corner at a time. The least setup ma
 read data's (``ahb_rdata[8]``, +0.205 ns), which equals sign-off's worst output setup slack, and
 the despreader inputs follow (``desp_data[15]``, +0.350 ns). The least hold margin is that of the
 scan inputs in functional mode (``scan_in[1]``, +0.084 ns), then the AHB write data
-(``ahb_wdata[8]``, +0.125 ns).
+(``ahb_wdata[8]``, +0.125 ns). On the final outline of run 33, measured in the same way, the
+least setup margin is the despreader inputs' (``desp_code[3]``, +0.129 ns), and the AHB read
+data follow (``ahb_rdata[3]``, +0.272 ns). The least hold margin is the despreader inputs'
+(``desp_code[4]``, +0.096 ns), and every other group's lies between +0.101 and +0.118 ns.
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -311,10 +328,12 @@ and clock to output must agree within 25 ps, which covers the slew at the first 
 port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
 corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
 1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
-ramp at the pin. The views in ``views/`` are release 1.2's (run 29), built with ``PIN_BUFFERS=1`` (floorplan
+ramp at the pin. The views in ``views/`` are release 1.3's (written from run 32, rebuilt equal by run 33), built with ``PIN_BUFFERS=1`` (floorplan
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
-every pin net a few um long, and every port's model agrees with the routed block within 1 ps at
-every corner, on both outlines, so the models' clocks arrive within 1 ps of the block's.
+every pin net a few um long. In release 1.2 (run 29) every port's model agreed with the routed
+block within 1 ps at every corner, on both outlines, so the models' clocks arrived within 1 ps of
+the block's. In run 33 the views of all three databases (base, ECO and final) passed the check
+within its 25 ps; the largest differences of the final's models were not read out.
 ``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
 the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the

@@ -317,3 +317,17 @@ are beside this file.
      - 0 (both outlines)
      - 0 (KLayout, both outlines)
      - see `32_final_outline.rst <32_final_outline.rst>`_
+   * - 33
+     - ec76c18; 12, 8 and 6 threads (the Makefile's defaults)
+     - ``make signoff`` with ``--release`` from an empty build folder in a fresh clone: base, ECO
+       and the final outline implemented from the ECO'd base in one run of 4 hours 20 minutes;
+       ``SIGNOFF PASS`` for ``rake``, ``rake-eco`` and ``rake-final``, every figure equal to run
+       32's
+     - ``rake-eco`` +0.1637, ``hclk`` +0.2049; ``rake-final`` +0.1016, ``hclk`` +0.2717
+       (sign-off)
+     - 0 (sign-off)
+     - +0.0573 and +0.0527 (sign-off, fast corner)
+     - 0 (both outlines)
+     - 0 (KLayout, 590 rules, both outlines)
+     - 1,318,581 um2 (base) and 1,322,151 um2 (final), 74,443 and 74,256 cells, 6 SRAMs; see
+       `33_release.rst <33_release.rst>`_

@@ -8,88 +8,88 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Routed design, run 29, the layout of release 1.2](runs/29_routed.png)
+![Final outline, run 33, the layout of release 1.3](runs/33_routed.png)
 
 ## Releases
 
-**Release 1.2 is commit 17b8fda**, rebuilt with `git checkout 17b8fda && make signoff` in a clone with an empty build folder. Its final outline is cut from the base's routed database, and its hand-off carries the frozen RTL. Run 29, `make signoff SIGNOFF_ARGS=--release` with no other
-variable (the Makefile's defaults: 12 threads, `PIN_BUFFERS=1`) from an empty build folder in a
-fresh clone at this commit, printed `SIGNOFF PASS` on both outlines
-([runs/29_release.rst](runs/29_release.rst)). Against release 1.1, the global-route estimates
-use layer capacitances fitted to sign-off's extraction, and the ECO repairs setup paths under
-+0.10 ns to +0.15 ns and hold paths under +0.05 ns. The RTL is unchanged. The table gives its
-figures against the specification's targets.
+**Release 1.3 is commit ec76c18**, rebuilt with `git checkout ec76c18 && make signoff` in a
+clone with an empty build folder. Run 33, `make signoff SIGNOFF_ARGS=--release` with no other
+variable (the Makefile's defaults: `NUM_CORES=12` for the base, then `FINAL_CORES=8` for the
+final outline's flow beside `BASE_CHECK_CORES=6` for the base's checks and sign-off runs,
+`PIN_BUFFERS=1`) from an empty build folder in a fresh clone at this commit, built in one run the
+base at the frozen RTL, the metal-only ECO of [eco/field_good.patch](eco/field_good.patch) on it
+and the final outline implemented again from the ECO'd base, and printed `SIGNOFF PASS` for
+`rake`, `rake-eco` and `rake-final` in 4 hours 20 minutes ([runs/33_release.rst](runs/33_release.rst)).
+Against release 1.2, the final outline is no longer cut from the base's routed database: its
+placement, clock tree and routing are its own, in the final core, with every west, south and east
+pin at the base's coordinates. Both delivered outlines carry the netlist of the frozen RTL with
+`eco/field_good.patch` (review row E-1). The table gives the figures of the two delivered outlines
+against the specification's targets.
 
-| Target (the specification's) | Base outline | Final outline |
+| Target (the specification's) | Base outline after its ECO (`rake-eco`) | Final outline (`rake-final`) |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.164 ns (`u_release` `counted_q` to `drop_event`); `hclk` +0.205 ns (`ahb_rdata[8]`) | same |
-| hold at the slow and fast corners (func) | met, +0.196 ns and +0.057 ns | same |
-| `shift` mode 25 MHz | met; setup +2.80 ns, hold +0.057 ns | same |
-| port budgets and skew at port registers | met; port register skew at most 0.14 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | same |
-| clock pin slew | 102.1 ps, 0 of 9,647 clock pins over 150 ps | same |
-| slew and capacitance limits | met; worst 45.95 fF at an SRAM output against 64 fF | same |
-| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,443 with the tree and repair, at `NUM_FINGERS` = 6 | same cells |
-| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | |
-| latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | |
-| skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | |
-| a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs (`test=finger_silent`, `test=disable_lag511`) | |
-| 55% starting utilisation of the final core | 57.46%, pending (see Open) | |
-| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2) |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.436 to 0.554 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | same |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same wires, grid cut at the strip |
-| static IR drop 2% per rail | 0.166% (VDD) and 0.120% (VSS) fed at the TopMetal1 pin shapes, 81.96 mW at typical on `test=workload`; fed only at a TopMetal2 grid's crossings every 200 um (`make supply-tm2`), 0.170% and 0.132% (run 29) | same |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.164 ns (`u_release` `counted_q` to `drop_event`); `hclk` +0.205 ns (`ahb_rdata[8]`) | met, +0.102 ns (`u_ingress.pair_code_select[10]` to `u_release/wr_valid`); `hclk` +0.272 ns (`ahb_rdata[3]`) |
+| hold at the slow and fast corners (func) | met, +0.198 ns and +0.057 ns | met, +0.055 ns and +0.053 ns (`u_deskew.write_data[3]` to finger 0's SRAM) |
+| `shift` mode 25 MHz | met; reset recovery +2.80 ns, setup +4.94 ns, hold +0.057 ns | met; recovery +3.43 ns, setup +5.56 ns, hold +0.056 ns |
+| port budgets and skew at port registers | met; port register skew at most 0.14 ns (`clk`) and 0.18 ns (`hclk`) against 0.5 ns | met; at most 0.17 ns (`clk`) and 0.20 ns (`hclk`) |
+| clock pin slew | 102.1 ps, 0 of 9,647 clock pins over 150 ps | 78.6 ps, 0 of 9,647 over |
+| slew and capacitance limits | met; worst 45.95 fF at an SRAM output against 64 fF | met; worst 45.39 fF at an SRAM output |
+| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,443 with the tree and repair, at `NUM_FINGERS` = 6 | 74,256, the same registers and gates with its own tree and repair |
+| accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | same netlist function, same bench figures |
+| latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | 16 |
+| skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | same |
+| a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs (`test=finger_silent`, `test=disable_lag511`) | same |
+| a pilot field cut by `DIV_MODE` 0 (review row E-1) | `test=field_mix` passes; it fails on the frozen RTL with 6 errors | `test=field_mix` passes |
+| 55% starting utilisation of the final core | | 57.46%, pending (see Open) |
+| base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2), 67.86% of the core placed |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.436 to 0.554 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | 0.387 to 0.579 ns (`make check-targets-final`) |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same, its own wires in the final core |
+| static IR drop 2% per rail | 0.166% (VDD) and 0.120% (VSS) fed at the TopMetal1 pin shapes, 81.96 mW at typical on `test=workload` | 0.124% and 0.122%, 82.40 mW |
 | DRC and LVS with no waiver | KLayout 0 (590 rules, the kit's main deck: a release run leaves out the 272 extra rules); LVS clean | same |
-| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the same coordinates (`make check-outline`) |
+| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the base's coordinates (`make check-outline`: 208 signal and 2 supply pins, 0 with other shapes) |
 
-Setup and hold of every group, mode and corner are compared with releases 1.0 and 1.1 in
-[runs/28_closing.rst](runs/28_closing.rst), whose run gave the same figures as run 29.
-Against release 1.1, `clk` setup rose from +0.039 to +0.164 ns, `hclk` setup from +0.0155 to
-+0.205 ns and hold from +0.022 to +0.057 ns. Against release 1.0 (+0.046 ns on `clk`, +0.250 ns
-on `hclk`, +0.037 ns hold) only `hclk` setup is short, by 0.045 ns (see Open).
-
-**Release 1.1 is commit 288cdf7** (run 24, [runs/24_release.rst](runs/24_release.rst), built
-with `NUM_CORES=12 PIN_BUFFERS=1`), with setup +0.0155 ns on `hclk` and +0.039 ns on `clk` and
-hold +0.022 ns. **Release 1.0 is commit 72d348a** (run 14, [runs/14_release.rst](runs/14_release.rst)),
-with setup +0.046 ns and hold +0.037 ns and its own views, built with `PIN_BUFFERS=0`, which
-`make PIN_BUFFERS=0` still selects. Its models were up to 29 ps off at the `hclk` ports, where
-those of releases 1.1 and 1.2 agree with the routed block within 1 ps.
-
-The runs are listed in [runs/runs.rst](runs/runs.rst), each with a record of what it decided, and
-the worst setup and hold path of each clock and mode of release 1.0 in
-[runs/13_worst_paths.txt](runs/13_worst_paths.txt) and of run 23 in
-[runs/23_worst_paths.txt](runs/23_worst_paths.txt) (release 1.1), and of run 28 in
-[runs/28_worst_paths.txt](runs/28_worst_paths.txt) (release 1.2). The hand-off views of both
-outlines (release 1.2: written from run 28 and rebuilt equal by run 29) are in
-[views/](views/README.md), the notes for the top level in
+The worst setup and hold path of every group, mode and corner of both delivered outlines is in
+[runs/32_worst_paths.txt](runs/32_worst_paths.txt): run 33 gave the same slacks on the same
+paths. The hand-off views of both outlines are in [views/](views/README.md) (written from run 32
+and rebuilt equal by run 33), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
-in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist.
+in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist. The runs are listed in
+[runs/runs.rst](runs/runs.rst), each with a record of what it decided.
+
+**Release 1.2 is commit 17b8fda**, rebuilt with `git checkout 17b8fda && make signoff` in a
+clone with an empty build folder (run 29, [runs/29_release.rst](runs/29_release.rst), 12
+threads, `PIN_BUFFERS=1`). Its final outline is cut from the base's routed database, and both
+its outlines carry the frozen RTL, with `clk` setup +0.164 ns, `hclk` setup +0.205 ns and hold
++0.057 ns on both. **Release 1.1 is commit 288cdf7** (run 24,
+[runs/24_release.rst](runs/24_release.rst), built with `NUM_CORES=12 PIN_BUFFERS=1`), with setup
++0.0155 ns on `hclk` and +0.039 ns on `clk` and hold +0.022 ns. **Release 1.0 is commit 72d348a**
+(run 14, [runs/14_release.rst](runs/14_release.rst)), with setup +0.046 ns and hold +0.037 ns and
+its own views, built with `PIN_BUFFERS=0`, which `make PIN_BUFFERS=0` still selects. Its models
+were up to 29 ps off at the `hclk` ports, where those of later releases agree with the routed
+block within 1 ps. The worst paths of releases 1.0, 1.1 and 1.2 are in
+[runs/13_worst_paths.txt](runs/13_worst_paths.txt), [runs/23_worst_paths.txt](runs/23_worst_paths.txt)
+and [runs/28_worst_paths.txt](runs/28_worst_paths.txt), compared in
+[runs/28_closing.rst](runs/28_closing.rst).
 
 ## Open
 
-Release 1.3 is not declared. Its closing run, run 32
-([runs/32_final_outline.rst](runs/32_final_outline.rst)), built the base at the frozen RTL,
-the ECO of [eco/field_good.patch](eco/field_good.patch) on it and the final outline implemented
-again from the ECO'd base, and printed `SIGNOFF PASS` for `rake` and `rake-eco` in one
-`make signoff SIGNOFF_ARGS=--record`. The final's first ECO round then read its extraction
-with 22,502 nets partly annotated, because its flat database holds the hierarchy divider in its
-names. The run was stopped there, the SPEF reading was fixed, and the final went on from its
-routed database to `SIGNOFF PASS` for `rake-final`,
-with no pin moved (`make check-outline`). The release run, one uninterrupted
-`make signoff SIGNOFF_ARGS=--release` from an empty build folder, has not been run, and release
-1.2 stays the latest release.
-
 The final outline's `clk` setup, +0.102 ns, and hold, +0.053 ns, fall short of the base's
-+0.164 and +0.057 ns. The `clk` path runs from `u_ingress.pair_code_select[10]` to
-`u_release/wr_valid`, and the final's flow reached global route 0.15 ns worse than the base's
-(-0.29 against -0.14 ns). Its placement holds the scan chains in the base's order, which the
-base stitches only after placement, and it uses 8.7% more routing in a core 12.4% smaller. Its
-ECO rounds stopped at +0.10 ns in their own extraction, where the base's reached +0.16 ns. The
-hold path ends at an SRAM data input (`u_deskew.write_data[3]` to finger 0's SRAM), which the
-ECO repairs only under +0.05 ns. `hclk` setup, +0.272 ns, is above both the base's +0.205 ns and
-release 1.0's +0.250 ns. In the base the read select of the AHB read data is spread from x = 223
-to 1,326 um while the pins lie between 170 and 546 um ([runs/25_margins.rst](runs/25_margins.rst)).
-Two trials that placed the `hclk` registers and the read select at the AHB pins made `clk` setup
-over 3 ns worse at placement and were not taken (the record gives both).
++0.164 and +0.057 ns (run 33, equal to run 32). The `clk` path runs from
+`u_ingress.pair_code_select[10]`, whose buffer drives 326 fF, through 32 cells, 9 of them buffers inserted during global placement,
+to `u_release/wr_valid`. In sign-off's slow-corner report of run 33, 12 of the final's 19,900 setup and output
+setup endpoints lie under the base's +0.164 ns, against 1 in the base, and 23 of the 27 under
++0.2 ns are in `u_release`. The final's flow reached global route 0.15 ns worse than the base's
+(-0.29 against -0.14 ns): its placement holds the scan chains in the base's order, which the base
+stitches only after placement, and it uses 8.7% more routing in a core 12.4% smaller. Its ECO
+rounds act on setup paths under +0.10 ns only (the guard in `flow/eco.tcl`) and size cells up
+to a margin of 0.15 ns. The final's third round started at +0.05 ns, and the wires routed again
+after its sizing took part of the gain back, so it ended at +0.10 ns in its own extraction, at
+the guard, where the base's rounds reached +0.16 ns. The hold path ends at an SRAM data input
+(`u_deskew.write_data[3]` to finger 0's SRAM), which the ECO repairs only under +0.05 ns. `hclk`
+setup, +0.272 ns, is above both the base's +0.205 ns and release 1.0's +0.250 ns. Two trials that
+placed the `hclk` registers and the read select at the AHB pins made `clk` setup over 3 ns worse
+at placement and were not taken ([runs/32_final_outline.rst](runs/32_final_outline.rst) gives
+both).
 
 Starting utilisation has its row in [signoff/pending](signoff/pending): 57.83% of the final core
 in release 1.0 and 57.46% with the carry trees of release 1.1, against the specification's 55%.
@@ -99,16 +99,16 @@ um2 of scan-inserted area. Of the trials that recover area at equal function
 setup. The 9,534 flops of the function's state alone take 605,447 um2 of the 962,149 um2 bound.
 
 A pilot field cut by `DIV_MODE` 0 (review row E-1) is fixed in both delivered outlines, which
-passed sign-off in run 32 with `field_mix` among their runs, so its pending row is removed. The interface (section
+passed sign-off in runs 32 and 33 with `field_mix` among their runs. The interface (section
 Weights, Verification) verifies a field only when `DIV_MODE` stays at closed-loop mode 1 from its
 first pilot pair to its last. In the frozen RTL a field opened in closed loop and continued in
 `DIV_MODE` 0 keeps `field_good` set, and the next field begun in `DIV_MODE` 0 and ended in
 closed loop verifies from the sum of both fields. `+test=field_mix` fails on the frozen RTL with
 6 errors (`make bench-field-mix`). [eco/field_good.patch](eco/field_good.patch) clears the mark
 in every cycle without closed loop or a loaded slot number and is applied as a metal-only ECO
-with a spare NAND2 and INV on the base's routed database, which `make signoff` now builds and
-from which the final outline is implemented. The base at the frozen RTL (`rake`) and every
-release up to 1.2 still carry the fault.
+with a spare NAND2 and INV on the base's routed database, which `make signoff` builds and from
+which the final outline is implemented. The base at the frozen RTL (`rake`), which `make signoff`
+still builds and signs off as the ECO's start, and every release up to 1.2 carry the fault.
 
 ### Mutants
 
@@ -181,7 +181,7 @@ product short and free products. The combiner step is proved for the lane positi
 and 99 only ([runs/31_mutants_seed2.rst](runs/31_mutants_seed2.rst), section Proof of mutants 14,
 96 and 99). The target takes about 7 minutes and is not part of CI.
 
-At 35f3e62 the three draws score as follows, each with 100% of the RTL's 1,218 lines and 98.8% of its 496 branches covered.
+In run 33, the release run of release 1.3, each of the three sign-off runs gave the default draw's 29 of 30 and 20 of 20, with 100% of lines and 98.8% of branches covered. At 35f3e62 the three draws score as follows, each with 100% of the RTL's 1,218 lines and 98.8% of its 496 branches covered.
 
 | Draw | All modules (bar 26) | Control logic (bar 14) | Survivors |
 |---|---|---|---|
