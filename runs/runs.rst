@@ -331,3 +331,13 @@ are beside this file.
      - 0 (KLayout, 590 rules, both outlines)
      - 1,318,581 um2 (base) and 1,322,151 um2 (final), 74,443 and 74,256 cells, 6 SRAMs; see
        `33_release.rst <33_release.rst>`_
+   * - 34
+     - ec76c18 with a copy of ``flow/eco.tcl`` (setup guard 0.17, margin 0.22); 8 threads
+     - trial: a fourth ECO round on run 33's final outline (``5_6_eco``); not taken
+     - -0.02 after routing, from +0.10 (own extraction); +0.146 before routing
+     - -0.02 (own)
+     - +0.05 (own)
+     - not routed globally again
+     - 0 router violations
+     - 13 cells sized up, 17 pin swaps, 32 nets routed again; see
+       `34_final_eco_guard.rst <34_final_eco_guard.rst>`_

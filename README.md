@@ -84,7 +84,11 @@ stitches only after placement, and it uses 8.7% more routing in a core 12.4% sma
 rounds act on setup paths under +0.10 ns only (the guard in `flow/eco.tcl`) and size cells up
 to a margin of 0.15 ns. The final's third round started at +0.05 ns, and the wires routed again
 after its sizing took part of the gain back, so it ended at +0.10 ns in its own extraction, at
-the guard, where the base's rounds reached +0.16 ns. The hold path ends at an SRAM data input
+the guard, where the base's rounds reached +0.16 ns. A fourth round with the guard at +0.17 ns, tried on
+run 33's final (run 34, [runs/34_final_eco_guard.rst](runs/34_final_eco_guard.rst)), sized the
+path to +0.146 ns, but after routing 32 nets again the same path with the same cells read
+-0.02 ns: the router reworked neighbouring wires in `u_release`, so a wider guard alone is not
+the fix and was not taken. The hold path ends at an SRAM data input
 (`u_deskew.write_data[3]` to finger 0's SRAM), which the ECO repairs only under +0.05 ns. `hclk`
 setup, +0.272 ns, is above both the base's +0.205 ns and release 1.0's +0.250 ns. Two trials that
 placed the `hclk` registers and the read select at the AHB pins made `clk` setup over 3 ns worse
