@@ -183,7 +183,7 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        loaded slot number (``eco/field_good.patch``), applied as a metal-only ECO with a spare
        NAND2 and INV on the routed base database (``make signoff-eco``).
      - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the
-       sign-off of both delivered outlines, ``rake-eco`` and ``rake-final``, in run 32, where it
+       sign-off of both delivered outlines, ``rake-eco`` and ``rake-final``, in run 32 and in the release run 33, where it
        runs after ``test=closed_loop``)
    * - OC-1
      - The ECO'd base netlist already holds the spare groups (904 cells), the clock tree, the pin
@@ -232,4 +232,5 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
      - ``make signoff`` runs the final's flow on 8 threads beside the base's checks and sign-off
        runs on 6, and the stage times are recorded. A release is declared only if its run ends
        inside one session.
-     - the release run's record with stage times
+     - the release run's record with stage times: run 33 ended in 4 hours 20 minutes
+       (runs/33_release.rst)
