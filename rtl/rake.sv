@@ -376,6 +376,7 @@ module rake #(
     .slot_number (slot_number),
     .slot_loaded (slot_loaded),
     .slot_load   (slot_load),
+    .dpch_start  (code_start[15]),
     .div_mode    (div_mode),
     .ver_sum     (ver_sum),
     .ver_acc     (ver_acc),

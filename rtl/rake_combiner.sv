@@ -113,6 +113,7 @@ module rake_combiner #(
   logic signed [25:0]       carry_q;
   logic [3:0]               shift;
   logic signed [25:0]       round_bit;
+  logic [3:0]               symbol_shift;
   logic signed [25:0]       symbol_i;
   logic signed [25:0]       symbol_q;
   logic signed [25:0]       shifted_i;
@@ -428,19 +429,23 @@ module rake_combiner #(
     end
   end
 
+  // Each symbol keeps the OUT_SHIFT registered with its rounding bit, so that it is
+  // rounded and shifted with one value.
   always_ff @(posedge comb_clock or negedge rst_n) begin
     if (!rst_n) begin
       symbol_i <= '0;
       symbol_q <= '0;
+      symbol_shift <= '0;
     end else begin
       symbol_i <= (26'(hold_i) <<< 1) + direct_i + cross_i + carry_i + round_bit;
       symbol_q <= (26'(hold_q) <<< 1) + direct_q + cross_q + carry_q + round_bit;
+      symbol_shift <= shift;
     end
   end
 
   // scaling and saturation
-  assign shifted_i = (symbol_i >>> 1) >>> shift;
-  assign shifted_q = (symbol_q >>> 1) >>> shift;
+  assign shifted_i = (symbol_i >>> 1) >>> symbol_shift;
+  assign shifted_q = (symbol_q >>> 1) >>> symbol_shift;
   assign saturated[11:0] = (shifted_i > 26'sd2047) ? 12'h7FF : ((shifted_i < -26'sd2048) ? 12'h800 : shifted_i[11:0]);
   assign saturated[23:12] = (shifted_q > 26'sd2047) ? 12'h7FF : ((shifted_q < -26'sd2048) ? 12'h800 : shifted_q[11:0]);
 

@@ -444,14 +444,12 @@ module rake_regs #(
     .gclk    (settings_snapshot_clk)
   );
 
-  always_ff @(posedge settings_snapshot_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      settings_snapshot <= SETTINGS_RESET;
-      commands_snapshot <= '0;
-    end else begin
-      settings_snapshot <= register_settings;
-      commands_snapshot <= pending_commands;
-    end
+  // The held words have no reset: a transfer under way when hresetn falls completes with
+  // the word that it carries, and the clk side never loads a word that the reset changes.
+  // After a reset they are loaded before the first request leaves.
+  always_ff @(posedge settings_snapshot_clk) begin
+    settings_snapshot <= register_settings;
+    commands_snapshot <= pending_commands;
   end
 
   // settings transfer, clk side
@@ -564,12 +562,10 @@ module rake_regs #(
     .gclk    (status_snapshot_clk)
   );
 
-  always_ff @(posedge status_snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_snapshot <= '0;
-    end else begin
-      status_snapshot <= status_current;
-    end
+  // The held word has no reset, for the same reason as the settings words: a copy that
+  // the hclk side takes while rst_n is low is the last snapshot.
+  always_ff @(posedge status_snapshot_clk) begin
+    status_snapshot <= status_current;
   end
 
   // status transfer, hclk side

@@ -532,27 +532,20 @@ module rake_release #(
   // retirement
   // A pair 480 or more ahead of its code's read pointer retires from that code every
   // enabled finger that has not passed the current row. The flags of a code read at
-  // the last edge are refreshed in this cycle, so its retirement waits one cycle.
-  logic        far_pending;
-  logic [3:0]  far_code;
-  logic [15:0] far_select;
-  logic        far_wait;
-  logic        far_new;
+  // the last edge are refreshed in this cycle, so its retirement waits one cycle. Each
+  // code keeps its own pending retirement, so that retirements of several codes that
+  // meet in one cycle all take effect.
+  logic [15:0] far_pending;
+  logic [15:0] far_new;
 
-  assign far_new = advance & far & ((pair_code_select & command) == '0);
-  assign far_select = far_pending ? 16'b1 << far_code : 16'd0;
-  assign far_wait = (far_select & refresh_select) != '0;
-  assign retire_code = far_wait ? 16'd0 : far_select & ~command;
+  assign far_new = (advance & far) ? pair_code_select & ~command : 16'd0;
+  assign retire_code = far_pending & ~refresh_select & ~command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      far_pending <= 1'b0;
-      far_code <= '0;
+      far_pending <= '0;
     end else begin
-      far_pending <= far_new | (far_wait & ((far_select & command) == '0));
-      if (far_new) begin
-        far_code <= pair_code;
-      end
+      far_pending <= (far_pending & refresh_select & ~command) | far_new;
     end
   end
 

@@ -13,6 +13,8 @@ module rake_weight #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      slot_loaded,
   input  logic                      slot_load,
+  // the start command of the DPCH (code 15), as it arrives at the clk side
+  input  logic                      dpch_start,
   input  logic [1:0]                div_mode,
   input  logic [47:0]               ver_sum,
   input  logic                      ver_acc,
@@ -209,18 +211,20 @@ module rake_weight #(
     end else begin
       field_i <= next_i;
       field_q <= next_q;
-      if (ver_void || slot_load || conclude) begin
+      if (ver_void || slot_load || dpch_start || conclude) begin
         field_good <= 1'b0;
       end else if (ver_start) begin
         field_good <= active;
-      end else if (ver_acc && !active) begin
+      end else if (!active) begin
         field_good <= 1'b0;
       end
     end
   end
 
-  // a void lands with the first pair of a restarted DPCH and wins over a decision
-  assign verified_next = (ver_void | slot_load) ? 1'b0 : (conclude | verified);
+  // The verified index gives way to the requested one from the arrival of a slot load or
+  // of the DPCH's start, which win over a decision, until a field concludes after it. A
+  // void lands with the first pair of the restarted DPCH and clears it again.
+  assign verified_next = (ver_void | slot_load | dpch_start) ? 1'b0 : (conclude | verified);
   assign verified_index_next = conclude ? {next_i < 28'sd0, next_q < 28'sd0} : verified_index;
   assign request_next = !sum_last ? w2_req : (odd_slot ? {w2_req[1], decision} : {decision, w2_req[0]});
 
