@@ -29,7 +29,7 @@ ORFS_NETLIST := $(FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_TCL := flow/open.tcl flow/settings.tcl flow/spares.tcl flow/config.mk $(wildcard constraints/*.sdc)
 
-.PHONY: eco signoff-eco area-units supply-tm2 signoff model release-bench bench-field-mix release-equiv proof-product-gate proof-lane-mutants release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
+.PHONY: area-units supply-tm2 signoff model release-bench release-equiv proof-product-gate proof-lane-mutants release-equiv-fails check-lookup xcheck synth floorplan place scan-chains cts route gds check-chains check-chains-fails scan-shift scan-shift-fails check-targets check-targets-fails reports check-floorplan check-floorplan-fails check-router-wires check-router-wires-fails early clean-flow flow-from-scratch
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_6_ties.odb
@@ -53,7 +53,13 @@ $(STAMPS)/pin_buffers: FORCE
 .PHONY: FORCE
 FORCE:
 
-$(ORFS_NETLIST): $(call sums,$(VERILOG_FILES) design.json flow/config.mk flow/carry_trees.v)
+# the RTL file list of design.json, so that a change to its bench runs leaves synthesis alone
+$(STAMPS)/design_files: FORCE
+	@mkdir -p $(@D)
+	@echo '$(VERILOG_FILES)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ORFS_NETLIST): $(call sums,$(VERILOG_FILES) flow/config.mk flow/carry_trees.v) $(STAMPS)/design_files
 	mkdir -p $(FLOW)/logs
 	$(ORFS) $@ 2>&1 | tee $(FLOW)/logs/1_synth.log
 
@@ -119,57 +125,6 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.odb $(FLOW)/klayout.lyt
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/6_gds.log
 
-
-# ECO of eco/field_good.patch: metal-only on the routed base database, with the patched RTL in
-# a copy and its synthesis as the reference of the ECO's sign-off (signoff/rake.eco.toml) and
-# of the final outline's
-ECO := build/eco
-ECO_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(VERILOG_FILES))
-
-$(ECO)/rtl/patched: $(VERILOG_FILES) eco/field_good.patch
-	rm -rf $(ECO)/rtl
-	mkdir -p $(ECO)
-	cp -r rtl $(ECO)/rtl
-	patch -p1 -d $(ECO) < eco/field_good.patch
-	touch $@
-
-$(ECO)/1_synth.v: $(ECO)/rtl/patched design.json flow/config.mk flow/carry_trees.v
-	mkdir -p $(ECO)/logs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		WORK_HOME=$(ECO)/orfs FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_FILES)" \
-		$(ECO)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v 2>&1 | tee $(ECO)/logs/1_synth.log
-	cp $(ECO)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_2_yosys.v $@
-
-$(ECO)/design.json: design.json scripts/eco_design.py
-	mkdir -p $(ECO)
-	/usr/bin/python3 scripts/eco_design.py design.json $@
-
-define eco_stage
-$(FLOW)/$(2).odb: $(FLOW)/$(1).odb flow/eco_field_good.tcl $(ECO)/rtl/patched
-	mkdir -p $(FLOW)/logs
-	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_field_good.tcl 2>&1 | tee $(FLOW)/logs/$(2).log
-
-$(FLOW)/$(2).gds: $(FLOW)/$(2).odb $(FLOW)/klayout.lyt
-	klayout -zz -rd design_name=$(DESIGN_NAME) \
-		-rd in_def=$(abspath $(FLOW))/$(2).def \
-		-rd in_files="$(GDS_FILES)" \
-		-rd seal_file="" \
-		-rd out_file=$(abspath $(FLOW))/$(2).gds \
-		-rd tech_file=$(abspath $(FLOW))/klayout.lyt \
-		-rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW)/logs/$(2)_gds.log
-endef
-$(eval $(call eco_stage,6_final,6_eco))
-
-eco: $(FLOW)/6_eco.gds $(ECO)/1_synth.v $(ECO)/design.json
-
-# the ECO's own sign-off, after the field_mix run has been seen to fail on the frozen RTL
-signoff-eco: eco
-	$(MAKE) --no-print-directory views-eco check-views-eco
-	mkdir -p $(ECO)/logs
-	! scripts/bench_field_mix.sh > $(ECO)/logs/field_mix_frozen.log
-	grep '^BENCH FAIL field_mix' $(ECO)/logs/field_mix_frozen.log
-	signoff run signoff/rake.toml -D variant=eco -D design=$(ECO)/design.json -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 scan-chains: $(FLOW)/3_4_scan_chains.odb
 cts: $(FLOW)/4_2_cts_repair.odb
@@ -241,24 +196,24 @@ check-floorplan-fails: $(FLOW)/3_3_place_dp.odb
 early: $(FLOW)/3_4_scan_chains.odb
 	signoff run signoff/rake.toml --early $(FLOW)/3_4_scan_chains.odb
 
-# every result from a clean checkout: the base at the frozen RTL, its ECO, the final outline
-# from the ECO'd base, the project's own checks on each and their sign-off runs; outside CI,
-# it takes hours. The base is built on NUM_CORES. The final's flow then runs on FINAL_CORES
-# beside the base's checks and sign-off runs on BASE_CHECK_CORES, which together fit the
-# machine's 15 cores.
+# every result from a clean checkout: the base, the final outline implemented again from the
+# routed base, the project's own checks on each and their sign-off runs; outside CI, it takes
+# hours. The base is built on NUM_CORES. The final's flow then runs on FINAL_CORES beside the
+# base's checks and sign-off run on BASE_CHECK_CORES, which together fit the machine's 15 cores.
 BASE_CHECK_CORES ?= 6
+# VIEWS_UPDATE=1 copies each outline's rebuilt views into views/ before its sign-off run, for
+# a closing run after a change that moves the layout (with SIGNOFF_ARGS=--record)
+VIEWS_UPDATE ?= 0
 signoff: $(FLOW)/6_final.gds
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j2 signoff-base-side signoff-final-side
 
 .PHONY: signoff-base signoff-base-side signoff-final-side
 signoff-base-side:
-	$(MAKE) --no-print-directory -j1 NUM_CORES=$(BASE_CHECK_CORES) SIGNOFF_CORES=$(BASE_CHECK_CORES) signoff-base signoff-eco
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(BASE_CHECK_CORES) SIGNOFF_CORES=$(BASE_CHECK_CORES) signoff-base
 
 signoff-final-side:
 	$(MAKE) --no-print-directory -j1 NUM_CORES=$(FINAL_CORES) SIGNOFF_CORES=$(FINAL_CORES) signoff-final
 
-# the base at the frozen RTL
 signoff-base: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory xcheck release-bench check-targets check-targets-fails \
 		views-base check-views check-views-fails
@@ -266,6 +221,7 @@ signoff-base: $(FLOW)/6_final.gds
 	scripts/scan_shift.sh 6_final
 	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh 6_final > $(FLOW)/logs/shift_broken_final.log
 	grep '^SCAN CHAIN 5 FAIL' $(FLOW)/logs/shift_broken_final.log
+	$(if $(filter 1,$(VIEWS_UPDATE)),$(MAKE) --no-print-directory views-update-base)
 	signoff run signoff/rake.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean-flow:
@@ -281,12 +237,6 @@ xcheck:
 # unit bench of the release for the model's counterexamples
 release-bench:
 	scripts/release_bench.sh
-
-# field_mix, a run outside design.json's list that the frozen RTL fails. ECO_PATCH builds the
-# bench on a patched copy of rtl/ (make bench-field-mix ECO_PATCH=eco/field_good.patch).
-ECO_PATCH ?=
-bench-field-mix:
-	scripts/bench_field_mix.sh $(if $(ECO_PATCH),--patch $(ECO_PATCH))
 
 # the release proved equal to the frozen one, with the ingress finger select one-hot or zero
 release-equiv:

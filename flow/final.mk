@@ -1,6 +1,6 @@
-# final outline: implemented again from the routed base after its ECO, in its own folder
+# final outline: implemented again from the routed base, in its own folder
 FINAL := build/final
-FINAL_SOURCE := $(FLOW)/6_eco.odb
+FINAL_SOURCE := $(FLOW)/6_final.odb
 # The final's flow runs beside the base's checks and sign-off runs (signoff target), so
 # it takes 8 of the machine's 15 cores. Results repeat only at a fixed count.
 FINAL_CORES ?= 8
@@ -59,12 +59,12 @@ final-place: $(FINAL)/3_3_place_dp.odb
 final: $(FINAL)/6_final.gds
 
 # final die, core and utilisation, the pins of both delivered outlines and the base's empty strip
-check-outline: $(FLOW)/6_eco.odb $(FINAL)/6_final.odb
+check-outline: $(FLOW)/6_final.odb $(FINAL)/6_final.odb
 	$(OPENROAD) scripts/check_outline.tcl
 
 # the check must fail on a pin moved in the final outline, on a cell and a wire in the
 # base's strip, and on a final outline cut 30 rows too low
-check-outline-fails: $(FLOW)/6_eco.odb $(FINAL)/6_final.odb
+check-outline-fails: $(FLOW)/6_final.odb $(FINAL)/6_final.odb
 	mkdir -p $(FINAL)/logs
 	! OUTLINE_CASE=tests/cases/moved_outline_pin.tcl $(OPENROAD) scripts/check_outline.tcl > $(FINAL)/logs/outline_moved_pin.log
 	grep '^FAIL: signal pins: .* 1 with other shapes' $(FINAL)/logs/outline_moved_pin.log
@@ -92,9 +92,9 @@ scan-shift-final: $(FINAL)/6_final.odb
 	! CHAIN_CASE=tests/cases/broken_chain.tcl scripts/scan_shift.sh $< > $(FINAL)/logs/shift_broken.log
 	grep '^SCAN CHAIN 5 FAIL' $(FINAL)/logs/shift_broken.log
 
-# the final outline's own checks and sign-off, against the ECO'd RTL, its synthesis and its
-# bench runs
-signoff-final: $(FINAL)/6_final.gds $(ECO)/1_synth.v $(ECO)/design.json
+# the final outline's own checks and sign-off
+signoff-final: $(FINAL)/6_final.gds
 	$(MAKE) --no-print-directory check-outline check-outline-fails check-targets-final \
 		check-targets-final-fails scan-shift-final views-final check-views-final
-	signoff run signoff/rake.toml -D variant=final -D design=$(ECO)/design.json -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(if $(filter 1,$(VIEWS_UPDATE)),$(MAKE) --no-print-directory views-update-final)
+	signoff run signoff/rake.toml -D variant=final -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)

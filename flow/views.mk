@@ -1,9 +1,8 @@
 # hand-off views of the hard block, one folder for each outline
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-# base at the frozen RTL, and the two delivered outlines: the base after its ECO and the final
+# the two delivered outlines
 VIEWS_DATABASE_base ?= $(FLOW)/6_final
-VIEWS_DATABASE_eco ?= $(FLOW)/6_eco
 VIEWS_DATABASE_final ?= $(FINAL)/6_final
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(SRAM_VIEWS)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
@@ -13,9 +12,9 @@ VIEWS_TCL := flow/views_open.tcl flow/open.tcl flow/settings.tcl $(wildcard cons
 VIEWS_COMMITTED := rake.lef rake.v.gz rake_pg.v.gz \
 	$(foreach mode,$(VIEW_MODES),rake_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),rake_$(mode)_$(corner).lib))
 
-.PHONY: views views-base views-final views-eco views-update-base views-update-eco views-update-final check-views check-views-eco check-views-final check-views-fails
+.PHONY: views views-base views-final views-update-base views-update-final check-views check-views-final check-views-fails
 
-views: views-base views-eco views-final
+views: views-base views-final
 
 define outline_views
 VIEWS_$(1) := build/views/$(1)
@@ -68,16 +67,13 @@ build/views/$(1)/rake_$(2)_$(3).lib: build/views/$(1)/input_slews_$(3).tcl flow/
 	$(PYTHON_EXE) scripts/views_lib.py $$(@D)/rake_$(2)_$(3).lib.raw $(2) $(3) > $$@
 endef
 
-$(foreach outline,base eco final,$(eval $(call outline_views,$(outline))) \
+$(foreach outline,base final,$(eval $(call outline_views,$(outline))) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 		$(eval $(call outline_model,$(outline),$(mode),$(corner))))))
 
 # the models' port timing against the flat routed design at each corner
 check-views: views-base
 	VIEWS_FLOW_SPEF=$(VIEWS_DB_base) scripts/check_views.sh base $(VIEWS_DB_base).odb
-
-check-views-eco: views-eco
-	VIEWS_FLOW_SPEF=$(VIEWS_DB_eco) scripts/check_views.sh eco $(VIEWS_DB_eco).odb
 
 check-views-final: views-final
 	VIEWS_FLOW_SPEF=$(VIEWS_DB_final) scripts/check_views.sh final $(VIEWS_DB_final).odb

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set base_database build/flow/6_eco.odb
+set base_database build/flow/6_final.odb
 set final_database build/final/6_final.odb
 foreach {name variable} {OUTLINE_BASE base_database OUTLINE_FINAL final_database} {
   if {[info exists env($name)] && $env($name) ne ""} {

@@ -1,9 +1,8 @@
-# final outline, implemented again from the base after its ECO, signed off with
-# -D variant=final -D design=build/eco/design.json
+# final outline, implemented again from the routed base, signed off with -D variant=final
 name = "rake-final"
 
 [files]
-synth = "build/eco/1_synth.v"
+synth = "build/flow/1_synth.v"
 odb = "build/final/6_final.odb"
 gds = "build/final/6_final.gds"
 
@@ -12,7 +11,7 @@ gds = "build/final/6_final.gds"
 # keep their names, and every pin keeps its shapes. The supply pins need no exception: the
 # check reports no change on VDD and VSS, and fails an exception that matches no change.
 [frozen]
-start = "build/flow/6_eco.odb"
+start = "build/flow/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order"]
 
 # final die, 2,292.00 x 1,254.96 um, rounded up to whole square microns as the base's goal is

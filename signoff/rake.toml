@@ -40,7 +40,7 @@ reason = "request and acknowledge of the settings and status handshakes, each th
 [[crossing]]
 scheme = "qualified"
 from = ["*settings_snapshot*", "*commands_snapshot*", "*status_snapshot*"]
-reason = "held words, loaded by a clock gate whose enable follows from the request synchroniser of the receiving domain"
+reason = "held words without reset: the sending domain loads them as it raises the request and holds them until the acknowledge returns, across its own reset too, and the receiving domain copies them through a clock gate enabled from its request synchroniser"
 
 [[allow]]
 what = "unread_input"
