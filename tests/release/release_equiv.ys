@@ -25,7 +25,7 @@ connect -set u_release.leaving_any 1'b0
 connect -unset u_release.left
 connect -set u_release.left 1'b0
 connect -unset u_release.far_pending
-connect -set u_release.far_pending 1'b0
+connect -set u_release.far_pending 16'b0
 connect -unset u_release.skipping
 connect -set u_release.skipping 16'b0
 connect -unset u_release.read_step

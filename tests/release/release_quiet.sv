@@ -5,9 +5,9 @@ module release_quiet #(
   input logic                rst_n,
   input logic [NF-1:0]       finger_en,
   input logic [NF-1:0]       enable_q,
-  input logic                far_new,
+  input logic [15:0]         far_new,
   input logic                left,
-  input logic                far_pending,
+  input logic [15:0]         far_pending,
   input logic [15:0]         skipping,
   input logic [NF-1:0][15:0] finger_retired,
   input logic                rd_skip,
@@ -28,13 +28,13 @@ module release_quiet #(
       assume (!rst_n);
     end
     assume ((enable_q & ~finger_en) == '0);
-    assume (!far_new);
+    assume (far_new == '0);
   end
 
   // skip and retirement state at its reset value
   always_comb begin
     assert (!left);
-    assert (!far_pending);
+    assert (far_pending == '0);
     assert (skipping == '0);
     assert (finger_retired == '0);
     assert (!rd_skip);
