@@ -277,7 +277,7 @@ proc sink_middle {iterms} {
 # the same input net, so both halves keep the level's delay.
 set centred 0
 set cloned 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set far_nets [dict create]
   foreach entry [far_clock_sinks $leaf_reach] {
     dict set far_nets [[lindex $entry 1] getName] [lindex $entry 1]
