@@ -90,6 +90,11 @@ a review finding, and the outline stays as the freeze fixed it.
   function: 1,031,051 um2, 57.5% of the final core (run 21). Runs 18 and 19 measured the other
   synthesis settings that were tried, and why none of them was taken
   (runs/18_area_recovery.rst).
+* Five faults at the ports were repaired in the RTL, and the block was laid out again from it
+  (run 35). A field cut by ``DIV_MODE`` 0 no longer verifies (review row E-1), each code keeps
+  its own pending retirement, the DPCH's start clears the verified index, the held words of the
+  settings and status transfers have no reset, and each symbol keeps the ``OUT_SHIFT`` with which
+  it was rounded. The repairs add 744 um2: 1,031,795 um2 of scan-inserted cells.
 
 The 55% of the requirements is therefore not met by the delivered netlist, and signoff/pending
 lists it with its cause. At the bound of 962,149 um2 the function's 9,534 flops alone take
@@ -207,14 +212,13 @@ covers the strip too. Nothing is drawn on TopMetal2.
 Final outline
 -------------
 
-The final outline is implemented again from the routed base after its ECO (``6_eco.odb``) into
+The final outline is implemented again from the routed base (``6_final.odb``) into
 ``build/final/`` by the same stages as the base, so that its placement, clock tree and routing
 are made for the smaller core. ``flow/final_netlist.tcl`` first takes out every cell that the base
 flow inserted: the clock tree buffers and dummy loads, the port and clock pin buffers, the SRAM
 clock buffers and repeaters, the repair, hold and ECO buffers, the diodes and the fill. A buffer's
 input and output nets are joined, and the net that holds a port keeps its name. Registers,
-gates, clock gates, ties and the spare groups, the two gates that the ECO took included, keep
-their names, and so do the scan chain connections, so the chains keep the base's order. The
+gates, clock gates, ties and the spare groups keep their names, and so do the scan chain connections, so the chains keep the base's order. The
 netlist is written flat, and the floorplan stage gives every name back its hierarchy divider and
 stops if a cell is not found in the base under its name. The final flow's own tree, repairs and
 diodes then create no name that the netlist holds.
@@ -229,8 +233,7 @@ is lower, and find no strip in the final. The grid is built for the final core, 
 clock tree, repair, global routing, fill, detailed routing, the three ECO rounds and the final
 stage follow as in the base. The pins, scan and tie stages of the base are left out, since their
 results come with the netlist. The base's 113 spare groups are moved to the centres of the
-final's tiles and none are added. A spare gate that the ECO took is logic and stays where
-placement puts it.
+final's tiles and none are added.
 
 The final's database is flat, so its cell and net names hold the hierarchy divider as a plain
 character (``u_release/_36171_``), where the base's database resolves them through its module
@@ -288,7 +291,7 @@ runs it on the same database with ``desp_valid`` moved to the north edge
 (``tests/cases/north_pin.tcl``) and passes only if the check fails.
 
 ``make check-outline`` runs ``scripts/check_outline.tcl`` on the routed databases of the base
-after its ECO and of the final outline. It fails when the final die and core are not the base's less the strip, when the
+and of the final outline. It fails when the final die and core are not the base's less the strip, when the
 frozen cell area and the SRAMs fill the final core at other than 55% within 0.5 points, when a
 signal pin differs in layer, place or size between the outlines or a supply pin other than at its
 north end, when a pin lies outside the final die, or when a cell other than fill, a signal wire
@@ -298,11 +301,10 @@ in the strip (``tests/cases/filled_strip.tcl``) and on a final outline cut 30 ro
 (``tests/cases/short_core.tcl``).
 
 The final outline is signed off as the variant ``final`` of the sign-off configuration
-(``signoff run signoff/rake.toml -D variant=final -D design=build/eco/design.json``) under the
-same limits, with its own goal on the die area, against the ECO's patched RTL, its synthesis and
-its bench runs. Its ports, logic, pins and pin order are held to the ECO'd base database, where
+(``signoff run signoff/rake.toml -D variant=final``) under the same limits, with its own goal on
+the die area. Its ports, logic, pins and pin order are held to the routed base database, where
 only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ and every
 register keeps its name. ``make check-targets-final`` and ``make scan-shift-final`` measure the
 SRAM clock lead, the port register arrival, the chains and a shift through every chain on the
 final's routed database as on the base's, with the aspect and the strip judged on the base alone.
-``make signoff`` builds and signs off the base, its ECO and the final outline.
+``make signoff`` builds and signs off the base and the final outline.
