@@ -247,15 +247,18 @@ in this order:
 #. ``FINGER_EN``.
 #. ``SLOT_LOAD`` with the number of the slot that the next ``slot_strobe`` opens. Feedback
    decisions and verification wait for it.
-#. ``CODE_START`` at a symbol boundary, timed so that the command reaches the ``clk`` side after
-   the earliest finger's last pair before the code's pair 0 and before that pair 0. HS-PDSCH
-   codes are started together, in one write, at an HS-PDSCH slot border.
+#. ``CODE_START`` at a symbol boundary, timed as described in the Interface document, section
+   Codes. When the fingers deliver the code at different delays, step 5 enables only the finger
+   whose pair 0 comes last, and the other fingers join after the start. HS-PDSCH codes are
+   started together, in one write, at an HS-PDSCH slot border.
 
 A write reaches the ``clk`` side within 20 ``hclk`` cycles, far shorter than one pair at any
 spreading factor. Commands written before ``SETTINGS_LOADED`` is set again after a reset are
-discarded. After a ``clk`` reset alone, software writes ``SLOT_LOAD`` and ``CODE_START`` again,
-and nothing else is needed, because codes stay stopped until they are started. After an
-``hresetn`` alone, software writes ``CODE_STOP`` for every code and then runs the whole sequence.
+discarded. After a ``clk`` reset alone, codes stay stopped until they are started, and the
+registers keep their values. Software writes ``SLOT_LOAD`` again and restarts the codes as in
+steps 5 to 7. In mid-traffic the fingers deliver each code at different delays, so the later
+fingers join after the start. After an ``hresetn`` alone, software writes ``CODE_STOP`` for every
+code and then runs the whole sequence.
 
 A finger that stops delivering needs no action within a time limit. Once another enabled finger
 leads a code's read pointer by 480 pairs, the silent finger is retired from that code, and the

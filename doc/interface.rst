@@ -378,8 +378,8 @@ Codes
 
 A code runs from a ``CODE_START`` command until a ``CODE_STOP`` command or a ``clk`` reset. Start
 clears the code's read pointer, every finger's pair number for the code and the code's stored
-rows, so software starts a code when every finger's next pair for it is that code's pair 0.
-Starting a running code restarts it. Pairs of a stopped code are discarded.
+rows, so the next pair of every enabled finger counts as the code's pair 0. Starting a running
+code restarts it. Pairs of a stopped code are discarded.
 
 A finger that is enabled while a code runs joins it at an absolute pair number: its pair number is
 set to ``FINGER_JOIN.HS`` for codes 0 to 14 and to ``FINGER_JOIN.DPCH`` for code 15, so its next
@@ -387,6 +387,14 @@ pair of the code must be that pair of the code, counted from the code's start. R
 number are combined without the finger. A join number must lie less than 480 pairs behind the code's
 other enabled fingers, because only then does the retirement keep every lead below 512. A finger
 enabled together with a start, or while the code is stopped, starts at pair 0.
+
+When every finger delivers the code at the same delay, software times the start so that it
+reaches the ``clk`` side after the fingers' last pair before the code's pair 0 and before that
+pair 0. When the fingers deliver the code at different delays, as after a ``clk`` reset in
+mid-traffic, no such moment exists, and the fingers are aligned by a join. Only the finger whose
+pair 0 comes last is enabled at the start, which reaches the ``clk`` side between that finger's
+last pair before pair 0 and its pair 0. Every other finger is disabled before its own pair 0 and
+is enabled after the start with ``FINGER_JOIN`` set to its next pair number of the new run.
 
 Registers
 ---------
@@ -547,7 +555,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again, so fingers can never resume misaligned. The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot, and after the first status transfer ``STATUS`` shows ``CODE_RUN`` = 0 and ``SLOT_LOADED`` = 0. Commands written before ``SETTINGS_LOADED`` is set again are discarded.
+     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again. In mid-traffic the fingers then deliver a code at different delays, and the start aligns them with a join (see `Codes`_). The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot, and after the first status transfer ``STATUS`` shows ``CODE_RUN`` = 0 and ``SLOT_LOADED`` = 0. Commands written before ``SETTINGS_LOADED`` is set again are discarded.
    * - ``hresetn`` alone
      - Every register returns to its reset value and AHB transfers are ignored until release. The first transfer after release is accepted. The ``clk`` side keeps running and takes the reset values with the next settings transfer, so with ``FINGER_EN`` at zero every pair is discarded until software programs the block again. Codes keep their run state.
    * - both
