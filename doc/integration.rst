@@ -40,7 +40,9 @@ Clocks
    * - ``hclk``
      - 80 MHz (12.5 ns)
      - 0.375 ns, 0.050 ns
-     - The clock of the AHB-Lite fabric, asynchronous to ``clk``.
+     - The clock of the AHB-Lite fabric, asynchronous to ``clk``. The block is timed at 80 MHz
+       and works at any rate down to 40 MHz (Interface document, section Settings and status
+       transfer).
 
 No port runs on a divided clock. In shift mode the chip's test controller drives both clocks at
 25 MHz (40 ns).
@@ -253,12 +255,13 @@ in this order:
    started together, in one write, at an HS-PDSCH slot border.
 
 A write reaches the ``clk`` side within 20 ``hclk`` cycles, far shorter than one pair at any
-spreading factor. Commands written before ``SETTINGS_LOADED`` is set again after a reset are
-discarded. After a ``clk`` reset alone, codes stay stopped until they are started, and the
-registers keep their values. Software writes ``SLOT_LOAD`` again and restarts the codes as in
-steps 5 to 7. In mid-traffic the fingers deliver each code at different delays, so the later
-fingers join after the start. After an ``hresetn`` alone, software writes ``CODE_STOP`` for every
-code and then runs the whole sequence.
+spreading factor. After a ``clk`` reset software writes commands only once ``SETTINGS_LOADED``
+reads the new load, because earlier commands may be discarded. The Interface document, section
+Resets, gives how long that takes. After a ``clk`` reset alone, codes stay stopped until they are
+started, and the registers keep their values. Software writes ``SLOT_LOAD`` again and restarts
+the codes as in steps 5 to 7. In mid-traffic the fingers deliver each code at different delays,
+so the later fingers join after the start. After an ``hresetn`` alone, software writes
+``CODE_STOP`` for every code and then runs the whole sequence.
 
 A finger that stops delivering needs no action within a time limit. Once another enabled finger
 leads a code's read pointer by 480 pairs, the silent finger is retired from that code, and the

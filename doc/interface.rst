@@ -32,7 +32,7 @@ Ports
    * - ``hclk``
      - in
      -
-     - AHB clock, 80 MHz, asynchronous to ``clk``
+     - AHB clock, 40 to 80 MHz, asynchronous to ``clk`` (see `Settings and status transfer`_)
    * - ``hresetn``
      - in
      - hclk
@@ -509,6 +509,39 @@ cycles. Commands travel in exactly one transfer. A command written while a trans
 goes with the next. The status registers are a snapshot that the ``clk`` side returns in the same
 way, so a counter is never read torn, and a read returns a value at most 20 ``hclk`` cycles old.
 
+The held words (the settings and commands on the ``hclk`` side, the status on the ``clk`` side)
+have no reset. A transfer under way when the sending side's reset is asserted (``hresetn`` for
+settings and commands, ``rst_n`` for status) completes with the word that it carries or not at
+all. After a reset of its own domain each side keeps its end of both handshakes in the state that
+makes the other side wait until a settling count has run, 7 ``hclk`` cycles on the ``hclk`` side
+and 15 ``clk`` cycles on the ``clk`` side, and answers at the next edge. A request or acknowledge
+from before the reset dies out in that time.
+
+A two-flop synchroniser passes a change within three cycles of its clock, and the receiving side
+answers at the next edge. Each of the four steps of a transfer therefore takes at most four cycles
+of the clock that receives it, and one transfer takes at most 8 ``hclk`` and 8 ``clk`` cycles
+(158 ns at 80 MHz). A write waits at most one transfer for the next snapshot and one step more for
+the ``clk`` copy, 8 ``hclk`` and 12 ``clk`` cycles (187 ns, 15 ``hclk`` cycles). A status value is
+at most 12 ``hclk`` and 8 ``clk`` cycles old when it is read (208 ns, 17 ``hclk`` cycles).
+
+After ``rst_n`` is released, the ``clk`` side answers within 19 ``clk`` cycles, up to 3 in the
+reset synchroniser and 16 for the settling count and the answering edge. The first settings
+transfer then takes one step to ``hclk`` and one back, 4 ``hclk`` and 4 ``clk`` cycles, and sets
+``SETTINGS_LOADED``. The next status snapshot follows within one transfer and reaches ``hclk`` one
+step later. ``STATUS`` therefore shows the new ``SETTINGS_LOADED`` at most 31 ``clk`` and 16
+``hclk`` cycles after the release, 424 ns or 34 ``hclk`` cycles.
+
+These figures hold for ``hclk`` from 40 to 80 MHz, and in ``hclk`` cycles they are smaller at the
+lower rates. The block is timed at 80 MHz. The lower limit comes from the settling count of the
+``clk`` side. After ``rst_n`` is asserted, the ``hclk`` side's answer to the last request ends
+within 4 ``hclk`` cycles and reaches the ``clk`` side within 3 ``clk`` cycles more. It must have
+done so before the ``clk`` side leaves its waiting state, at least 17 ``clk`` cycles after the
+assertion (one in the reset synchroniser, then the settling count and the answering edge). Four
+``hclk`` and three ``clk`` cycles fit in 17 ``clk`` cycles for an ``hclk`` period of up to 3.5
+``clk`` periods (25.3 ns, 39.5 MHz). The ``hclk`` side leaves its waiting state 8 ``hclk`` cycles
+after ``hresetn`` is released, which outlasts the answer of the ``clk`` side, 4 ``clk`` and 3
+``hclk`` cycles after the assertion, at every rate up to 80 MHz.
+
 Requests meeting on one resource
 --------------------------------
 
@@ -555,8 +588,8 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again. In mid-traffic the fingers then deliver a code at different delays, and the start aligns them with a join (see `Codes`_). The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot, and after the first status transfer ``STATUS`` shows ``CODE_RUN`` = 0 and ``SLOT_LOADED`` = 0. Commands written before ``SETTINGS_LOADED`` is set again are discarded.
+     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again. In mid-traffic the fingers then deliver a code at different delays, and the start aligns them with a join (see `Codes`_). The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot. The first status transfer after release shows ``CODE_RUN`` = 0, ``SETTINGS_LOADED`` = 0 and ``SLOT_LOADED`` = 0, and ``SETTINGS_LOADED`` reads the new load at most 34 ``hclk`` cycles after ``rst_n`` is released (see `Settings and status transfer`_). Commands written before the first settings transfer after release are discarded, so software writes commands only once ``SETTINGS_LOADED`` reads the new load.
    * - ``hresetn`` alone
-     - Every register returns to its reset value and AHB transfers are ignored until release. The first transfer after release is accepted. The ``clk`` side keeps running and takes the reset values with the next settings transfer, so with ``FINGER_EN`` at zero every pair is discarded until software programs the block again. Codes keep their run state.
+     - Every register returns to its reset value and AHB transfers are ignored until release. The first transfer after release is accepted. The ``clk`` side keeps running. A settings transfer under way when ``hresetn`` is asserted may still bring it the settings and commands written before the reset, and commands that had not left with a transfer are lost. The ``clk`` side takes the reset values with the next transfer, so with ``FINGER_EN`` at zero every pair is discarded until software programs the block again. Codes keep their run state.
    * - both
      - as both rows above
