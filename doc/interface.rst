@@ -331,9 +331,10 @@ strobe starts a decision for the slot that it opens, using the estimates updated
 * even slot number: ``fbi_bit`` = 1 when Re X < 0, else 0 (phase 0 or pi)
 * odd slot number: ``fbi_bit`` = 1 when Im X > 0, else 0 (phase pi/2 or -pi/2)
 
-``fbi_valid`` pulses once, at most 64 cycles after the strobe. The requested weight index takes
-wI from the latest even-slot bit and wQ from the latest odd-slot bit. Both are 0 after ``clk``
-reset. Without closed-loop mode, and before the slot number is loaded, ``fbi_valid`` stays low.
+The strobe that loads the slot number starts the first decision. ``fbi_valid`` pulses once, at
+most 64 cycles after the strobe. The requested weight index takes wI from the latest even-slot
+bit and wQ from the latest odd-slot bit. Both are 0 after ``clk`` reset. Without closed-loop
+mode, and before the slot number is loaded, ``fbi_valid`` stays low.
 
 Verification. The DPCH pilot field of each slot carries on antenna 2 the symbols that
 ``PILOT2`` gives for the slot's number. For pilot pair number p of the field (p from 0) and its
@@ -344,22 +345,25 @@ c bit 2k + 1 of the slot's ``PILOT2`` entry. Over the pilot pairs of the field t
 
 from the closed-loop sums of each pilot pair. After the last pilot pair of the field (the
 ``PILOT_PAIRS``-th, or the last before a DPCH data pair) the verified index becomes
-{Re Z < 0, Im Z < 0}. A field is verified only when ``DIV_MODE`` is closed-loop mode 1 and the
-slot number is loaded from its first pilot pair to its last. A field during which ``DIV_MODE``
-leaves closed-loop mode 1, or which begins before the slot number is loaded, decides nothing,
-and the verified index stays as it was. Z assumes that the patterns of the two antennas are
-orthogonal over the field (TS 25.211 section 5.3.2), and the decision uses no prior probability
-of a feedback error.
-Until a field has been verified after ``clk`` reset, after a slot load and after the DPCH is started,
-the verified index equals the requested index.
+{Re Z < 0, Im Z < 0}, and a pilot pair after the ``PILOT_PAIRS``-th opens a new field. A field
+is verified only when ``DIV_MODE`` is closed-loop mode 1 and the slot number is loaded from its
+first pilot pair to its last. A field during which ``DIV_MODE`` leaves closed-loop mode 1, or
+which begins before the slot number is loaded, decides nothing, and the verified index stays as
+it was. Z assumes that the patterns of the two antennas are orthogonal over the field
+(TS 25.211 section 5.3.2), and the decision uses no prior probability of a feedback error.
+The verified index equals the requested index after ``clk`` reset, and from the arrival at the
+``clk`` side of a ``SLOT_LOAD`` command or of a ``CODE_START`` for the DPCH (code 15), until a
+field concludes after it. Such an arrival abandons a field under way. The first DPCH pair after a
+start has the same effect as the start.
 
 Which weight a pair uses. A DPCH pair, data or pilot, uses the verified index in effect when it is
-combined, which is the one decided from the last complete pilot field before it. An HS-PDSCH pair
-uses the verified index that its code took when the first pair of the pair's HS-PDSCH slot was
-combined. Each code counts ``HS_PAIRS`` pairs to a slot from its start, so the weight of an
-HS-PDSCH code changes only at its slot border, as the base station changes it. Software starts
-HS-PDSCH codes at an HS-PDSCH slot border, all with one ``CODE_START`` write, because
-``FINGER_JOIN.HS`` serves every HS-PDSCH code and so assumes one pair count for all of them.
+combined, which is the one decided from the last complete pilot field before it. A decision
+applies to every pair read after the last pilot pair of its field. An HS-PDSCH pair uses the
+verified index that its code took when the first pair of the pair's HS-PDSCH slot was combined.
+Each code counts ``HS_PAIRS`` pairs to a slot from its start, so the weight of an HS-PDSCH code
+changes only at its slot border, as the base station changes it. Software starts HS-PDSCH codes
+at an HS-PDSCH slot border, all with one ``CODE_START`` write, because ``FINGER_JOIN.HS`` serves
+every HS-PDSCH code and so assumes one pair count for all of them.
 
 Slots
 ~~~~~
