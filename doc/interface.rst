@@ -202,9 +202,9 @@ read pointer in place of a read, produces no pair on the east port and needs no 
 is counted in ``SKIP_COUNT[c]``. Skips of the HS-PDSCH codes need no read spacing, and a code is
 skipped at most every other cycle. DPCH skips keep the read spacing. A skipped row counts towards
 ``HS_PAIRS`` and ``DPCH_PAIRS`` as a read row does, its pilot mark moves the pilot field as a read
-pilot pair's does, and it adds nothing to the field's sum Z. Without a disable or retirement a row
-that no enabled finger wrote, which only a join above the read pointer of a code with no other
-finger leaves, is read and delivered as zeros.
+pilot pair's does, and it adds nothing to the field's sum Z. A row that no finger wrote counts as
+a data row. Without a disable or retirement a row that no enabled finger wrote, which only a join
+above the read pointer of a code with no other finger leaves, is read and delivered as zeros.
 
 When a pair is 480 or more ahead of its code's read pointer, every enabled finger that has not
 passed the code's current row is retired from the code. A retired finger leaves the code's release
@@ -265,14 +265,16 @@ At every slot strobe, for each enabled finger with n of 1 or more, the slot mean
 * m = (S x R[n] + 2048) >>> 12, for each component of S1 and S2,
 
 with R[n] = round(4096 / n) = 4096, 2048, 1365, 1024, 819, 683, 585, 512, 455, 410, 372, 341,
-315, 293, 273 for n = 1 to 15. The filtered estimates h1 and h2 (12-bit signed I and Q) are updated as
+315, 293, 273 for n = 1 to 15. S1 and S2 stop with n, so m is the mean of the first 15 CPICH
+pairs of the slot. The filtered estimates h1 and h2 (12-bit signed I and Q) are updated as
 
 * h = sat12(h + ((m - h) >>> FILTER_SHIFT)).
 
 The sums and the count then restart from zero. A finger with n = 0 keeps its estimates. Estimates
-are zero after ``clk`` reset and when a finger is enabled. The update of all fingers is complete
-within 40 cycles of the strobe. A pair entering its lane during that time uses either the old or the
-new estimates of its finger, and uses one set for both of its symbols.
+are zero after ``clk`` reset. When a finger is enabled its estimates are zero and its sums and
+count restart. The update of all fingers is complete within 40 cycles of the strobe. A pair
+entering its lane during that time uses either the old or the new estimates of its finger, and
+uses one set for both of its symbols.
 
 Lane products
 ~~~~~~~~~~~~~
@@ -383,7 +385,8 @@ Codes
 A code runs from a ``CODE_START`` command until a ``CODE_STOP`` command or a ``clk`` reset. Start
 clears the code's read pointer, every finger's pair number for the code and the code's stored
 rows, so the next pair of every enabled finger counts as the code's pair 0. Starting a running
-code restarts it. Pairs of a stopped code are discarded.
+code restarts it. A start or stop discards the code's unread rows, and rows read before the
+command arrives are still delivered. Pairs of a stopped code are discarded.
 
 A finger that is enabled while a code runs joins it at an absolute pair number: its pair number is
 set to ``FINGER_JOIN.HS`` for codes 0 to 14 and to ``FINGER_JOIN.DPCH`` for code 15, so its next
@@ -421,7 +424,7 @@ completes without wait states. Bits not listed read as zero.
      - ``ID``
      - RO
      - 0x5241_01NN
-     - NN is ``NUM_FINGERS``
+     - NN is ``NUM_FINGERS`` in binary (0x0A for ten)
    * - 0x004
      - ``CTRL``
      - RW
@@ -571,10 +574,16 @@ Requests meeting on one resource
      - the skip frees the row like a read, and the held pair is written in the next cycle
    * - retiring pair and a start or stop of its code
      - no retirement; the pair counts as an overrun of the old run
-   * - retirement and a read of the code in the cycle before
-     - the retirement waits one cycle, until the code's flags follow the read
+   * - pair 480 or more ahead and a read of its code granted in the cycle of its lookup
+     - the read goes first, and the fingers that have not passed the row after it are retired
+   * - retirements of several codes in one cycle
+     - all take effect
    * - AHB write and a settings transfer
      - the write lands in the register at once; the ``clk`` copy takes it with the next transfer, never with half a word
+   * - ``CTRL`` change and pairs being combined
+     - a pair takes ``DIV_MODE`` when it enters its lane, and each symbol takes ``OUT_SHIFT`` when it is rounded and is shifted by that same value, so the two symbols of one pair may use different values
+   * - ``CTRL`` or ``FINGER_EN`` change reaching the ``clk`` side during an estimate update (up to 40 cycles after a strobe) or a feedback decision (up to 64 cycles)
+     - the update and the decision of that strobe may use the old value for some fingers and the new one for others
    * - start command and pairs of that code in the write pipeline
      - pairs accepted before the start takes effect count for the old run and are discarded by it; pairs accepted after count from pair 0
    * - ``CODE_START`` and ``CODE_STOP`` of one code in one transfer
