@@ -32,7 +32,7 @@ Ports
    * - ``hclk``
      - in
      -
-     - AHB clock, 80 MHz, asynchronous to ``clk``
+     - AHB clock, 40 to 80 MHz, asynchronous to ``clk`` (see `Settings and status transfer`_)
    * - ``hresetn``
      - in
      - hclk
@@ -202,9 +202,9 @@ read pointer in place of a read, produces no pair on the east port and needs no 
 is counted in ``SKIP_COUNT[c]``. Skips of the HS-PDSCH codes need no read spacing, and a code is
 skipped at most every other cycle. DPCH skips keep the read spacing. A skipped row counts towards
 ``HS_PAIRS`` and ``DPCH_PAIRS`` as a read row does, its pilot mark moves the pilot field as a read
-pilot pair's does, and it adds nothing to the field's sum Z. Without a disable or retirement a row
-that no enabled finger wrote, which only a join above the read pointer of a code with no other
-finger leaves, is read and delivered as zeros.
+pilot pair's does, and it adds nothing to the field's sum Z. A row that no finger wrote counts as
+a data row. Without a disable or retirement a row that no enabled finger wrote, which only a join
+above the read pointer of a code with no other finger leaves, is read and delivered as zeros.
 
 When a pair is 480 or more ahead of its code's read pointer, every enabled finger that has not
 passed the code's current row is retired from the code. A retired finger leaves the code's release
@@ -265,14 +265,16 @@ At every slot strobe, for each enabled finger with n of 1 or more, the slot mean
 * m = (S x R[n] + 2048) >>> 12, for each component of S1 and S2,
 
 with R[n] = round(4096 / n) = 4096, 2048, 1365, 1024, 819, 683, 585, 512, 455, 410, 372, 341,
-315, 293, 273 for n = 1 to 15. The filtered estimates h1 and h2 (12-bit signed I and Q) are updated as
+315, 293, 273 for n = 1 to 15. S1 and S2 stop with n, so m is the mean of the first 15 CPICH
+pairs of the slot. The filtered estimates h1 and h2 (12-bit signed I and Q) are updated as
 
 * h = sat12(h + ((m - h) >>> FILTER_SHIFT)).
 
 The sums and the count then restart from zero. A finger with n = 0 keeps its estimates. Estimates
-are zero after ``clk`` reset and when a finger is enabled. The update of all fingers is complete
-within 40 cycles of the strobe. A pair entering its lane during that time uses either the old or the
-new estimates of its finger, and uses one set for both of its symbols.
+are zero after ``clk`` reset. When a finger is enabled its estimates are zero and its sums and
+count restart. The update of all fingers is complete within 40 cycles of the strobe. A pair
+entering its lane during that time uses either the old or the new estimates of its finger, and
+uses one set for both of its symbols.
 
 Lane products
 ~~~~~~~~~~~~~
@@ -331,9 +333,10 @@ strobe starts a decision for the slot that it opens, using the estimates updated
 * even slot number: ``fbi_bit`` = 1 when Re X < 0, else 0 (phase 0 or pi)
 * odd slot number: ``fbi_bit`` = 1 when Im X > 0, else 0 (phase pi/2 or -pi/2)
 
-``fbi_valid`` pulses once, at most 64 cycles after the strobe. The requested weight index takes
-wI from the latest even-slot bit and wQ from the latest odd-slot bit. Both are 0 after ``clk``
-reset. Without closed-loop mode, and before the slot number is loaded, ``fbi_valid`` stays low.
+The strobe that loads the slot number starts the first decision. ``fbi_valid`` pulses once, at
+most 64 cycles after the strobe. The requested weight index takes wI from the latest even-slot
+bit and wQ from the latest odd-slot bit. Both are 0 after ``clk`` reset. Without closed-loop
+mode, and before the slot number is loaded, ``fbi_valid`` stays low.
 
 Verification. The DPCH pilot field of each slot carries on antenna 2 the symbols that
 ``PILOT2`` gives for the slot's number. For pilot pair number p of the field (p from 0) and its
@@ -344,22 +347,25 @@ c bit 2k + 1 of the slot's ``PILOT2`` entry. Over the pilot pairs of the field t
 
 from the closed-loop sums of each pilot pair. After the last pilot pair of the field (the
 ``PILOT_PAIRS``-th, or the last before a DPCH data pair) the verified index becomes
-{Re Z < 0, Im Z < 0}. A field is verified only when ``DIV_MODE`` is closed-loop mode 1 and the
-slot number is loaded from its first pilot pair to its last. A field during which ``DIV_MODE``
-leaves closed-loop mode 1, or which begins before the slot number is loaded, decides nothing,
-and the verified index stays as it was. Z assumes that the patterns of the two antennas are
-orthogonal over the field (TS 25.211 section 5.3.2), and the decision uses no prior probability
-of a feedback error.
-Until a field has been verified after ``clk`` reset, after a slot load and after the DPCH is started,
-the verified index equals the requested index.
+{Re Z < 0, Im Z < 0}, and a pilot pair after the ``PILOT_PAIRS``-th opens a new field. A field
+is verified only when ``DIV_MODE`` is closed-loop mode 1 and the slot number is loaded from its
+first pilot pair to its last. A field during which ``DIV_MODE`` leaves closed-loop mode 1, or
+which begins before the slot number is loaded, decides nothing, and the verified index stays as
+it was. Z assumes that the patterns of the two antennas are orthogonal over the field
+(TS 25.211 section 5.3.2), and the decision uses no prior probability of a feedback error.
+The verified index equals the requested index after ``clk`` reset, and from the arrival at the
+``clk`` side of a ``SLOT_LOAD`` command or of a ``CODE_START`` for the DPCH (code 15), until a
+field concludes after it. Such an arrival abandons a field under way. The first DPCH pair after a
+start has the same effect as the start.
 
 Which weight a pair uses. A DPCH pair, data or pilot, uses the verified index in effect when it is
-combined, which is the one decided from the last complete pilot field before it. An HS-PDSCH pair
-uses the verified index that its code took when the first pair of the pair's HS-PDSCH slot was
-combined. Each code counts ``HS_PAIRS`` pairs to a slot from its start, so the weight of an
-HS-PDSCH code changes only at its slot border, as the base station changes it. Software starts
-HS-PDSCH codes at an HS-PDSCH slot border, all with one ``CODE_START`` write, because
-``FINGER_JOIN.HS`` serves every HS-PDSCH code and so assumes one pair count for all of them.
+combined, which is the one decided from the last complete pilot field before it. A decision
+applies to every pair read after the last pilot pair of its field. An HS-PDSCH pair uses the
+verified index that its code took when the first pair of the pair's HS-PDSCH slot was combined.
+Each code counts ``HS_PAIRS`` pairs to a slot from its start, so the weight of an HS-PDSCH code
+changes only at its slot border, as the base station changes it. Software starts HS-PDSCH codes
+at an HS-PDSCH slot border, all with one ``CODE_START`` write, because ``FINGER_JOIN.HS`` serves
+every HS-PDSCH code and so assumes one pair count for all of them.
 
 Slots
 ~~~~~
@@ -378,8 +384,9 @@ Codes
 
 A code runs from a ``CODE_START`` command until a ``CODE_STOP`` command or a ``clk`` reset. Start
 clears the code's read pointer, every finger's pair number for the code and the code's stored
-rows, so software starts a code when every finger's next pair for it is that code's pair 0.
-Starting a running code restarts it. Pairs of a stopped code are discarded.
+rows, so the next pair of every enabled finger counts as the code's pair 0. Starting a running
+code restarts it. A start or stop discards the code's unread rows, and rows read before the
+command arrives are still delivered. Pairs of a stopped code are discarded.
 
 A finger that is enabled while a code runs joins it at an absolute pair number: its pair number is
 set to ``FINGER_JOIN.HS`` for codes 0 to 14 and to ``FINGER_JOIN.DPCH`` for code 15, so its next
@@ -387,6 +394,14 @@ pair of the code must be that pair of the code, counted from the code's start. R
 number are combined without the finger. A join number must lie less than 480 pairs behind the code's
 other enabled fingers, because only then does the retirement keep every lead below 512. A finger
 enabled together with a start, or while the code is stopped, starts at pair 0.
+
+When every finger delivers the code at the same delay, software times the start so that it
+reaches the ``clk`` side after the fingers' last pair before the code's pair 0 and before that
+pair 0. When the fingers deliver the code at different delays, as after a ``clk`` reset in
+mid-traffic, no such moment exists, and the fingers are aligned by a join. Only the finger whose
+pair 0 comes last is enabled at the start, which reaches the ``clk`` side between that finger's
+last pair before pair 0 and its pair 0. Every other finger is disabled before its own pair 0 and
+is enabled after the start with ``FINGER_JOIN`` set to its next pair number of the new run.
 
 Registers
 ---------
@@ -409,7 +424,7 @@ completes without wait states. Bits not listed read as zero.
      - ``ID``
      - RO
      - 0x5241_01NN
-     - NN is ``NUM_FINGERS``
+     - NN is ``NUM_FINGERS`` in binary (0x0A for ten)
    * - 0x004
      - ``CTRL``
      - RW
@@ -501,6 +516,39 @@ cycles. Commands travel in exactly one transfer. A command written while a trans
 goes with the next. The status registers are a snapshot that the ``clk`` side returns in the same
 way, so a counter is never read torn, and a read returns a value at most 20 ``hclk`` cycles old.
 
+The held words (the settings and commands on the ``hclk`` side, the status on the ``clk`` side)
+have no reset. A transfer under way when the sending side's reset is asserted (``hresetn`` for
+settings and commands, ``rst_n`` for status) completes with the word that it carries or not at
+all. After a reset of its own domain each side keeps its end of both handshakes in the state that
+makes the other side wait until a settling count has run, 7 ``hclk`` cycles on the ``hclk`` side
+and 15 ``clk`` cycles on the ``clk`` side, and answers at the next edge. A request or acknowledge
+from before the reset dies out in that time.
+
+A two-flop synchroniser passes a change within three cycles of its clock, and the receiving side
+answers at the next edge. Each of the four steps of a transfer therefore takes at most four cycles
+of the clock that receives it, and one transfer takes at most 8 ``hclk`` and 8 ``clk`` cycles
+(158 ns at 80 MHz). A write waits at most one transfer for the next snapshot and one step more for
+the ``clk`` copy, 8 ``hclk`` and 12 ``clk`` cycles (187 ns, 15 ``hclk`` cycles). A status value is
+at most 12 ``hclk`` and 8 ``clk`` cycles old when it is read (208 ns, 17 ``hclk`` cycles).
+
+After ``rst_n`` is released, the ``clk`` side answers within 19 ``clk`` cycles, up to 3 in the
+reset synchroniser and 16 for the settling count and the answering edge. The first settings
+transfer then takes one step to ``hclk`` and one back, 4 ``hclk`` and 4 ``clk`` cycles, and sets
+``SETTINGS_LOADED``. The next status snapshot follows within one transfer and reaches ``hclk`` one
+step later. ``STATUS`` therefore shows the new ``SETTINGS_LOADED`` at most 31 ``clk`` and 16
+``hclk`` cycles after the release, 424 ns or 34 ``hclk`` cycles.
+
+These figures hold for ``hclk`` from 40 to 80 MHz, and in ``hclk`` cycles they are smaller at the
+lower rates. The block is timed at 80 MHz. The lower limit comes from the settling count of the
+``clk`` side. After ``rst_n`` is asserted, the ``hclk`` side's answer to the last request ends
+within 4 ``hclk`` cycles and reaches the ``clk`` side within 3 ``clk`` cycles more. It must have
+done so before the ``clk`` side leaves its waiting state, at least 17 ``clk`` cycles after the
+assertion (one in the reset synchroniser, then the settling count and the answering edge). Four
+``hclk`` and three ``clk`` cycles fit in 17 ``clk`` cycles for an ``hclk`` period of up to 3.5
+``clk`` periods (25.3 ns, 39.5 MHz). The ``hclk`` side leaves its waiting state 8 ``hclk`` cycles
+after ``hresetn`` is released, which outlasts the answer of the ``clk`` side, 4 ``clk`` and 3
+``hclk`` cycles after the assertion, at every rate up to 80 MHz.
+
 Requests meeting on one resource
 --------------------------------
 
@@ -526,10 +574,16 @@ Requests meeting on one resource
      - the skip frees the row like a read, and the held pair is written in the next cycle
    * - retiring pair and a start or stop of its code
      - no retirement; the pair counts as an overrun of the old run
-   * - retirement and a read of the code in the cycle before
-     - the retirement waits one cycle, until the code's flags follow the read
+   * - pair 480 or more ahead and a read of its code granted in the cycle of its lookup
+     - the read goes first, and the fingers that have not passed the row after it are retired
+   * - retirements of several codes in one cycle
+     - all take effect
    * - AHB write and a settings transfer
      - the write lands in the register at once; the ``clk`` copy takes it with the next transfer, never with half a word
+   * - ``CTRL`` change and pairs being combined
+     - a pair takes ``DIV_MODE`` when it enters its lane, and each symbol takes ``OUT_SHIFT`` when it is rounded and is shifted by that same value, so the two symbols of one pair may use different values
+   * - ``CTRL`` or ``FINGER_EN`` change reaching the ``clk`` side during an estimate update (up to 40 cycles after a strobe) or a feedback decision (up to 64 cycles)
+     - the update and the decision of that strobe may use the old value for some fingers and the new one for others
    * - start command and pairs of that code in the write pipeline
      - pairs accepted before the start takes effect count for the old run and are discarded by it; pairs accepted after count from pair 0
    * - ``CODE_START`` and ``CODE_STOP`` of one code in one transfer
@@ -547,8 +601,8 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again, so fingers can never resume misaligned. The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot, and after the first status transfer ``STATUS`` shows ``CODE_RUN`` = 0 and ``SLOT_LOADED`` = 0. Commands written before ``SETTINGS_LOADED`` is set again are discarded.
+     - Every ``clk`` register clears: codes stop, buffers, estimates, weights, the slot number and the output queue are lost, and ``desp_ready`` and ``comb_valid`` are low. After release the ``clk`` side loads the settings from the registers with the first transfer (commands in that transfer are discarded), then raises ``desp_ready``. Codes stay stopped, and their pairs are discarded, until software starts them again. In mid-traffic the fingers then deliver a code at different delays, and the start aligns them with a join (see `Codes`_). The slot number must be loaded again. The registers keep their values. While ``rst_n`` is low the status registers hold the last snapshot. The first status transfer after release shows ``CODE_RUN`` = 0, ``SETTINGS_LOADED`` = 0 and ``SLOT_LOADED`` = 0, and ``SETTINGS_LOADED`` reads the new load at most 34 ``hclk`` cycles after ``rst_n`` is released (see `Settings and status transfer`_). Commands written before the first settings transfer after release are discarded, so software writes commands only once ``SETTINGS_LOADED`` reads the new load.
    * - ``hresetn`` alone
-     - Every register returns to its reset value and AHB transfers are ignored until release. The first transfer after release is accepted. The ``clk`` side keeps running and takes the reset values with the next settings transfer, so with ``FINGER_EN`` at zero every pair is discarded until software programs the block again. Codes keep their run state.
+     - Every register returns to its reset value and AHB transfers are ignored until release. The first transfer after release is accepted. The ``clk`` side keeps running. A settings transfer under way when ``hresetn`` is asserted may still bring it the settings and commands written before the reset, and commands that had not left with a transfer are lost. The ``clk`` side takes the reset values with the next transfer, so with ``FINGER_EN`` at zero every pair is discarded until software programs the block again. Codes keep their run state.
    * - both
      - as both rows above
