@@ -225,38 +225,43 @@ proc driver_arrival {net} {
 set leaf_reach 200.0
 set leaf_arrival_tolerance 0.05
 estimate_parasitics -placement
-set roots [dict create]
-foreach net [buffered_clock_nets] {
-  dict lappend roots [clock_root $net] [list $net [driver_arrival $net]]
-}
-set moved 0
-foreach entry [far_clock_sinks $leaf_reach] {
-  lassign $entry iterm net distance
-  set location [[$iterm getInst] getLocation]
-  set arrival [driver_arrival $net]
-  set best ""
-  set best_distance $leaf_reach
-  foreach candidate [dict get $roots [clock_root $net]] {
-    lassign $candidate candidate_net candidate_arrival
-    if {$candidate_net eq $net || [llength [$candidate_net getITerms]] > $clock_cluster_size
-        || abs($candidate_arrival - $arrival) > $leaf_arrival_tolerance} {
+proc move_far_sinks {} {
+  global leaf_reach leaf_arrival_tolerance clock_cluster_size
+  set roots [dict create]
+  foreach net [buffered_clock_nets] {
+    dict lappend roots [clock_root $net] [list $net [driver_arrival $net]]
+  }
+  set moved 0
+  foreach entry [far_clock_sinks $leaf_reach] {
+    lassign $entry iterm net distance
+    set location [[$iterm getInst] getLocation]
+    set arrival [driver_arrival $net]
+    set best ""
+    set best_distance $leaf_reach
+    foreach candidate [dict get $roots [clock_root $net]] {
+      lassign $candidate candidate_net candidate_arrival
+      if {$candidate_net eq $net || [llength [$candidate_net getITerms]] > $clock_cluster_size
+          || abs($candidate_arrival - $arrival) > $leaf_arrival_tolerance} {
+        continue
+      }
+      set candidate_distance [manhattan [[[$candidate_net getFirstOutput] getInst] getLocation] $location]
+      if {$candidate_distance < $best_distance} {
+        set best $candidate_net
+        set best_distance $candidate_distance
+      }
+    }
+    if {$best eq ""} {
       continue
     }
-    set candidate_distance [manhattan [[[$candidate_net getFirstOutput] getInst] getLocation] $location]
-    if {$candidate_distance < $best_distance} {
-      set best $candidate_net
-      set best_distance $candidate_distance
-    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+    utl::info FLW 71 [format "%s moved from %s (%.0f um) to %s (%.0f um)" \
+      [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
   }
-  if {$best eq ""} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
-  incr moved
-  utl::info FLW 71 [format "%s moved from %s (%.0f um) to %s (%.0f um)" \
-    [[$iterm getInst] getName] [$net getName] $distance [$best getName] $best_distance]
+  return $moved
 }
+set moved [move_far_sinks]
 
 proc sink_middle {iterms} {
   set xs {}
@@ -277,7 +282,7 @@ proc sink_middle {iterms} {
 # the same input net, so both halves keep the level's delay.
 set centred 0
 set cloned 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set far_nets [dict create]
   foreach entry [far_clock_sinks $leaf_reach] {
     dict set far_nets [[lindex $entry 1] getName] [lindex $entry 1]
@@ -332,6 +337,13 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 global_connect
+
+# A split leaves a sink far when the upper net has no room for a copy, and the copies of
+# other nets may then stand near it.
+if {[llength [far_clock_sinks $leaf_reach]]} {
+  estimate_parasitics -placement
+  incr moved [move_far_sinks]
+}
 
 set left [far_clock_sinks $leaf_reach]
 foreach entry $left {
