@@ -6,14 +6,14 @@ and pin counts against the floorplan, timing budgets across boundaries and corne
 power plans, and the design's own hazards. Every fault below was shown with a failing case, and
 the fix is part of ``specification.rst`` and ``interface.rst``. Rows DR-1 to DR-11 come from the
 first review of the plan and rows R2-1 to R2-6 from a second review of the plan after those fixes.
-Rows OC-1 to OC-5 come from a review of the plan for the final outline, implemented again from
-the base after its ECO.
+Rows OC-1, OC-2, OC-4 and OC-5 come from a review of the plan for the final outline,
+implemented again from the routed base. Rows E-1 to E-5 are faults at the ports found in simulation after the layout,
+each repaired in the RTL, which both outlines were laid out from again.
 Where a fix was later replaced, the table gives the fix in force.
 
-Bench runs are named by their plusargs, and every one of them passes on the current RTL, except
-``test=field_mix`` of row E-1, which was found after release 1.2 and fails on the frozen RTL. It
-passes on the ECO's patched copy, which both delivered outlines carry. Placement
-runs are named as in ``runs/``. Rows whose check needs the clock tree or routing say planned.
+Bench runs are named by their plusargs, and every one of them passes on the current RTL. Each run
+of rows E-1 to E-5 fails on the RTL before its repair. Placement runs are named as in ``runs/``.
+Rows whose check needs the clock tree or routing say planned.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,9 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        stayed misaligned for good.
      - serious
      - A ``clk`` reset stops every code, and pairs are discarded until software writes
-       ``CODE_START``.
+       ``CODE_START``. Fingers that deliver a code at different delays are aligned by a join:
+       only the finger whose pair 0 comes last is enabled at the start, and the others join with
+       ``FINGER_JOIN`` (interface, Codes).
      - ``test=resets``
    * - R2-2
      - A finger joining a running code was loaded with the read pointer plus an offset. Codes whose
@@ -180,23 +182,19 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
      - serious
      - The interface verifies a field only while ``DIV_MODE`` stays at closed-loop mode 1 from its
        first pilot pair to its last. The mark is cleared in every cycle without closed loop or a
-       loaded slot number (``eco/field_good.patch``), applied as a metal-only ECO with a spare
-       NAND2 and INV on the routed base database (``make signoff-eco``).
-     - ``test=field_mix`` (fails on the frozen RTL, passes on the patched copy and in the
-       sign-off of both delivered outlines, ``rake-eco`` and ``rake-final``, in run 32 and in the release run 33, where it
-       runs after ``test=closed_loop``)
+       loaded slot number.
+     - ``test=field_mix``
+@@E2@@
    * - OC-1
-     - The ECO'd base netlist already holds the spare groups (904 cells), the clock tree, the pin
+     - The routed base netlist already holds the spare groups (904 cells), the clock tree, the pin
        and SRAM clock buffers, the hold delay cells and the SRAM diodes. Implemented again from
        it, the placement stage's spare script would create ``spare_0_tielo`` a second time and
-       stop on the name, deleting the old groups first would take out the ECO's two gates, and
-       counting anew over the routed cells would add 11 groups. The tree, ECO and route stages
-       would create names that exist in the same way.
+       stop on the name, and counting anew over the routed cells would add 11 groups. The tree,
+       ECO and route stages would create names that exist in the same way.
      - serious
      - Every buffer, delay cell, dummy load, diode and fill cell that the base flow inserted is
        taken out before the final's floorplan (``flow/final_netlist.tcl``). The base's spare
-       groups are moved under their names, none added, and a gate that the ECO took keeps its
-       place.
+       groups are moved under their names, and none are added.
      - the final flow's run record (runs/32_final_outline.rst); ``frozen`` logic of the final
    * - OC-2
      - The SRAM and spare scripts took the strip line from the first placement blockage, which the
@@ -209,13 +207,6 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        judged on the base alone.
      - ``make check-targets-final`` and ``check-targets-final-fails``, ``make scan-shift-final``,
        in ``make signoff``
-   * - OC-3
-     - A final configuration that takes the frozen RTL's synthesis and ``design.json`` would fail
-       ``equiv`` and ``rtl`` on the field mark's next state once the final carries the ECO's
-       gates, and its bench would run without ``test=field_mix``.
-     - serious
-     - The final is signed off against the ECO'd RTL copy, its synthesis and the ECO's bench runs.
-     - sign-off of ``rake-final`` with ``test=field_mix`` among its runs
    * - OC-4
      - The supply pins are the TopMetal1 straps, which on a grid built for the final core end
        177.66 um lower than in the base, so the ``pins`` key of the final's ``[frozen]`` table was
@@ -226,7 +217,7 @@ runs are named as in ``runs/``. Rows whose check needs the clock tree or routing
        without one.
      - ``frozen`` of ``rake-final`` (pins: 0 changes)
    * - OC-5
-     - The final's flow needs the routed, ECO'd base, so it cannot overlap the base's placement
+     - The final's flow needs the routed base, so it cannot overlap the base's placement
        and routing. Serially the release run would take about 3.9 hours at run 29's speed.
      - serious
      - ``make signoff`` runs the final's flow on 8 threads beside the base's checks and sign-off

@@ -7,12 +7,9 @@ outline then replaces it, without the strip along the north edge. Both outlines 
 cell name, the same ports and the same pins on the west, south and east edges, so the top swaps
 one set of views for the other without changing its netlist.
 
-Both outlines carry the netlist of the frozen RTL with ``eco/field_good.patch`` (review row E-1).
-The base outline is the base layout after that patch was applied as a metal-only ECO, in which a
-spare NAND2 and INV take the new term and five nets are rerouted. The final outline is
-implemented again from that netlist in its own core: its registers, gates, clock gates and spare
-cells are the base's under the same names, and its clock tree, buffers, hold cells, placement and
-routing are its own.
+Both outlines carry the netlist of the same RTL. The final outline is implemented again from the
+routed base in its own core: its registers, gates, clock gates and spare cells are the base's under
+the same names, and its clock tree, buffers, hold cells, placement and routing are its own.
 
 Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
 Figures marked *run 29* were measured on the base layout of run 29, the release run of release

@@ -204,7 +204,8 @@ different times are running.
 
 A reset of ``clk`` alone stops every code. Pairs of a stopped code are discarded until software
 writes ``CODE_START``, because pair numbers that restarted from zero in mid-traffic would differ
-between fingers by their skew for good (R2-1).
+between fingers by their skew for good (R2-1). Fingers that deliver the code at different delays
+are then aligned by a join, with only the last finger enabled at the start.
 
 The slot strobe marks the start of every downlink DPCH slot and carries no slot number. Software
 writes ``SLOT_LOAD`` with the number of the slot that the next strobe opens. Feedback decisions and

@@ -1,12 +1,11 @@
 # Hand-off views of the block rake
 
-The block is delivered in two outlines, each with its own folder: `eco/` holds the views of the
-base outline after the metal-only ECO of `eco/field_good.patch`, and `final/` those of the final
-outline, which is implemented again from that database. `base/` holds the views of the base at the
-frozen RTL, which its own sign-off run checks. `make views` builds every folder in `build/views/`,
-and `make views-update-base`, `views-update-eco` and `views-update-final` copy them here. Every
-file is generated from the routed database of its outline by `flow/views.mk`, and sign-off's
-`rebuilt` check (signoff/rake.views.toml) proves each committed file equal to the one built again.
+The block is delivered in two outlines, each with its own folder: `base/` holds the views of the
+base outline and `final/` those of the final outline, which is implemented again from the routed
+base. `make views` builds both folders in `build/views/`, and `make views-update-base` and
+`views-update-final` copy them here. Every file is generated from the routed database of its
+outline by `flow/views.mk`, and sign-off's `rebuilt` check (signoff/rake.views.toml) compares each
+committed file with the one built again.
 
 | File | Content | Generator |
 |---|---|---|
