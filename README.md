@@ -209,21 +209,21 @@ Debian package rumur.
 | `make place` | synthesis, floorplan, SRAMs, pins, scan flops, power grid, ties, placement into `build/flow/` |
 | `make scan-chains` | eight scan chains stitched by placement |
 | `make cts`, `make route`, `make gds` | clock trees and repair, global and detailed routing, the ECO in three rounds on the routed database, final database and GDS |
-| `make final-place`, `make final` | the final outline implemented again from the base after its ECO (`build/flow/6_eco.odb`) into `build/final/`: netlist without the base's inserted cells, floorplan with the base's pins, SRAMs, grid, placement, clock tree, routing, ECO rounds and GDS |
-| `make signoff` | everything from a clean checkout: the base at the frozen RTL and its sign-off (`rake`), the ECO on it and its sign-off (`rake-eco`), the final outline from the ECO'd base and its sign-off (`rake-final`), with the project's own checks and views on each (hours); `SIGNOFF_ARGS=--record` or `--release` is passed to the three sign-off runs |
-| `make NUM_CORES=N ...` | the thread count of the base's stages, 12 by default; `FINAL_CORES` (8) is that of the final's stages and `BASE_CHECK_CORES` (6) that of the base's and the ECO's checks and sign-off runs, which `make signoff` runs beside the final's flow. Results repeat exactly only at the same counts |
+| `make final-place`, `make final` | the final outline implemented again from the routed base (`build/flow/6_final.odb`) into `build/final/`: netlist without the base's inserted cells, floorplan with the base's pins, SRAMs, grid, placement, clock tree, routing, ECO rounds and GDS |
+| `make signoff` | everything from a clean checkout: the base and its sign-off (`rake`), the final outline from the routed base and its sign-off (`rake-final`), with the project's own checks and views on each (hours); `SIGNOFF_ARGS=--record` or `--release` is passed to both sign-off runs, and `VIEWS_UPDATE=1` copies each outline's rebuilt views into `views/` before its sign-off run |
+| `make NUM_CORES=N ...` | the thread count of the base's stages, 12 by default; `FINAL_CORES` (8) is that of the final's stages and `BASE_CHECK_CORES` (6) that of the base's checks and sign-off run, which `make signoff` runs beside the final's flow. Results repeat exactly only at the same counts |
 | `make PIN_BUFFERS=0 ...` | release 1.0's form of the flow, without the buffer at each clock pin and with the port buffers where global placement leaves them (the default, 1, builds the released form) |
 | `make reports` | slack, cell counts and the layout picture of the placed design |
 | `make area-units` | scan-inserted cell area by unit and class, checked against the floorplan's total |
 | `make check-floorplan` | holds the placed design to the floorplan rules |
 | `make check-chains`, `make scan-shift` | traces the chains in the database; shifts a pattern through every chain of the gate netlist (Icarus) |
 | `make check-targets` | outline, SRAM clock lead and port register arrival on the final database |
-| `make check-outline` | final outline against the base after its ECO: die and core, utilisation, pins, the base's empty strip |
+| `make check-outline` | final outline against the routed base: die and core, utilisation, pins, the base's empty strip |
+| `signoff run signoff/rake.toml -D variant=final` | sign-off of the final outline |
 | `make check-targets-final`, `make scan-shift-final` | SRAM clock lead and port register arrival, chains and a shift through every chain on the final's routed database |
-| `signoff run signoff/rake.toml -D variant=final -D design=build/eco/design.json` | sign-off of the final outline |
 | `make check-router-wires` | the ECO's stored wires are in the form that the detailed router reads back |
 | `make views`, `make check-views` | hand-off views of both outlines (GDS, abstract LEF, netlists, SPEF, SDC, Liberty models), and the models' port timing against the routed block |
-| `make views-update-base`, `views-update-eco`, `views-update-final` | copies the rebuilt views into `views/`, for a new release |
+| `make views-update-base`, `views-update-final` | copies the rebuilt views into `views/`, for a new release |
 | `scripts/worst_paths.py build/signoff/rake N` | the worst setup and hold path of each clock and mode from a sign-off run |
 | `make supply-tm2`, `signoff run signoff/rake.toml -D supply=tm2 --only power,ir` | IR drop with the supplies fed where a chip TopMetal2 grid crosses the straps |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
@@ -235,8 +235,6 @@ Debian package rumur.
 | `signoff run signoff/rake.toml --only design,bench` | the testbench |
 | `make proof-product-gate` | proves that a lane's operands hold while its product gate is closed in functional mode, and that the proof rejects a lane whose operand gate opens while idle (SymbiYosys) |
 | `make proof-lane-mutants` | proves that the seed 2 draw's mutants 14, 96 and 99 change no output of the combiner, and that the proofs reject the draw's mutant 93, a lane that ends a pair with diversity after three products, a window one product short and free products (SymbiYosys, ABC) |
-| `make bench-field-mix`, `make bench-field-mix ECO_PATCH=eco/field_good.patch` | the run `test=field_mix` on the RTL, where it fails, or on a patched copy (Verilator) |
-| `make eco`, `make signoff-eco` | the ECO of `eco/field_good.patch` on the base's routed database (`build/flow/6_eco.odb`), and its sign-off run (`-D variant=eco -D design=build/eco/design.json`) after `test=field_mix` is seen to fail on the frozen RTL |
 | `bash .ci/run` | what CI runs |
 
 Each check that the project writes was seen to fail on a bad input: the floorplan check on a pin
