@@ -213,6 +213,10 @@ package rake_bench_pkg;
     bit          backlog_watch = 0;
     longint      backlog_checks = 0;
 
+    // fingers of every combined row, by row
+    bit          log_combined = 0;
+    int unsigned combined_from [longint];
+
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
     longint      watch_pair [16];
@@ -771,6 +775,8 @@ package rake_bench_pkg;
       end
       if (used == fen_reg && used != 0)
         rows_all_fingers++;
+      if (log_combined && matched)
+        combined_from[row_key(c, n)] = used;
       if (div_mode == 2 && c == 15 && pilot && model.slot_loaded)
         model.pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
       else if (c == 15 && pilot)
@@ -2706,6 +2712,119 @@ package rake_bench_pkg;
       check(empty_total == 0, $sformatf("%0d rows read out as zero pairs that no remaining finger wrote", empty_total));
     endtask
 
+    // rows first to last of every code combined from the fingers in mask alone
+    function int rows_missing(int unsigned mask, longint first, longint last, string where);
+      int missing;
+      missing = 0;
+      for (int c = 0; c < 16; c++)
+        for (longint n = first; n <= last; n++)
+          if (!combined_from.exists(row_key(c, n)) || combined_from[row_key(c, n)] != mask) begin
+            missing++;
+            if (missing <= 4)
+              fail($sformatf("%s: code %0d row %0d not combined from fingers %0h", where, c, n, mask));
+          end
+      return missing;
+    endfunction
+
+    task read_skips(output longint counts [16]);
+      logic [31:0] value;
+      settle();
+      for (int c = 0; c < 16; c++) begin
+        reg_read(SKIP_COUNT + 12'(4 * c), value);
+        counts[c] = value;
+      end
+    endtask
+
+    task check_skip_step(longint earlier [16], longint step, string where);
+      longint later [16];
+      read_skips(later);
+      for (int c = 0; c < 16; c++)
+        check((later[c] - earlier[c] + 4096) % 4096 == step,
+              $sformatf("%s: SKIP_COUNT[%0d] went from %0d to %0d, expected %0d more", where, c, earlier[c], later[c], step));
+    endtask
+
+    task test_retire_codes();
+      longint skips [16];
+      longint retired_before;
+      configure(0, 3, 0, 32'h3F);
+      random_channels(32'h3F, 20);
+      estimate_slot(3, 2);
+      data_mode = DATA_RANDOM;
+      rand_amp = 60;
+      log_combined = 1;
+
+      // Fingers 0 and 3 deliver rows 0 to 19 of every code. Finger 3 then falls silent and
+      // finger 0 runs on, round-robin over the codes, while comb_ready is high in one cycle
+      // of five. Pair 500 of each code retires finger 3 at once, rows 36 to 500 are skipped,
+      // and pair 501 must be written and combined.
+      reg_write(FINGER_EN, 32'h9);
+      settle();
+      start_codes(16'hFFFF);
+      read_skips(skips);
+      ready_mode = READY_RANDOM;
+      ready_percent = 20;
+      send_rows(32'h9, 16'hFFFF, 0, 20);
+      send_rows(32'h1, 16'hFFFF, 20, 511);
+      wait_sent();
+      ready_mode = READY_HIGH;
+      wait_idle();
+      check(rows_missing(1, 20, 35, "finger 3 silent") == 0 && rows_missing(1, 501, 530, "finger 3 silent") == 0,
+            "rows of finger 0 missing around the retirement of finger 3");
+      check(retirements == 16, $sformatf("bench: %0d retirements, expected one a code", retirements));
+      check_skip_step(skips, 465, "finger 3 silent");
+      check_all_delivered("finger 3 silent");
+      check_counters("finger 3 silent");
+
+      // Fingers 1 to 5 stop one row apart, finger f after row 18 + f, and finger 0 joins
+      // 480 rows ahead of them. Each of its pairs then retires one finger from its code and
+      // completes one row, so desp_ready stays up and the 16 pairs of a step are looked up
+      // in 16 cycles in a row. Every step waits for the rows of the one before, so that the
+      // read pointers are known when its pairs are looked up. The order of the codes changes
+      // from step to step, so that the pairs meet the reads of the other codes at many phases.
+      ready_mode = READY_HIGH;
+      retired_before = retirements;
+      for (int round = 0; round < 8 && errors == 0; round++)
+        staggered_retirements(round);
+      check(retirements == retired_before + 8 * 4 * 16,
+            $sformatf("bench: %0d retirements of fingers 1 to 4", retirements - retired_before));
+      check_all_delivered("retire_codes");
+      check_counters("retire_codes");
+      check_skips("retire_codes");
+    endtask
+
+    task staggered_retirements(int round);
+      int order;
+      int stride;
+      stop_codes(16'hFFFF);
+      reg_write(FINGER_EN, 32'h3E);
+      settle();
+      start_codes(16'hFFFF);
+      estimate_slot(3, 2);
+      send_rows(32'h3E, 16'hFFFF, 0, 20);
+      for (int f = 2; f < 6; f++)
+        send_rows(1 << f, 16'hFFFF, 20, f - 1);
+      wait_idle();
+      reg_write(FINGER_JOIN, 32'h01F4_01F4);
+      reg_write(FINGER_EN, 32'h3F);
+      settle();
+      for (int step = 0; step < 4; step++) begin
+        stride = 2 * ((round * 4 + step) % 8) + 1;
+        for (int j = 0; j < 16; j++) begin
+          order = (stride * j + 5 * step + round) % 16;
+          send_pair(0, order, 500 + step, 0);
+        end
+        wait_sent();
+        wait_cycles(200);
+        for (int c = 0; c < 16; c++)
+          check(next_row[c] == 21 + step,
+                $sformatf("round %0d step %0d: code %0d delivered %0d rows, expected %0d once finger %0d retired",
+                          round, step, c, next_row[c], 21 + step, step + 1));
+        if (errors > 0)
+          return;
+        wait_idle();
+      end
+    endtask
+
     task test_bursts();
       int unsigned all;
       real rate;
@@ -3864,6 +3983,7 @@ package rake_bench_pkg;
         "workload": test_workload();
         "disable_lag511": test_disable_lag511();
         "finger_silent": test_finger_silent();
+        "retire_codes": test_retire_codes();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
