@@ -3829,6 +3829,65 @@ package rake_bench_pkg;
       check_status("field_mix after the mode changes", 1);
     endtask
 
+    // The pilot fields verify the opposite of the requested index, and the DPCH is then
+    // started again alone while code 0 runs on. The verified index must return to the
+    // requested one as the start lands, before any pair of the new DPCH run, so that row 8
+    // of code 0, which opens an HS-PDSCH slot, is combined with the requested index.
+    task test_dpch_restart();
+      int unsigned fingers;
+      int opposite;
+      fingers = 32'h1;
+      configure(2, 6, 0, fingers);
+      reg_write(HS_CFG, 4);
+      reg_write(DPCH_CFG, 32'h0000_100A);
+      for (int s = 0; s < 15; s++)
+        reg_write(PILOT2 + 4 * s, mix(s, 5, 9) & 16'hFFFF);
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      random_channels(fingers, 20);
+      data_mode = DATA_CLOSED;
+      sym_amp = 2;
+      noise_amp = 1;
+      estimate_slot(3, 2);
+      estimate_slot(3, 2);
+      start_codes(16'h8001);
+
+      // a field that verifies the opposite index
+      opposite = model.requested() ^ 3;
+      applied_weight = opposite;
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      send_rows(fingers, 16'h0001, 0, 5);
+      wait_idle();
+      check(model.verified_known && model.verified() == opposite,
+            $sformatf("bench: the field verifies index %0d, sent %0d", model.verified(), opposite));
+      check_status("field verified", 1);
+
+      // DPCH started alone, code 0 on to the border at row 8
+      start_codes(16'h8000);
+      check_status("DPCH started", 1);
+      check(model.verified() == model.requested() && model.verified() != opposite,
+            "bench: the start left the verified index");
+      applied_weight = model.requested();
+      send_rows(fingers, 16'h0001, 5, 4);
+      wait_idle();
+      check(model.hs_index[0] == model.requested(),
+            $sformatf("bench: code 0 row 8 takes index %0d, requested %0d", model.hs_index[0], model.requested()));
+      check_status("code 0 past its slot border", 1);
+
+      // the new run verifies again, and code 0 takes that index at its next border
+      applied_weight = opposite;
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      check(model.verified() == opposite, "bench: the new run's field did not verify the opposite index");
+      check_status("field of the new run", 1);
+      send_rows(fingers, 16'h0001, 9, 4);
+      wait_idle();
+      check(model.hs_index[0] == opposite, "bench: code 0 row 12 did not take the verified index");
+      check_all_delivered("dpch_restart");
+      check_counters("dpch_restart");
+    endtask
+
     task strobes_without_feedback(int count, string where);
       longint pulses;
       pulses = fbi_pulses;
@@ -3984,6 +4043,7 @@ package rake_bench_pkg;
         "disable_lag511": test_disable_lag511();
         "finger_silent": test_finger_silent();
         "retire_codes": test_retire_codes();
+        "dpch_restart": test_dpch_restart();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
