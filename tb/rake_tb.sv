@@ -3390,6 +3390,119 @@ package rake_bench_pkg;
       hresetn_phases();
     endtask
 
+    // bench copy of the registers after hresetn, once the next settings transfer has landed
+    function void registers_after_hresetn();
+      for (int f = 0; f < nf; f++)
+        if (fen_now[f]) begin
+          fen_now[f] = 0;
+          fen_unsure_until[f] = cycle + LAND_CLK;
+        end
+      fen_reg = 0;
+      div_mode = 0;
+      out_shift = 0;
+      filter_shift = 0;
+      hs_pairs = 80;
+      dpch_pairs = 10;
+      dpch_start = 0;
+      pilot_pairs = 2;
+      for (int s = 0; s < 15; s++)
+        pilot2[s] = 0;
+      for (int f = 0; f < 16; f++) begin
+        join_hs[f] = 0;
+        join_dpch[f] = 0;
+      end
+      for (int c = 0; c < 16; c++)
+        refresh_read_bound(c);
+    endfunction
+
+    // rst_n falls at 40 phases spread over 120 ns, more than a round trip of the status
+    // handshake, and the status registers are read 25 to 45 hclk cycles later while it is
+    // still low. Every read must give the snapshot from before the reset. Then hresetn falls
+    // at 32 phases while pairs arrive, and the clk side must keep the settings it holds, with
+    // both fingers enabled, until the settings transfer after the release.
+    task test_reset_hold();
+      logic [31:0] status_before;
+      logic [31:0] invalid_before;
+      logic [31:0] discard_before;
+      logic [31:0] value;
+      int wrong;
+      configure(1, 6, 0, 32'h3);
+      wrong = 0;
+      for (int k = 0; k < 40; k++) begin
+        start_codes(16'hFFFF);
+        for (int i = 0; i < 5 + k % 9; i++)
+          send_raw(i % nf, 19 + (i + k) % 13, 32'h0, 0);
+        send_raw(2, 3, 32'h0, 0);
+        wait_sent();
+        settle();
+        reg_read(STATUS, status_before);
+        reg_read(INVALID_COUNT, invalid_before);
+        reg_read(DISCARD_COUNT, discard_before);
+        check(status_before == 32'h0001_FFFF && invalid_before == 32'(invalid_sent) && discard_before == 1,
+              $sformatf("reset %0d: STATUS %08h, INVALID_COUNT %0d, DISCARD_COUNT %0d before rst_n, expected 0001ffff, %0d and 1",
+                        k, status_before, invalid_before, discard_before, invalid_sent));
+
+        @(posedge vif.hclk);
+        #(1.0 + 3.0 * k);
+        vif.rst_n = 0;
+        clear_bench_state();
+        repeat (25 + k % 21) @(posedge vif.hclk);
+        ahb_ops = {};
+        ahb_ops.push_back(make_op(0, STATUS, 0, 2));
+        ahb_ops.push_back(make_op(0, INVALID_COUNT, 0, 2));
+        ahb_ops.push_back(make_op(0, DISCARD_COUNT, 0, 2));
+        ahb_run(1);
+        check(vif.rst_n == 0, "bench: the reads ended after the release of rst_n");
+        if (ahb_ops[0].rdata != status_before || ahb_ops[1].rdata != invalid_before || ahb_ops[2].rdata != discard_before) begin
+          wrong++;
+          fail($sformatf("rst_n %0d, %0.1f ns after an hclk edge: STATUS %08h, INVALID_COUNT %0d, DISCARD_COUNT %0d while rst_n is low, snapshot %08h, %0d, %0d",
+                         k, 1.0 + 3.0 * k, ahb_ops[0].rdata, ahb_ops[1].rdata, ahb_ops[2].rdata,
+                         status_before, invalid_before, discard_before));
+        end
+        #(clk_period * 0.43);
+        vif.rst_n = 1;
+        wait_settings_loaded();
+      end
+      $display("NOTE: %0d of 40 clk resets lost the status snapshot", wrong);
+
+      // hresetn under traffic
+      wrong = 0;
+      for (int k = 0; k < 32; k++) begin
+        stop_codes(16'hFFFF);
+        configure(0, 0, 0, 32'h3);
+        random_channels(3, 20);
+        estimate_slot(3, 2);
+        start_codes(16'hFFFF);
+        data_mode = DATA_RANDOM;
+        send_rows(3, 16'hFFFF, 0, 2);
+        wait_idle();
+
+        @(posedge vif.hclk);
+        #(1.0 + 3.3 * k);
+        vif.hresetn = 0;
+        send_rows(3, 16'hFFFF, 2, 4);
+        wait_sent(2000);
+        wait_cycles(80);
+        check(vif.hresetn == 0, "bench: the rows ended after the release of hresetn");
+        for (int c = 0; c < 16; c++)
+          if (next_row[c] != 6) begin
+            wrong++;
+            fail($sformatf("hresetn %0d, %0.1f ns after an hclk edge: code %0d delivered %0d of 6 rows while hresetn was low",
+                           k, 1.0 + 3.3 * k, c, next_row[c]));
+            break;
+          end
+        @(posedge vif.hclk);
+        vif.hresetn <= 1;
+        @(posedge vif.hclk);
+        registers_after_hresetn();
+        wait_cycles(LAND_CLK + 10);
+        reg_expect(FINGER_EN, 0, 32'hFFFF_FFFF);
+        check_status($sformatf("hresetn %0d", k));
+      end
+      $display("NOTE: %0d of 32 hclk resets changed the clk side's settings before the release", wrong);
+      check_counters("reset_hold");
+    endtask
+
     // hresetn pulses at each hclk cycle of the settings loop, one and three cycles long
     // After its reset the hclk side holds the status acknowledge through seven edges of its
     // settle count, so the first status copy lands at the ninth edge at the earliest and the
@@ -4044,6 +4157,7 @@ package rake_bench_pkg;
         "finger_silent": test_finger_silent();
         "retire_codes": test_retire_codes();
         "dpch_restart": test_dpch_restart();
+        "reset_hold": test_reset_hold();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
