@@ -213,6 +213,12 @@ package rake_bench_pkg;
     bit          backlog_watch = 0;
     longint      backlog_checks = 0;
 
+    // OUT_SHIFT change under traffic: until shift_window_end a symbol may use shift_before
+    int          shift_before = -1;
+    longint      shift_window_end = -1;
+    longint      shift_window_symbols = 0;
+    longint      shift_old_symbols = 0;
+
     // fingers of every combined row, by row
     bit          log_combined = 0;
     int unsigned combined_from [longint];
@@ -756,7 +762,7 @@ package rake_bench_pkg;
           first_expect = expect_data;
           used_sums = s;
         end
-        if (expect_data == data) begin
+        if (expect_data == data || shift_fits(windex, s, data)) begin
           matched = 1;
           used = mask;
           used_sums = s;
@@ -765,10 +771,12 @@ package rake_bench_pkg;
       end
       checks++;
       compared++;
+      if (matched && shift_before >= 0 && cycle <= shift_window_end)
+        shift_window_symbols += 2;
       if (!matched) begin
         mismatches++;
-        fail($sformatf("code %0d row %0d: expected %012h (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
-                       c, n, first_expect, must, may, windex, data, wrap_hint(c, n, must, windex, data)));
+        fail($sformatf("code %0d row %0d: expected %012h%s (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
+                       c, n, first_expect, shift_hint(windex, used_sums), must, may, windex, data, wrap_hint(c, n, must, windex, data)));
       end
       else if (used == 0 && !disable_race) begin
         empty_row(c, n);
@@ -811,6 +819,28 @@ package rake_bench_pkg;
       end
       rows.delete(row_key(c, n));
       next_row[c]++;
+    endfunction
+
+    // each symbol scaled with the old or the new OUT_SHIFT while a change lands
+    function bit shift_fits(int windex, sums_t s, logic [47:0] data);
+      logic [47:0] with_new;
+      logic [47:0] with_old;
+      bit          fits;
+      if (shift_before < 0 || cycle > shift_window_end)
+        return 0;
+      with_new = combine(div_mode, out_shift, windex, s);
+      with_old = combine(div_mode, shift_before, windex, s);
+      fits = (data[23:0] == with_new[23:0] || data[23:0] == with_old[23:0])
+             && (data[47:24] == with_new[47:24] || data[47:24] == with_old[47:24]);
+      if (fits)
+        shift_old_symbols += (data[23:0] == with_new[23:0] ? 0 : 1) + (data[47:24] == with_new[47:24] ? 0 : 1);
+      return fits;
+    endfunction
+
+    function string shift_hint(int windex, sums_t s);
+      if (shift_before < 0 || cycle > shift_window_end)
+        return "";
+      return $sformatf(", or %012h with the OUT_SHIFT %0d before the change", combine(div_mode, shift_before, windex, s), shift_before);
     endfunction
 
     // a row read out although no finger still in the release check wrote it
@@ -4001,6 +4031,41 @@ package rake_bench_pkg;
       check_counters("dpch_restart");
     endtask
 
+    // OUT_SHIFT changes while every finger sends every code at full rate in STTD. Each
+    // symbol offered from the write until 80 cycles after it may be scaled with the old or
+    // the new value, both rounded and shifted with that one value, and every other symbol
+    // with the value in force.
+    task test_shift_change();
+      int unsigned all;
+      int shifts [16];
+      longint n;
+      all = (1 << nf) - 1;
+      configure(1, 8, 0, all);
+      random_channels(all, 24);
+      estimate_slot(3, 2);
+      start_codes(16'hFFFF);
+      data_mode = DATA_RANDOM;
+      shifts = '{12, 9, 5, 12, 4, 10, 6, 11, 7, 3, 9, 1, 8, 2, 11, 8};
+      n = 0;
+      send_rows(all, 16'hFFFF, n, 56);
+      n += 56;
+      wait_cycles(300);
+      foreach (shifts[i]) begin
+        shift_before = out_shift;
+        reg_write(CTRL, (shifts[i] << 4) | 1);
+        shift_window_end = ahb_ops[0].done_cycle + LAND_CLK + 40;
+        wait_cycles(260 + 7 * i);
+      end
+      wait_idle();
+      check(next_row[0] == n && next_row[15] == n, $sformatf("code 0 delivered %0d of %0d rows", next_row[0], n));
+      check(shift_window_symbols >= 16 * 20,
+            $sformatf("bench: only %0d symbols offered while an OUT_SHIFT change landed", shift_window_symbols));
+      $display("NOTE: %0d symbols offered while an OUT_SHIFT change landed, %0d of them with the old value",
+               shift_window_symbols, shift_old_symbols);
+      check_all_delivered("shift_change");
+      check_counters("shift_change");
+    endtask
+
     task strobes_without_feedback(int count, string where);
       longint pulses;
       pulses = fbi_pulses;
@@ -4158,6 +4223,7 @@ package rake_bench_pkg;
         "retire_codes": test_retire_codes();
         "dpch_restart": test_dpch_restart();
         "reset_hold": test_reset_hold();
+        "shift_change": test_shift_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
