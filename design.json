@@ -30,17 +30,17 @@
     "data": [],
     "seconds": 15,
     "plusargs": [
-      "+test=sttd",
-      "+test=closed_loop",
+      "+test=sttd,shift_change",
+      "+test=closed_loop,field_mix,dpch_restart",
       "+test=nodiv",
       "+test=skew510",
       "+test=skew_drop",
       "+test=finger_toggle",
       "+test=bursts,stall",
       "+test=tags_ahb,slots",
-      "+test=resets",
+      "+test=resets,reset_hold",
       "+test=workload",
-      "+test=finger_silent",
+      "+test=finger_silent,retire_codes",
       "+test=disable_lag511"
     ]
   },
