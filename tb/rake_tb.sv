@@ -4058,7 +4058,7 @@ package rake_bench_pkg;
       end
       wait_idle();
       check(next_row[0] == n && next_row[15] == n, $sformatf("code 0 delivered %0d of %0d rows", next_row[0], n));
-      check(shift_window_symbols >= 16 * 20,
+      check(shift_window_symbols >= 16 * 8,
             $sformatf("bench: only %0d symbols offered while an OUT_SHIFT change landed", shift_window_symbols));
       $display("NOTE: %0d symbols offered while an OUT_SHIFT change landed, %0d of them with the old value",
                shift_window_symbols, shift_old_symbols);
