@@ -213,7 +213,7 @@ package rake_bench_pkg;
     bit          backlog_watch = 0;
     longint      backlog_checks = 0;
 
-    // OUT_SHIFT change under traffic: until shift_window_end a symbol may use shift_before
+    // OUT_SHIFT change under traffic, where a symbol may use shift_before until shift_window_end
     int          shift_before = -1;
     longint      shift_window_end = -1;
     longint      shift_window_symbols = 0;
