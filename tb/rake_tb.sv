@@ -213,6 +213,16 @@ package rake_bench_pkg;
     bit          backlog_watch = 0;
     longint      backlog_checks = 0;
 
+    // OUT_SHIFT change under traffic, where a symbol may use shift_before until shift_window_end
+    int          shift_before = -1;
+    longint      shift_window_end = -1;
+    longint      shift_window_symbols = 0;
+    longint      shift_old_symbols = 0;
+
+    // fingers of every combined row, by row
+    bit          log_combined = 0;
+    int unsigned combined_from [longint];
+
     // one finger's pair of a given number in every code
     int          watch_finger = -1;
     longint      watch_pair [16];
@@ -752,7 +762,7 @@ package rake_bench_pkg;
           first_expect = expect_data;
           used_sums = s;
         end
-        if (expect_data == data) begin
+        if (expect_data == data || shift_fits(windex, s, data)) begin
           matched = 1;
           used = mask;
           used_sums = s;
@@ -761,16 +771,20 @@ package rake_bench_pkg;
       end
       checks++;
       compared++;
+      if (matched && shift_before >= 0 && cycle <= shift_window_end)
+        shift_window_symbols += 2;
       if (!matched) begin
         mismatches++;
-        fail($sformatf("code %0d row %0d: expected %012h (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
-                       c, n, first_expect, must, may, windex, data, wrap_hint(c, n, must, windex, data)));
+        fail($sformatf("code %0d row %0d: expected %012h%s (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
+                       c, n, first_expect, shift_hint(windex, used_sums), must, may, windex, data, wrap_hint(c, n, must, windex, data)));
       end
       else if (used == 0 && !disable_race) begin
         empty_row(c, n);
       end
       if (used == fen_reg && used != 0)
         rows_all_fingers++;
+      if (log_combined && matched)
+        combined_from[row_key(c, n)] = used;
       if (div_mode == 2 && c == 15 && pilot && model.slot_loaded)
         model.pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
       else if (c == 15 && pilot)
@@ -805,6 +819,28 @@ package rake_bench_pkg;
       end
       rows.delete(row_key(c, n));
       next_row[c]++;
+    endfunction
+
+    // each symbol scaled with the old or the new OUT_SHIFT while a change lands
+    function bit shift_fits(int windex, sums_t s, logic [47:0] data);
+      logic [47:0] with_new;
+      logic [47:0] with_old;
+      bit          fits;
+      if (shift_before < 0 || cycle > shift_window_end)
+        return 0;
+      with_new = combine(div_mode, out_shift, windex, s);
+      with_old = combine(div_mode, shift_before, windex, s);
+      fits = (data[23:0] == with_new[23:0] || data[23:0] == with_old[23:0])
+             && (data[47:24] == with_new[47:24] || data[47:24] == with_old[47:24]);
+      if (fits)
+        shift_old_symbols += (data[23:0] == with_new[23:0] ? 0 : 1) + (data[47:24] == with_new[47:24] ? 0 : 1);
+      return fits;
+    endfunction
+
+    function string shift_hint(int windex, sums_t s);
+      if (shift_before < 0 || cycle > shift_window_end)
+        return "";
+      return $sformatf(", or %012h with the OUT_SHIFT %0d before the change", combine(div_mode, shift_before, windex, s), shift_before);
     endfunction
 
     // a row read out although no finger still in the release check wrote it
@@ -2706,6 +2742,119 @@ package rake_bench_pkg;
       check(empty_total == 0, $sformatf("%0d rows read out as zero pairs that no remaining finger wrote", empty_total));
     endtask
 
+    // rows first to last of every code combined from the fingers in mask alone
+    function int rows_missing(int unsigned mask, longint first, longint last, string where);
+      int missing;
+      missing = 0;
+      for (int c = 0; c < 16; c++)
+        for (longint n = first; n <= last; n++)
+          if (!combined_from.exists(row_key(c, n)) || combined_from[row_key(c, n)] != mask) begin
+            missing++;
+            if (missing <= 4)
+              fail($sformatf("%s: code %0d row %0d not combined from fingers %0h", where, c, n, mask));
+          end
+      return missing;
+    endfunction
+
+    task read_skips(output longint counts [16]);
+      logic [31:0] value;
+      settle();
+      for (int c = 0; c < 16; c++) begin
+        reg_read(SKIP_COUNT + 12'(4 * c), value);
+        counts[c] = value;
+      end
+    endtask
+
+    task check_skip_step(longint earlier [16], longint step, string where);
+      longint later [16];
+      read_skips(later);
+      for (int c = 0; c < 16; c++)
+        check((later[c] - earlier[c] + 4096) % 4096 == step,
+              $sformatf("%s: SKIP_COUNT[%0d] went from %0d to %0d, expected %0d more", where, c, earlier[c], later[c], step));
+    endtask
+
+    task test_retire_codes();
+      longint skips [16];
+      longint retired_before;
+      configure(0, 3, 0, 32'h3F);
+      random_channels(32'h3F, 20);
+      estimate_slot(3, 2);
+      data_mode = DATA_RANDOM;
+      rand_amp = 60;
+      log_combined = 1;
+
+      // Fingers 0 and 3 deliver rows 0 to 19 of every code. Finger 3 then falls silent and
+      // finger 0 runs on, round-robin over the codes, while comb_ready is high in one cycle
+      // of five. Pair 500 of each code retires finger 3 at once, rows 36 to 500 are skipped,
+      // and pair 501 must be written and combined.
+      reg_write(FINGER_EN, 32'h9);
+      settle();
+      start_codes(16'hFFFF);
+      read_skips(skips);
+      ready_mode = READY_RANDOM;
+      ready_percent = 20;
+      send_rows(32'h9, 16'hFFFF, 0, 20);
+      send_rows(32'h1, 16'hFFFF, 20, 511);
+      wait_sent();
+      ready_mode = READY_HIGH;
+      wait_idle();
+      check(rows_missing(1, 20, 35, "finger 3 silent") == 0 && rows_missing(1, 501, 530, "finger 3 silent") == 0,
+            "rows of finger 0 missing around the retirement of finger 3");
+      check(retirements == 16, $sformatf("bench: %0d retirements, expected one a code", retirements));
+      check_skip_step(skips, 465, "finger 3 silent");
+      check_all_delivered("finger 3 silent");
+      check_counters("finger 3 silent");
+
+      // Fingers 1 to 5 stop one row apart, finger f after row 18 + f, and finger 0 joins
+      // 480 rows ahead of them. Each of its pairs then retires one finger from its code and
+      // completes one row, so desp_ready stays up and the 16 pairs of a step are looked up
+      // in 16 cycles in a row. Every step waits for the rows of the one before, so that the
+      // read pointers are known when its pairs are looked up. The order of the codes changes
+      // from step to step, so that the pairs meet the reads of the other codes at many phases.
+      ready_mode = READY_HIGH;
+      retired_before = retirements;
+      for (int round = 0; round < 8 && errors == 0; round++)
+        staggered_retirements(round);
+      check(retirements == retired_before + 8 * 4 * 16,
+            $sformatf("bench: %0d retirements of fingers 1 to 4", retirements - retired_before));
+      check_all_delivered("retire_codes");
+      check_counters("retire_codes");
+      check_skips("retire_codes");
+    endtask
+
+    task staggered_retirements(int round);
+      int order;
+      int stride;
+      stop_codes(16'hFFFF);
+      reg_write(FINGER_EN, 32'h3E);
+      settle();
+      start_codes(16'hFFFF);
+      estimate_slot(3, 2);
+      send_rows(32'h3E, 16'hFFFF, 0, 20);
+      for (int f = 2; f < 6; f++)
+        send_rows(1 << f, 16'hFFFF, 20, f - 1);
+      wait_idle();
+      reg_write(FINGER_JOIN, 32'h01F4_01F4);
+      reg_write(FINGER_EN, 32'h3F);
+      settle();
+      for (int step = 0; step < 4; step++) begin
+        stride = 2 * ((round * 4 + step) % 8) + 1;
+        for (int j = 0; j < 16; j++) begin
+          order = (stride * j + 5 * step + round) % 16;
+          send_pair(0, order, 500 + step, 0);
+        end
+        wait_sent();
+        wait_cycles(200);
+        for (int c = 0; c < 16; c++)
+          check(next_row[c] == 21 + step,
+                $sformatf("round %0d step %0d: code %0d delivered %0d rows, expected %0d once finger %0d retired",
+                          round, step, c, next_row[c], 21 + step, step + 1));
+        if (errors > 0)
+          return;
+        wait_idle();
+      end
+    endtask
+
     task test_bursts();
       int unsigned all;
       real rate;
@@ -3271,6 +3420,119 @@ package rake_bench_pkg;
       hresetn_phases();
     endtask
 
+    // bench copy of the registers after hresetn, once the next settings transfer has landed
+    function void registers_after_hresetn();
+      for (int f = 0; f < nf; f++)
+        if (fen_now[f]) begin
+          fen_now[f] = 0;
+          fen_unsure_until[f] = cycle + LAND_CLK;
+        end
+      fen_reg = 0;
+      div_mode = 0;
+      out_shift = 0;
+      filter_shift = 0;
+      hs_pairs = 80;
+      dpch_pairs = 10;
+      dpch_start = 0;
+      pilot_pairs = 2;
+      for (int s = 0; s < 15; s++)
+        pilot2[s] = 0;
+      for (int f = 0; f < 16; f++) begin
+        join_hs[f] = 0;
+        join_dpch[f] = 0;
+      end
+      for (int c = 0; c < 16; c++)
+        refresh_read_bound(c);
+    endfunction
+
+    // rst_n falls at 40 phases spread over 120 ns, more than a round trip of the status
+    // handshake, and the status registers are read 25 to 45 hclk cycles later while it is
+    // still low. Every read must give the snapshot from before the reset. Then hresetn falls
+    // at 32 phases while pairs arrive, and the clk side must keep the settings it holds, with
+    // both fingers enabled, until the settings transfer after the release.
+    task test_reset_hold();
+      logic [31:0] status_before;
+      logic [31:0] invalid_before;
+      logic [31:0] discard_before;
+      logic [31:0] value;
+      int wrong;
+      configure(1, 6, 0, 32'h3);
+      wrong = 0;
+      for (int k = 0; k < 40; k++) begin
+        start_codes(16'hFFFF);
+        for (int i = 0; i < 5 + k % 9; i++)
+          send_raw(i % nf, 19 + (i + k) % 13, 32'h0, 0);
+        send_raw(2, 3, 32'h0, 0);
+        wait_sent();
+        settle();
+        reg_read(STATUS, status_before);
+        reg_read(INVALID_COUNT, invalid_before);
+        reg_read(DISCARD_COUNT, discard_before);
+        check(status_before == 32'h0001_FFFF && invalid_before == 32'(invalid_sent) && discard_before == 1,
+              $sformatf("reset %0d: STATUS %08h, INVALID_COUNT %0d, DISCARD_COUNT %0d before rst_n, expected 0001ffff, %0d and 1",
+                        k, status_before, invalid_before, discard_before, invalid_sent));
+
+        @(posedge vif.hclk);
+        #(1.0 + 3.0 * k);
+        vif.rst_n = 0;
+        clear_bench_state();
+        repeat (25 + k % 21) @(posedge vif.hclk);
+        ahb_ops = {};
+        ahb_ops.push_back(make_op(0, STATUS, 0, 2));
+        ahb_ops.push_back(make_op(0, INVALID_COUNT, 0, 2));
+        ahb_ops.push_back(make_op(0, DISCARD_COUNT, 0, 2));
+        ahb_run(1);
+        check(vif.rst_n == 0, "bench: the reads ended after the release of rst_n");
+        if (ahb_ops[0].rdata != status_before || ahb_ops[1].rdata != invalid_before || ahb_ops[2].rdata != discard_before) begin
+          wrong++;
+          fail($sformatf("rst_n %0d, %0.1f ns after an hclk edge: STATUS %08h, INVALID_COUNT %0d, DISCARD_COUNT %0d while rst_n is low, snapshot %08h, %0d, %0d",
+                         k, 1.0 + 3.0 * k, ahb_ops[0].rdata, ahb_ops[1].rdata, ahb_ops[2].rdata,
+                         status_before, invalid_before, discard_before));
+        end
+        #(clk_period * 0.43);
+        vif.rst_n = 1;
+        wait_settings_loaded();
+      end
+      $display("NOTE: %0d of 40 clk resets lost the status snapshot", wrong);
+
+      // hresetn under traffic
+      wrong = 0;
+      for (int k = 0; k < 32; k++) begin
+        stop_codes(16'hFFFF);
+        configure(0, 0, 0, 32'h3);
+        random_channels(3, 20);
+        estimate_slot(3, 2);
+        start_codes(16'hFFFF);
+        data_mode = DATA_RANDOM;
+        send_rows(3, 16'hFFFF, 0, 2);
+        wait_idle();
+
+        @(posedge vif.hclk);
+        #(1.0 + 3.3 * k);
+        vif.hresetn = 0;
+        send_rows(3, 16'hFFFF, 2, 4);
+        wait_sent(2000);
+        wait_cycles(80);
+        check(vif.hresetn == 0, "bench: the rows ended after the release of hresetn");
+        for (int c = 0; c < 16; c++)
+          if (next_row[c] != 6) begin
+            wrong++;
+            fail($sformatf("hresetn %0d, %0.1f ns after an hclk edge: code %0d delivered %0d of 6 rows while hresetn was low",
+                           k, 1.0 + 3.3 * k, c, next_row[c]));
+            break;
+          end
+        @(posedge vif.hclk);
+        vif.hresetn <= 1;
+        @(posedge vif.hclk);
+        registers_after_hresetn();
+        wait_cycles(LAND_CLK + 10);
+        reg_expect(FINGER_EN, 0, 32'hFFFF_FFFF);
+        check_status($sformatf("hresetn %0d", k));
+      end
+      $display("NOTE: %0d of 32 hclk resets changed the clk side's settings before the release", wrong);
+      check_counters("reset_hold");
+    endtask
+
     // hresetn pulses at each hclk cycle of the settings loop, one and three cycles long
     // After its reset the hclk side holds the status acknowledge through seven edges of its
     // settle count, so the first status copy lands at the ninth edge at the earliest and the
@@ -3710,6 +3972,100 @@ package rake_bench_pkg;
       check_status("field_mix after the mode changes", 1);
     endtask
 
+    // The pilot fields verify the opposite of the requested index, and the DPCH is then
+    // started again alone while code 0 runs on. The verified index must return to the
+    // requested one as the start lands, before any pair of the new DPCH run, so that row 8
+    // of code 0, which opens an HS-PDSCH slot, is combined with the requested index.
+    task test_dpch_restart();
+      int unsigned fingers;
+      int opposite;
+      fingers = 32'h1;
+      configure(2, 6, 0, fingers);
+      reg_write(HS_CFG, 4);
+      reg_write(DPCH_CFG, 32'h0000_100A);
+      for (int s = 0; s < 15; s++)
+        reg_write(PILOT2 + 4 * s, mix(s, 5, 9) & 16'hFFFF);
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      random_channels(fingers, 20);
+      data_mode = DATA_CLOSED;
+      sym_amp = 2;
+      noise_amp = 1;
+      estimate_slot(3, 2);
+      estimate_slot(3, 2);
+      start_codes(16'h8001);
+
+      // a field that verifies the opposite index
+      opposite = model.requested() ^ 3;
+      applied_weight = opposite;
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      send_rows(fingers, 16'h0001, 0, 5);
+      wait_idle();
+      check(model.verified_known && model.verified() == opposite,
+            $sformatf("bench: the field verifies index %0d, sent %0d", model.verified(), opposite));
+      check_status("field verified", 1);
+
+      // DPCH started alone, code 0 on to the border at row 8
+      start_codes(16'h8000);
+      check_status("DPCH started", 1);
+      check(model.verified() == model.requested() && model.verified() != opposite,
+            "bench: the start left the verified index");
+      applied_weight = model.requested();
+      send_rows(fingers, 16'h0001, 5, 4);
+      wait_idle();
+      check(model.hs_index[0] == model.requested(),
+            $sformatf("bench: code 0 row 8 takes index %0d, requested %0d", model.hs_index[0], model.requested()));
+      check_status("code 0 past its slot border", 1);
+
+      // the new run verifies again, and code 0 takes that index at its next border
+      applied_weight = opposite;
+      send_rows(fingers, 16'h8000, 0, 10);
+      wait_idle();
+      check(model.verified() == opposite, "bench: the new run's field did not verify the opposite index");
+      check_status("field of the new run", 1);
+      send_rows(fingers, 16'h0001, 9, 4);
+      wait_idle();
+      check(model.hs_index[0] == opposite, "bench: code 0 row 12 did not take the verified index");
+      check_all_delivered("dpch_restart");
+      check_counters("dpch_restart");
+    endtask
+
+    // OUT_SHIFT changes while every finger sends every code at full rate in STTD. Each
+    // symbol offered from the write until 80 cycles after it may be scaled with the old or
+    // the new value, both rounded and shifted with that one value, and every other symbol
+    // with the value in force.
+    task test_shift_change();
+      int unsigned all;
+      int shifts [16];
+      longint n;
+      all = (1 << nf) - 1;
+      configure(1, 8, 0, all);
+      random_channels(all, 24);
+      estimate_slot(3, 2);
+      start_codes(16'hFFFF);
+      data_mode = DATA_RANDOM;
+      shifts = '{12, 9, 5, 12, 4, 10, 6, 11, 7, 3, 9, 1, 8, 2, 11, 8};
+      n = 0;
+      send_rows(all, 16'hFFFF, n, 56);
+      n += 56;
+      wait_cycles(300);
+      foreach (shifts[i]) begin
+        shift_before = out_shift;
+        reg_write(CTRL, (shifts[i] << 4) | 1);
+        shift_window_end = ahb_ops[0].done_cycle + LAND_CLK + 40;
+        wait_cycles(260 + 7 * i);
+      end
+      wait_idle();
+      check(next_row[0] == n && next_row[15] == n, $sformatf("code 0 delivered %0d of %0d rows", next_row[0], n));
+      check(shift_window_symbols >= 16 * 8,
+            $sformatf("bench: only %0d symbols offered while an OUT_SHIFT change landed", shift_window_symbols));
+      $display("NOTE: %0d symbols offered while an OUT_SHIFT change landed, %0d of them with the old value",
+               shift_window_symbols, shift_old_symbols);
+      check_all_delivered("shift_change");
+      check_counters("shift_change");
+    endtask
+
     task strobes_without_feedback(int count, string where);
       longint pulses;
       pulses = fbi_pulses;
@@ -3864,6 +4220,10 @@ package rake_bench_pkg;
         "workload": test_workload();
         "disable_lag511": test_disable_lag511();
         "finger_silent": test_finger_silent();
+        "retire_codes": test_retire_codes();
+        "dpch_restart": test_dpch_restart();
+        "reset_hold": test_reset_hold();
+        "shift_change": test_shift_change();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
