@@ -31,7 +31,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=sttd,shift_change",
-      "+test=closed_loop,field_mix,dpch_restart",
+      "+test=closed_loop,field_mix,dpch_restart,pilot_bits",
       "+test=nodiv",
       "+test=skew510",
       "+test=skew_drop",

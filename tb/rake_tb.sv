@@ -3972,6 +3972,107 @@ package rake_bench_pkg;
       check_status("field_mix after the mode changes", 1);
     endtask
 
+    function int z_index(cplx_t z);
+      return {30'd0, z.re < 0, z.im < 0};
+    endfunction
+
+    // Z of four pilot pairs of finger 0 under a given pattern
+    function cplx_t field_z(logic [31:0] pairs [4], logic [15:0] pattern);
+      logic [31:0] data [MAX_FINGERS];
+      sums_t       s;
+      cplx_t       z;
+      for (int f = 0; f < MAX_FINGERS; f++)
+        data[f] = 0;
+      z = cx(0, 0);
+      for (int p = 0; p < 4; p++) begin
+        data[0] = pairs[p];
+        s = model.sums(2, 1, data);
+        z = cadd(z, cmul(cconj(pilot_symbol(pattern, 2 * p)), s.b0));
+        z = cadd(z, cmul(cconj(pilot_symbol(pattern, 2 * p + 1)), s.b1));
+      end
+      return z;
+    endfunction
+
+    // DPCH data pair with no zero component, so that every weight index combines it differently
+    function logic [31:0] data_pair();
+      return pack_pair(cx(rand_range(4, 20), -rand_range(4, 20)), cx(-rand_range(4, 20), rand_range(4, 20)));
+    endfunction
+
+    // Every PILOT2 bit decides a field. Finger 0 alone has h2 = 4, and each field of four
+    // pilot pairs is built from seven symbols that add 12 d to Z and one that adds -72 d,
+    // d being the direction of the field's index, so Z = 12 d. An inverted pattern bit of
+    // one of the seven turns that symbol's share by 90 degrees and moves Z to 12 jd or
+    // -12 jd, across an axis. Each entry serves two fields with the odd symbol in different
+    // places.
+    task test_pilot_bits();
+      logic [31:0] pairs [4];
+      logic [15:0] deciding [15];
+      cplx_t       d;
+      cplx_t       q;
+      cplx_t       r [8];
+      int          slot;
+      int          target;
+      int          odd_symbol;
+      configure(2, 0, 0, 32'h1);
+      reg_write(DPCH_CFG, 32'h0000_3005);
+      for (int s = 0; s < 15; s++) begin
+        reg_write(PILOT2 + 4 * s, mix(s, 13, 2) & 16'hFFFF);
+        deciding[s] = 0;
+      end
+      reg_write(SLOT_LOAD, 0);
+      settle();
+      for (int f = 0; f < 16; f++) begin
+        ch1[f] = cx(0, 0);
+        ch2[f] = cx(0, 0);
+      end
+      ch1[0] = cx(5, -2);
+      ch2[0] = cx(1, 0);
+      estimate_slot(3, 2);
+      estimate_slot(3, 2);
+      check(model.h2[0].re == 4 && model.h2[0].im == 0,
+            $sformatf("bench: h2 of finger 0 is %0d, %0d", model.h2[0].re, model.h2[0].im));
+      start_codes(16'h8000);
+
+      for (int field = 0; field < 30; field++) begin
+        slot = field % 15;
+        target = (slot + field / 15) % 4;
+        odd_symbol = (slot + 4 * (field / 15)) % 8;
+        d = weight2x(target);
+        for (int k = 0; k < 8; k++) begin
+          q = cmul(pilot_symbol(pilot2[slot], k), d);
+          r[k] = (k == odd_symbol) ? cx(-9 * q.re, -9 * q.im) : cx(3 * q.re / 2, 3 * q.im / 2);
+        end
+        for (int p = 0; p < 4; p++)
+          pairs[p] = pack_pair(r[2 * p], r[2 * p + 1]);
+
+        // bits that decide this field
+        check(z_index(field_z(pairs, pilot2[slot])) == target,
+              $sformatf("bench: the field of slot %0d gives index %0d, built for %0d",
+                        slot, z_index(field_z(pairs, pilot2[slot])), target));
+        for (int b = 0; b < 16; b++)
+          if (z_index(field_z(pairs, pilot2[slot] ^ (16'd1 << b))) != target)
+            deciding[slot][b] = 1;
+
+        // data pair, then the field
+        send_raw(0, 15, data_pair(), 0);
+        for (int p = 0; p < 4; p++)
+          send_raw(0, 16, pairs[p], 0);
+        wait_idle();
+        check(model.verified_known && model.verified() == target,
+              $sformatf("bench: the model verifies index %0d for slot %0d, built for %0d", model.verified(), slot, target));
+        check_status($sformatf("pilot field %0d of slot %0d", field / 15, slot), 1);
+      end
+
+      // the last index shows in one more data pair
+      send_raw(0, 15, data_pair(), 0);
+      wait_idle();
+      for (int s = 0; s < 15; s++)
+        check(deciding[s] == 16'hFFFF, $sformatf("bench: PILOT2 bits %04h of slot %0d decide no field", ~deciding[s], s));
+      check(model.fields_done == 30, $sformatf("bench: %0d of 30 pilot fields verified", model.fields_done));
+      check_all_delivered("pilot_bits");
+      check_counters("pilot_bits");
+    endtask
+
     // The pilot fields verify the opposite of the requested index, and the DPCH is then
     // started again alone while code 0 runs on. The verified index must return to the
     // requested one as the start lands, before any pair of the new DPCH run, so that row 8
@@ -4208,6 +4309,7 @@ package rake_bench_pkg;
         "sttd": test_sttd();
         "closed_loop": test_closed_loop();
         "field_mix": test_field_mix();
+        "pilot_bits": test_pilot_bits();
         "nodiv": test_nodiv();
         "skew510": test_skew510();
         "skew_drop": test_skew_drop();
