@@ -184,7 +184,39 @@ Rows whose check needs the clock tree or routing say planned.
        first pilot pair to its last. The mark is cleared in every cycle without closed loop or a
        loaded slot number.
      - ``test=field_mix``
-@@E2@@
+   * - E-2
+     - Retirements of two codes met in one cycle. A pair 480 ahead whose code was read in the
+       cycle of its lookup waited one cycle for the flags, and another code's pair 480 ahead took
+       the one pending retirement in that cycle. The first code retired nobody, the silent finger
+       held it until the leader's next pair, and that pair was dropped as the retiring overrun.
+     - serious
+     - Each code keeps its own pending retirement, so every retirement that meets another in one
+       cycle takes effect.
+     - ``test=retire_codes``
+   * - E-3
+     - After a DPCH start the verified index stayed until the first pair of the new run was
+       combined, so an HS-PDSCH slot that opened in between latched the old verified index, and
+       a finger that stayed silent kept it for good.
+     - serious
+     - The verified index gives way to the requested one from the arrival of the DPCH's start at
+       the ``clk`` side, and a field under way is abandoned.
+     - ``test=dpch_restart``
+   * - E-4
+     - The sending domain's reset cleared a held word that the receiving domain was loading. With
+       ``rst_n`` asserted during a status transfer ``STATUS`` and the counters read zero while
+       ``rst_n`` was low, and with ``hresetn`` asserted during a settings transfer the ``clk``
+       side took the reset values, or in silicon a torn word.
+     - serious
+     - The held words of both transfers have no reset, so a transfer under way completes with the
+       word that it carries.
+     - ``test=reset_hold``
+   * - E-5
+     - A symbol was rounded with the ``OUT_SHIFT`` of one cycle and shifted by that of the next,
+       so a ``CTRL`` write that changed it between the two edges gave an error of
+       2^(old - 1 - new) LSB.
+     - minor
+     - Each symbol keeps the ``OUT_SHIFT`` registered with its rounding bit.
+     - ``test=shift_change``
    * - OC-1
      - The routed base netlist already holds the spare groups (904 cells), the clock tree, the pin
        and SRAM clock buffers, the hold delay cells and the SRAM diodes. Implemented again from
