@@ -44,11 +44,11 @@ $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; md5sum $* > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-# the switch's value, so that changing it reruns the stages that read it
+# the switch's value, so that changing it reruns the stages that read it; the temporary
+# file is named by the shell's pid, since both sides of make signoff refresh the stamps
 $(STAMPS)/pin_buffers: FORCE
 	@mkdir -p $(@D)
-	@echo '$(PIN_BUFFERS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo '$(PIN_BUFFERS)' > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
@@ -56,8 +56,7 @@ FORCE:
 # the RTL file list of design.json, so that a change to its bench runs leaves synthesis alone
 $(STAMPS)/design_files: FORCE
 	@mkdir -p $(@D)
-	@echo '$(VERILOG_FILES)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo '$(VERILOG_FILES)' > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ORFS_NETLIST): $(call sums,$(VERILOG_FILES) flow/config.mk flow/carry_trees.v) $(STAMPS)/design_files
 	mkdir -p $(FLOW)/logs
