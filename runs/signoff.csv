@@ -1,34 +1,19 @@
 name,figure,value
 rake,bench_accepted_pairs_per_cycle,1
 rake,bench_latency_cycles,16
-rake,cell_area_um2,1.31858e+06
+rake,cell_area_um2,1.32628e+06
 rake,core_area_um2,3.20316e+06
 rake,die_area_um2,3.28357e+06
-rake,excepted_endpoints,18776
+rake,excepted_endpoints,18260
 rake,exceptions,10
-rake,hold_slack_ns,0.057296
+rake,hold_slack_ns,0.036542
 rake,max_delays_ns,7.233
 rake,period_ns,7.233
-rake,power_mw,81.959
-rake,setup_slack_ns,0.164107
-rake,synth_cells,58599
-rake,timed_endpoints,57729
-rake,wire_length_um,4.66213e+06
-rake-eco,bench_accepted_pairs_per_cycle,1
-rake-eco,bench_latency_cycles,16
-rake-eco,cell_area_um2,1.31858e+06
-rake-eco,core_area_um2,3.20316e+06
-rake-eco,die_area_um2,3.28357e+06
-rake-eco,excepted_endpoints,18776
-rake-eco,exceptions,10
-rake-eco,hold_slack_ns,0.057289
-rake-eco,max_delays_ns,7.233
-rake-eco,period_ns,7.233
-rake-eco,power_mw,81.9588
-rake-eco,setup_slack_ns,0.16369
-rake-eco,synth_cells,58450
-rake-eco,timed_endpoints,57729
-rake-eco,wire_length_um,4.66226e+06
+rake,power_mw,82.6817
+rake,setup_slack_ns,0.164368
+rake,synth_cells,58491
+rake,timed_endpoints,56411
+rake,wire_length_um,4.66849e+06
 rake-eco-final,bench_accepted_pairs_per_cycle,1
 rake-eco-final,bench_latency_cycles,16
 rake-eco-final,cell_area_um2,1.31858e+06
