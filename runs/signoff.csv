@@ -14,33 +14,18 @@ rake,setup_slack_ns,0.164368
 rake,synth_cells,58491
 rake,timed_endpoints,56411
 rake,wire_length_um,4.66849e+06
-rake-eco-final,bench_accepted_pairs_per_cycle,1
-rake-eco-final,bench_latency_cycles,16
-rake-eco-final,cell_area_um2,1.31858e+06
-rake-eco-final,core_area_um2,2.79954e+06
-rake-eco-final,die_area_um2,2.87637e+06
-rake-eco-final,excepted_endpoints,18776
-rake-eco-final,exceptions,10
-rake-eco-final,hold_slack_ns,0.057289
-rake-eco-final,max_delays_ns,7.233
-rake-eco-final,period_ns,7.233
-rake-eco-final,power_mw,81.9588
-rake-eco-final,setup_slack_ns,0.16369
-rake-eco-final,synth_cells,58450
-rake-eco-final,timed_endpoints,57729
-rake-eco-final,wire_length_um,4.66226e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.32215e+06
+rake-final,cell_area_um2,1.32703e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
-rake-final,excepted_endpoints,18774
+rake-final,excepted_endpoints,18244
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.052702
+rake-final,hold_slack_ns,0.055851
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,82.4005
-rake-final,setup_slack_ns,0.101632
-rake-final,synth_cells,58450
-rake-final,timed_endpoints,57728
-rake-final,wire_length_um,5.06948e+06
+rake-final,power_mw,82.8517
+rake-final,setup_slack_ns,0.12534
+rake-final,synth_cells,58491
+rake-final,timed_endpoints,56403
+rake-final,wire_length_um,5.0055e+06
