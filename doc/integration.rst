@@ -11,12 +11,9 @@ Both outlines carry the netlist of the same RTL. The final outline is implemente
 routed base in its own core: its registers, gates, clock gates and spare cells are the base's under
 the same names, and its clock tree, buffers, hold cells, placement and routing are its own.
 
-Figures marked *run 13* were measured on the layout of run 13, release 1.0's closing run.
-Figures marked *run 29* were measured on the base layout of run 29, the release run of release
-1.2, which the ECO of review row E-1 changed only in two spare gates and five rerouted nets.
-Figures marked *run 33* were measured on the final outline of run 33, the release run of release
-1.3, which rebuilt the views in ``views/`` equal to the committed ones. The figures still marked *run 13* have not been measured
-again on it.
+Figures marked *run 35* were measured on the layouts of run 35, the closing run of the current
+RTL, whose views are the ones in ``views/``. Figures marked *run 13* or *run 29* were measured on
+the layouts of releases 1.0 and 1.2 and have not been measured again.
 
 Clocks
 ------
@@ -49,9 +46,9 @@ insertion delay from the pin to the registers as clock tree paths, which the top
 registers against. The table gives the rising edge at the register and SRAM clock pins without
 derates, counted from the clock pin as in the models. The earliest sinks of ``clk`` are the SRAM
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
-by 0.42 to 0.53 ns at the slow corner and by 0.18 to 0.24 ns at the fast corner.
+by 0.38 to 0.52 ns at the slow corner and by 0.18 to 0.25 ns at the fast corner (base).
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns; base *run 29*, final *run 33*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 35*)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -60,25 +57,25 @@ by 0.42 to 0.53 ns at the slow corner and by 0.18 to 0.24 ns at the fast corner.
      - typical
      - fast
    * - ``clk``, base
-     - 1.77 to 2.54
-     - 1.13 to 1.67
-     - 0.79 to 1.20
+     - 1.82 to 2.73
+     - 1.15 to 1.81
+     - 0.80 to 1.31
    * - ``clk``, final
-     - 1.78 to 2.63
-     - 1.14 to 1.72
-     - 0.80 to 1.22
+     - 1.74 to 2.65
+     - 1.11 to 1.75
+     - 0.76 to 1.26
    * - ``hclk``, base
-     - 1.52 to 1.84
-     - 0.99 to 1.20
-     - 0.70 to 0.83
+     - 1.63 to 1.96
+     - 1.06 to 1.28
+     - 0.74 to 0.89
    * - ``hclk``, final
-     - 1.52 to 1.85
-     - 0.99 to 1.20
-     - 0.69 to 0.83
+     - 1.64 to 2.10
+     - 1.08 to 1.37
+     - 0.76 to 0.97
 
 The final outline has its own clock trees, so the top takes the insertion delays from the views
-of the outline that it holds. Its SRAM clock pins lead the registers' mean arrival by 0.39 to
-0.58 ns at the slow corner (``make check-targets-final``).
+of the outline that it holds. Its SRAM clock pins lead the registers' mean arrival by 0.37 to 0.61 ns
+at the slow corner (``make check-targets-final``).
 
 Resets
 ------
@@ -107,7 +104,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns; base *run 29*, final *run 33*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 35*)
    :header-rows: 1
    :widths: 12 28 8 10 21 21
 
@@ -121,43 +118,44 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.35, 0.13
-     - 0.11, 0.10
+     - 0.33, 0.27
+     - 0.07, 0.09
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.93, 0.94
-     - 0.15, 0.12
+     - 0.62, 0.87
+     - 0.12, 0.14
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.21, 0.27
-     - 0.13, 0.10
+     - 0.24, 0.43
+     - 0.04, 0.08
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.59, 2.16
-     - 0.28, 0.10
+     - 2.18, 2.06
+     - 0.12, 0.15
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.83, 1.59
-     - 0.08, 0.11
+     - 1.66, 1.69
+     - 0.07, 0.12
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
-measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of run 29's
-base outline and sign-off's extraction, one corner at a time. The least setup margin is the AHB
-read data's (``ahb_rdata[8]``, +0.205 ns), which equals sign-off's worst output setup slack, and
-the despreader inputs follow (``desp_data[15]``, +0.350 ns). The least hold margin is that of the
-scan inputs in functional mode (``scan_in[1]``, +0.084 ns), then the AHB write data
-(``ahb_wdata[8]``, +0.125 ns). On the final outline of run 33, measured in the same way, the
-least setup margin is the despreader inputs' (``desp_code[3]``, +0.129 ns), and the AHB read
-data follow (``ahb_rdata[3]``, +0.272 ns). The least hold margin is the despreader inputs'
-(``desp_code[4]``, +0.096 ns), and every other group's lies between +0.101 and +0.118 ns.
+measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of each
+outline and sign-off's extraction, one corner at a time. On the base the least setup margin is
+the AHB read data's (``ahb_rdata[11]``, +0.241 ns), which equals sign-off's worst output setup
+slack, and the despreader inputs follow (``desp_data[12]``, +0.332 ns). The least hold margin is
+the AHB write data's (``ahb_wdata[8]``, +0.037 ns), which equals sign-off's worst hold slack, then
+the despreader and scan inputs (``desp_data[13]``, +0.069 ns, and ``scan_in[6]``, +0.072 ns).
+On the final outline the least setup margin is the despreader inputs' (``desp_data[9]``,
++0.269 ns), and the AHB read data follow (``ahb_rdata[10]``, +0.435 ns). The least hold margin
+is the AHB write data's (``ahb_wdata[19]``, +0.078 ns), then the despreader inputs'
+(``desp_code[0]``, +0.094 ns).
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -175,9 +173,9 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 29 measured 0.166% on ``VDD`` and 0.120% on ``VSS`` at 81.96 mW (typical
-corner, sustained workload), with every strap held at the supply along its whole length (run 13:
-0.147% and 0.115% at 82.4 mW). That assumption holds only where the chip's TopMetal2 stripes
+TopMetal1 pins. Run 35 measured 0.118% on ``VDD`` and 0.114% on ``VSS`` at 82.68 mW on the base
+and 0.178% and 0.173% at 82.85 mW on the final outline (typical corner, sustained workload), with every strap held at
+the supply along its whole length. That assumption holds only where the chip's TopMetal2 stripes
 cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
 ``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
 ``make supply-tm2``), run 13 measured 0.155% and 0.127%, with the highest drop on ``VDD`` at an
@@ -331,18 +329,18 @@ and clock to output must agree within 25 ps, which covers the slew at the first 
 port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
 corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
 1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
-ramp at the pin. The views in ``views/`` are release 1.3's (written from run 32, rebuilt equal by run 33), built with ``PIN_BUFFERS=1`` (floorplan
+ramp at the pin. The views in ``views/`` are run 35's, built with ``PIN_BUFFERS=1`` (floorplan
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
 every pin net a few um long. In release 1.2 (run 29) every port's model agreed with the routed
 block within 1 ps at every corner, on both outlines, so the models' clocks arrived within 1 ps of
-the block's. In run 33 the views of all three databases (base, ECO and final) passed the check
-within its 25 ps; the largest differences of the final's models were not read out.
+the block's, and so did run 35's on the base, as the table gives. The final outline's models of run 35 agreed with its routed block within 1 ps in the same way,
+with derates at most +0.23 ns on input setup and +0.17 ns on input hold.
 ``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
 the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the
 table is pessimistic for setup at the top.
 
-.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 29*, base outline)
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 35*, base outline)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -353,13 +351,13 @@ table is pessimistic for setup at the top.
      - With derates, worst
    * - slow
      - +0.001 to +0.001
+     - -0.001 to -0.001
      - -0.001 to -0.000
-     - -0.001 to +0.000
-     - +0.26 setup, +0.17 hold
+     - +0.25 setup, +0.17 hold
    * - typical
      - +0.001 to +0.001
      - -0.001 to -0.001
-     - -0.001 to +0.000
+     - -0.001 to -0.000
      - +0.16 setup, +0.11 hold
    * - fast
      - +0.001 to +0.001
@@ -377,7 +375,7 @@ Known limits
   of the model's arc stands in for the block's.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
   different length (``ahb_rdata``), the earliest arrival is up to 5.1 ns (slow corner) and
-  1.8 ns (fast corner) before the model's (*run 29*), so hold at the top on those outputs is checked with
+  1.7 ns (fast corner) before the model's (*run 35*, base), so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
   bounds it with a one-period maximum delay instead, which a Liberty arc cannot hold, so the top

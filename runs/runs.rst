@@ -341,3 +341,15 @@ are beside this file.
      - 0 router violations
      - 13 cells sized up, 17 pin swaps, 32 nets routed again; see
        `34_final_eco_guard.rst <34_final_eco_guard.rst>`_
+   * - 35
+     - this commit's RTL; 12, 8 and 6 threads (the Makefile's defaults)
+     - ``make signoff`` with ``--record`` and ``VIEWS_UPDATE=1`` from an empty build folder: the
+       base and the final outline laid out again from the repaired RTL; ``SIGNOFF PASS`` for
+       ``rake`` and ``rake-final``
+     - ``rake`` +0.1644, ``hclk`` +0.2415; ``rake-final`` +0.1253, ``hclk`` +0.4347 (sign-off)
+     - 0 (sign-off)
+     - +0.0365 and +0.0559 (sign-off, fast corner)
+     - 0 (both outlines)
+     - 0 (KLayout, 862 rules, both outlines)
+     - 1,326,279 um2 (base) and 1,327,027 um2 (final), 74,997 and 74,885 cells, 6 SRAMs; see
+       `35_repaired_rtl.rst <35_repaired_rtl.rst>`_

@@ -1,5 +1,5 @@
-# ECO of eco/field_good.patch on the routed base database, signed off with
-# -D variant=eco -D design=build/eco/design.json (make eco builds both)
+# ECO of eco/field_good.patch on the routed base database of commit ec76c18, where make eco
+# builds both and the sign-off runs with -D variant=eco -D design=build/eco/design.json
 name = "rake-eco"
 
 [files]
