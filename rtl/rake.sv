@@ -252,6 +252,7 @@ module rake #(
   logic                      cap_pilot;
   logic                      cap_first;
   logic                      cap_skip;
+  logic [1:0]                cap_div;
 
   rake_deskew #(
     .NUM_FINGERS (NUM_FINGERS)
@@ -270,13 +271,15 @@ module rake #(
     .rd_pilot  (rd_pilot),
     .rd_first  (rd_first),
     .rd_skip   (rd_skip),
+    .div_mode  (div_mode),
     .cap_valid (cap_valid),
     .cap_data  (cap_data),
     .cap_mask  (cap_mask),
     .cap_code  (cap_code),
     .cap_pilot (cap_pilot),
     .cap_first (cap_first),
-    .cap_skip  (cap_skip)
+    .cap_skip  (cap_skip),
+    .cap_div   (cap_div)
   );
 
   // channel estimator
@@ -315,7 +318,7 @@ module rake #(
       .cap_mask     (cap_mask[f]),
       .est_h1       (est_h1[f*24 +: 24]),
       .est_h2       (est_h2[f*24 +: 24]),
-      .div_mode     (div_mode),
+      .div_mode     (cap_div),
       .lane_product (lane_product[f*42 +: 42])
     );
   end
@@ -341,7 +344,7 @@ module rake #(
     .cap_first       (cap_first),
     .cap_skip        (cap_skip),
     .lane_product    (lane_product),
-    .div_mode        (div_mode),
+    .div_mode        (cap_div),
     .out_shift       (out_shift),
     .hs_pairs        (hs_pairs),
     .dpch_pairs      (dpch_pairs),

@@ -17,6 +17,7 @@ module rake_deskew #(
   input  logic                      rd_pilot,
   input  logic                      rd_first,
   input  logic                      rd_skip,
+  input  logic [1:0]                div_mode,
 
   output logic                      cap_valid,
   output logic [NUM_FINGERS*32-1:0] cap_data,
@@ -24,7 +25,8 @@ module rake_deskew #(
   output logic [3:0]                cap_code,
   output logic                      cap_pilot,
   output logic                      cap_first,
-  output logic                      cap_skip
+  output logic                      cap_skip,
+  output logic [1:0]                cap_div
 );
 
   localparam int NF = NUM_FINGERS;
@@ -78,12 +80,26 @@ module rake_deskew #(
     end
   end
 
+  // pair mode, edge 3
+  // The pair keeps the DIV_MODE of its grant cycle, from which the release spaced the
+  // next read. A mode taken later could give a pair four phases with two cycles of room.
+  logic [1:0] div_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_3 <= '0;
+    end else begin
+      div_3 <= div_mode;
+    end
+  end
+
   // channel read registers, edge 4
   // The mask, pilot and first marks come one edge after the read command, so the
   // mask register of the release, not a channel copy, enables the macros at edge 5.
   logic       valid_4;
   logic       skip_4;
   logic [3:0] code_4;
+  logic [1:0] div_4;
 
   assign read_enable = rd_mask;
 
@@ -92,10 +108,12 @@ module rake_deskew #(
       valid_4 <= 1'b0;
       skip_4 <= 1'b0;
       code_4 <= '0;
+      div_4 <= '0;
     end else begin
       valid_4 <= rd_valid;
       skip_4 <= rd_skip;
       code_4 <= rd_code;
+      div_4 <= div_3;
     end
   end
 
@@ -120,6 +138,7 @@ module rake_deskew #(
   logic [3:0]    code_5;
   logic          pilot_5;
   logic          first_5;
+  logic [1:0]    div_5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,6 +148,7 @@ module rake_deskew #(
       code_5 <= '0;
       pilot_5 <= 1'b0;
       first_5 <= 1'b0;
+      div_5 <= '0;
     end else begin
       valid_5 <= valid_4;
       skip_5 <= skip_4;
@@ -136,6 +156,7 @@ module rake_deskew #(
       code_5 <= code_4;
       pilot_5 <= rd_pilot;
       first_5 <= rd_first;
+      div_5 <= div_4;
     end
   end
 
@@ -150,6 +171,7 @@ module rake_deskew #(
       cap_code <= '0;
       cap_pilot <= 1'b0;
       cap_first <= 1'b0;
+      cap_div <= '0;
     end else begin
       cap_valid <= valid_5;
       cap_skip <= skip_5;
@@ -157,6 +179,7 @@ module rake_deskew #(
       cap_code <= code_5;
       cap_pilot <= pilot_5;
       cap_first <= first_5;
+      cap_div <= div_5;
     end
   end
 
