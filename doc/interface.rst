@@ -581,7 +581,7 @@ Requests meeting on one resource
    * - AHB write and a settings transfer
      - the write lands in the register at once; the ``clk`` copy takes it with the next transfer, never with half a word
    * - ``CTRL`` change and pairs being combined
-     - a pair takes ``DIV_MODE`` when it enters its lane, and each symbol takes ``OUT_SHIFT`` when it is rounded and is shifted by that same value, so the two symbols of one pair may use different values
+     - a pair takes ``DIV_MODE`` in the cycle its row is granted for reading, which also sets the spacing to the next read, and each symbol takes ``OUT_SHIFT`` when it is rounded and is shifted by that same value, so the two symbols of one pair may use different values
    * - ``CTRL`` or ``FINGER_EN`` change reaching the ``clk`` side during an estimate update (up to 40 cycles after a strobe) or a feedback decision (up to 64 cycles)
      - the update and the decision of that strobe may use the old value for some fingers and the new one for others
    * - start command and pairs of that code in the write pipeline
