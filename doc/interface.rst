@@ -207,7 +207,12 @@ a data row. Without a disable or retirement a row that no enabled finger wrote, 
 above the read pointer of a code with no other finger leaves, is read and delivered as zeros.
 
 When a pair is 480 or more ahead of its code's read pointer, every enabled finger that has not
-passed the code's current row is retired from the code. A retired finger leaves the code's release
+passed the code's current row is retired from the code. The retirement takes effect at the end of
+the first cycle after the far pair's lookup in which the code's flags are not being refreshed,
+which is one to five cycles after the lookup, and two or more when a read of the code was granted
+in the cycle of the lookup. The fingers that have not passed the current row with the pairs looked
+up before that cycle are retired, and a pair looked up in that cycle or earlier is classified as
+usual, so it can still be written. A retired finger leaves the code's release
 check, its pairs for the code are discarded, and the code skips as after a disable. The retirement
 ends when software disables the finger and enables it again, which loads its ``FINGER_JOIN`` number,
 or when the code is started. After a disable or a retirement ``desp_ready`` is low for at most 8,600
@@ -348,10 +353,14 @@ c bit 2k + 1 of the slot's ``PILOT2`` entry. Over the pilot pairs of the field t
 from the closed-loop sums of each pilot pair. After the last pilot pair of the field (the
 ``PILOT_PAIRS``-th, or the last before a DPCH data pair) the verified index becomes
 {Re Z < 0, Im Z < 0}, and a pilot pair after the ``PILOT_PAIRS``-th opens a new field. A field
-is verified only when ``DIV_MODE`` is closed-loop mode 1 and the slot number is loaded from its
-first pilot pair to its last. A field during which ``DIV_MODE`` leaves closed-loop mode 1, or
-which begins before the slot number is loaded, decides nothing, and the verified index stays as
-it was. Z assumes that the patterns of the two antennas are orthogonal over the field
+is verified only when ``DIV_MODE`` is closed-loop mode 1 and the slot number is loaded on the
+``clk`` side from the sixth cycle after its first pilot pair enters its lane until its decision.
+The decision falls eight cycles after the last pilot pair enters its lane, or four cycles after
+the data pair that ends a shorter field. A field during which ``DIV_MODE`` leaves closed-loop
+mode 1 or a ``SLOT_LOAD`` arrives before then, or which begins before the slot number is loaded,
+decides nothing, and the verified index stays as it was. A pilot pair that took another mode at
+its grant adds nothing to Z, and a field whose first pilot pair, or the pair that ends it, took
+another mode decides nothing. Z assumes that the patterns of the two antennas are orthogonal over the field
 (TS 25.211 section 5.3.2), and the decision uses no prior probability of a feedback error.
 The verified index equals the requested index after ``clk`` reset, and from the arrival at the
 ``clk`` side of a ``SLOT_LOAD`` command or of a ``CODE_START`` for the DPCH (code 15), until a

@@ -122,7 +122,9 @@ the selection across the fingers.
 
 The arbiter chooses among the running codes with a complete row in round-robin order and reads
 that row from every SRAM in the same cycle. Grants are at least four cycles apart, or two without
-diversity, to match the rate at which a lane forms products. Each read advances the code's read
+diversity, to match the rate at which a lane forms products. The read command takes the
+``DIV_MODE`` of its grant cycle down to the lanes and the combiner with the row, so the spacing
+and the product schedule of a pair always agree. Each read advances the code's read
 pointer and so frees the row in every SRAM. With F enabled fingers sending round-robin the block
 sustains min(1, F/4) pairs per cycle in STTD and closed-loop mode and min(1, F/2) without
 diversity. One pair per cycle therefore holds from four enabled fingers.
