@@ -219,6 +219,12 @@ package rake_bench_pkg;
     longint      shift_window_symbols = 0;
     longint      shift_old_symbols = 0;
 
+    // DIV_MODE change under traffic, where a pair may use div_before until div_window_end
+    int          div_before = -1;
+    longint      div_window_end = -1;
+    longint      div_window_pairs = 0;
+    longint      div_old_pairs = 0;
+
     // fingers of every combined row, by row
     bit          log_combined = 0;
     int unsigned combined_from [longint];
@@ -656,6 +662,7 @@ package rake_bench_pkg;
       int          state;
       int          st;
       int          windex;
+      int          row_mode;
       bit          matched;
       bit          disable_race;
       bit          pilot;
@@ -741,7 +748,7 @@ package rake_bench_pkg;
         pair_data[f] = 0;
       pilot = (row != null) && row.pilot;
       windex = 0;
-      if (div_mode == 2)
+      if (div_mode == 2 || div_window() && div_before == 2)
         windex = model.row_weight(c, n, pilot, hs_pairs);
       if (weight_trace)
         weight_log[c] = {weight_log[c], $sformatf("%0d", windex)};
@@ -751,6 +758,7 @@ package rake_bench_pkg;
       end
       matched = 0;
       used = must;
+      row_mode = div_mode;
       for (int subset = 0; subset < (1 << may_list.size()); subset++) begin
         mask = must;
         for (int i = 0; i < may_list.size(); i++)
@@ -768,15 +776,28 @@ package rake_bench_pkg;
           used_sums = s;
           break;
         end
+        if (div_fits(mask, pair_data, windex, data)) begin
+          matched = 1;
+          used = mask;
+          used_sums = model.sums(div_before, mask, pair_data);
+          row_mode = div_before;
+          break;
+        end
       end
       checks++;
       compared++;
       if (matched && shift_before >= 0 && cycle <= shift_window_end)
         shift_window_symbols += 2;
+      if (div_window()) begin
+        div_window_pairs++;
+        if (matched && row_mode != div_mode)
+          div_old_pairs++;
+      end
       if (!matched) begin
         mismatches++;
-        fail($sformatf("code %0d row %0d: expected %012h%s (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
-                       c, n, first_expect, shift_hint(windex, used_sums), must, may, windex, data, wrap_hint(c, n, must, windex, data)));
+        fail($sformatf("code %0d row %0d: expected %012h%s%s (fingers %0h, %0h undecided, weight %0d), seen %012h%s",
+                       c, n, first_expect, shift_hint(windex, used_sums), div_hint(must, pair_data, windex, data),
+                       must, may, windex, data, wrap_hint(c, n, must, windex, data)));
       end
       else if (used == 0 && !disable_race) begin
         empty_row(c, n);
@@ -785,14 +806,14 @@ package rake_bench_pkg;
         rows_all_fingers++;
       if (log_combined && matched)
         combined_from[row_key(c, n)] = used;
-      if (div_mode == 2 && c == 15 && pilot && model.slot_loaded)
+      if (row_mode == 2 && c == 15 && pilot && model.slot_loaded)
         model.pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
       else if (c == 15 && pilot)
         model.void_pilot_row(n, used_sums, dpch_pairs, dpch_start, pilot_pairs, pilot2);
 
       // coherence of the decoded symbols against the transmitted ones
       if (matched && decode_limit_deg > 0.0 && row != null && row.has_symbols && may == 0 && must != 0
-          && (div_mode != 2 || row.applied == windex)) begin
+          && (row_mode != 2 || row.applied == windex)) begin
         y0 = sym12(data[23:0]);
         y1 = sym12(data[47:24]);
         a0 = angle_deg(row.sym[0], row.sym[1], y0.re, y0.im);
@@ -841,6 +862,37 @@ package rake_bench_pkg;
       if (shift_before < 0 || cycle > shift_window_end)
         return "";
       return $sformatf(", or %012h with the OUT_SHIFT %0d before the change", combine(div_mode, shift_before, windex, s), shift_before);
+    endfunction
+
+    function bit div_window();
+      return div_before >= 0 && cycle <= div_window_end;
+    endfunction
+
+    // both symbols of the pair combined in the DIV_MODE before the change while it lands
+    function bit div_fits(int unsigned mask, logic [31:0] pair_data [MAX_FINGERS], int windex, logic [47:0] data);
+      if (!div_window() || div_before == div_mode)
+        return 0;
+      return combine(div_before, out_shift, windex, model.sums(div_before, mask, pair_data)) == data;
+    endfunction
+
+    function string div_hint(int unsigned mask, logic [31:0] pair_data [MAX_FINGERS], int windex, logic [47:0] data);
+      logic [47:0] with_new;
+      logic [47:0] with_old;
+      string       fits [2];
+      if (!div_window() || div_before == div_mode)
+        return "";
+      with_new = combine(div_mode, out_shift, windex, model.sums(div_mode, mask, pair_data));
+      with_old = combine(div_before, out_shift, windex, model.sums(div_before, mask, pair_data));
+      for (int k = 0; k < 2; k++) begin
+        if (data[24 * k +: 24] == with_new[24 * k +: 24])
+          fits[k] = $sformatf("DIV_MODE %0d", div_mode);
+        else if (data[24 * k +: 24] == with_old[24 * k +: 24])
+          fits[k] = $sformatf("DIV_MODE %0d", div_before);
+        else
+          fits[k] = "neither mode";
+      end
+      return $sformatf(", or %012h with the DIV_MODE %0d before the change; s0 fits %s, s1 %s",
+                       with_old, div_before, fits[0], fits[1]);
     endfunction
 
     // a row read out although no finger still in the release check wrote it
@@ -4167,6 +4219,78 @@ package rake_bench_pkg;
       check_counters("shift_change");
     endtask
 
+    // DIV_MODE changes while finger 0 alone sends every code at one pair a cycle, so that
+    // complete rows always wait and are read two cycles apart without diversity and four
+    // apart with it. A pair offered from the write until 80 cycles after it may be combined
+    // in the old or the new mode, but both of its symbols in the same one.
+    task test_div_switch();
+      int     modes [16];
+      int     held [4];
+      longint rows_per_code;
+      longint window_mark;
+      longint changes;
+      configure(0, 8, 0, 1);
+      random_channels(1, 24);
+      estimate_slot(3, 2);
+      start_codes(16'hFFFF);
+      data_mode = DATA_RANDOM;
+
+      // The slot number is never loaded, so closed loop takes no feedback decision and
+      // combines every pair with weight 0, which check_status confirms at the end.
+      rows_per_code = 100;
+      send_rows(1, 16'hFFFF, 0, rows_per_code);
+      wait_cycles(200);
+      changes = 0;
+
+      // comb_ready high, the write a few cycles later each time
+      modes = '{1, 0, 2, 0, 1, 0, 2, 0, 3, 1, 3, 2, 0, 1, 0, 2};
+      foreach (modes[i]) begin
+        window_mark = div_window_pairs;
+        switch_div(modes[i]);
+        wait_cycles(150 + 5 * i);
+        check(div_window_pairs - window_mark >= 10,
+              $sformatf("bench: only %0d pairs offered while DIV_MODE %0d landed", div_window_pairs - window_mark, modes[i]));
+        changes++;
+      end
+
+      // rows held back by comb_ready, released just ahead of the write
+      held = '{0, 1, 0, 2};
+      foreach (held[i]) begin
+        ready_mode = READY_LOW;
+        wait_cycles(60 + 9 * i);
+        ready_mode = READY_HIGH;
+        wait_cycles(2 * i);
+        window_mark = div_window_pairs;
+        switch_div(held[i]);
+        wait_cycles(150 + 5 * i);
+        check(div_window_pairs - window_mark >= 10,
+              $sformatf("bench: only %0d pairs offered while DIV_MODE %0d landed after a stall",
+                        div_window_pairs - window_mark, held[i]));
+        changes++;
+      end
+
+      wait_idle();
+      for (int c = 0; c < 16; c++)
+        check(next_row[c] == rows_per_code, $sformatf("code %0d delivered %0d of %0d rows", c, next_row[c], rows_per_code));
+      check(div_window_pairs >= 20 * changes,
+            $sformatf("bench: only %0d pairs offered while %0d DIV_MODE changes landed", div_window_pairs, changes));
+      check(div_old_pairs >= changes / 2,
+            $sformatf("bench: only %0d pairs combined in the mode before a change", div_old_pairs));
+      $display("NOTE: %0d pairs offered while %0d DIV_MODE changes landed, %0d of them in the mode before the change",
+               div_window_pairs, changes, div_old_pairs);
+      check_all_delivered("div_switch");
+      check_counters("div_switch");
+      check_status("div_switch", 1);
+    endtask
+
+    // the write only while rows are still queued, so that reads run through the landing
+    task switch_div(int mode);
+      check(txq.size() > 16, $sformatf("bench: traffic ran out before the change to DIV_MODE %0d", mode));
+      div_before = div_mode;
+      reg_write(CTRL, 32'h80 | mode);
+      div_window_end = ahb_ops[0].done_cycle + LAND_CLK + 40;
+    endtask
+
     task strobes_without_feedback(int count, string where);
       longint pulses;
       pulses = fbi_pulses;
@@ -4326,6 +4450,7 @@ package rake_bench_pkg;
         "dpch_restart": test_dpch_restart();
         "reset_hold": test_reset_hold();
         "shift_change": test_shift_change();
+        "div_switch": test_div_switch();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
