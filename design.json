@@ -30,7 +30,7 @@
     "data": [],
     "seconds": 15,
     "plusargs": [
-      "+test=sttd,shift_change",
+      "+test=sttd,shift_change,div_switch",
       "+test=closed_loop,field_mix,dpch_restart,pilot_bits",
       "+test=nodiv",
       "+test=skew510",
