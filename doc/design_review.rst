@@ -7,12 +7,12 @@ power plans, and the design's own hazards. Every fault below was shown with a fa
 the fix is part of ``specification.rst`` and ``interface.rst``. Rows DR-1 to DR-11 come from the
 first review of the plan and rows R2-1 to R2-6 from a second review of the plan after those fixes.
 Rows OC-1, OC-2, OC-4 and OC-5 come from a review of the plan for the final outline,
-implemented again from the routed base. Rows E-1 to E-5 are faults at the ports found in simulation after the layout,
+implemented again from the routed base. Rows E-1 to E-6 are faults at the ports found in simulation after the layout,
 each repaired in the RTL, which both outlines were laid out from again.
 Where a fix was later replaced, the table gives the fix in force.
 
 Bench runs are named by their plusargs, and every one of them passes on the current RTL. Each run
-of rows E-1 to E-5 fails on the RTL before its repair. Placement runs are named as in ``runs/``.
+of rows E-1 to E-6 fails on the RTL before its repair. Placement runs are named as in ``runs/``.
 Rows whose check needs the clock tree or routing say planned.
 
 .. list-table::
@@ -217,6 +217,16 @@ Rows whose check needs the clock tree or routing say planned.
      - minor
      - Each symbol keeps the ``OUT_SHIFT`` registered with its rounding bit.
      - ``test=shift_change``
+   * - E-6
+     - The release spaced reads by the ``DIV_MODE`` of the grant cycle, while the lanes and the
+       combiner took it four cycles later at capture. With one finger and rows read two cycles
+       apart, a ``CTRL`` write from ``DIV_MODE`` 0 to 1 that landed in between gave the pairs
+       granted just before it the four-phase schedule, and the next pair overwrote their operands,
+       so the second symbol was wrong (code 5 row 7: s1 = (26,-5) where (12,42) was due).
+     - serious
+     - The read command carries the ``DIV_MODE`` of its grant cycle down the deskew pipeline to the
+       lanes and the combiner, so read spacing and product schedule use one mode per pair.
+     - ``test=div_switch``
    * - OC-1
      - The routed base netlist already holds the spare groups (904 cells), the clock tree, the pin
        and SRAM clock buffers, the hold delay cells and the SRAM diodes. Implemented again from
