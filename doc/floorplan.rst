@@ -95,6 +95,9 @@ a review finding, and the outline stays as the freeze fixed it.
   its own pending retirement, the DPCH's start clears the verified index, the held words of the
   settings and status transfers have no reset, and each symbol keeps the ``OUT_SHIFT`` with which
   it was rounded. The repairs add 744 um2: 1,031,795 um2 of scan-inserted cells.
+* The read command carries the ``DIV_MODE`` of its grant cycle to the lanes and the combiner
+  (review row E-6, run 36). Its eight flops add 96 um2: 1,031,891 um2 of scan-inserted cells,
+  still 57.49% of the final core.
 
 The 55% of the requirements is therefore not met by the delivered netlist, and signoff/pending
 lists it with its cause. At the bound of 962,149 um2 the function's 9,534 flops alone take

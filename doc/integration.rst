@@ -11,8 +11,10 @@ Both outlines carry the netlist of the same RTL. The final outline is implemente
 routed base in its own core: its registers, gates, clock gates and spare cells are the base's under
 the same names, and its clock tree, buffers, hold cells, placement and routing are its own.
 
-Figures marked *run 35* were measured on the layouts of run 35, the closing run of the current
-RTL, whose views are the ones in ``views/``. Figures marked *run 13* or *run 29* were measured on
+Figures of the base marked *run 36* were measured on the base of run 36, the run of the current
+RTL, whose views are the ones in ``views/``. The final outline of run 36 misses setup by 0.036 ns
+and its figures were not measured here, so the final's figures marked *run 35* come from the
+final outline of the RTL before review row E-6. Figures marked *run 13* or *run 29* were measured on
 the layouts of releases 1.0 and 1.2 and have not been measured again.
 
 Clocks
@@ -46,9 +48,9 @@ insertion delay from the pin to the registers as clock tree paths, which the top
 registers against. The table gives the rising edge at the register and SRAM clock pins without
 derates, counted from the clock pin as in the models. The earliest sinks of ``clk`` are the SRAM
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
-by 0.38 to 0.52 ns at the slow corner and by 0.18 to 0.25 ns at the fast corner (base).
+by 0.32 to 0.53 ns at the slow corner and by 0.17 to 0.25 ns at the fast corner (base, run 36).
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, *run 35*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, base *run 36*, final *run 35*)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -57,17 +59,17 @@ by 0.38 to 0.52 ns at the slow corner and by 0.18 to 0.25 ns at the fast corner 
      - typical
      - fast
    * - ``clk``, base
-     - 1.82 to 2.73
-     - 1.15 to 1.81
-     - 0.80 to 1.31
+     - 1.80 to 2.69
+     - 1.14 to 1.74
+     - 0.78 to 1.23
    * - ``clk``, final
      - 1.74 to 2.65
      - 1.11 to 1.75
      - 0.76 to 1.26
    * - ``hclk``, base
-     - 1.63 to 1.96
-     - 1.06 to 1.28
-     - 0.74 to 0.89
+     - 1.57 to 1.94
+     - 1.02 to 1.26
+     - 0.71 to 0.87
    * - ``hclk``, final
      - 1.64 to 2.10
      - 1.08 to 1.37
@@ -104,7 +106,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, *run 35*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, base *run 36*, final *run 35*)
    :header-rows: 1
    :widths: 12 28 8 10 21 21
 
@@ -118,40 +120,40 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.33, 0.27
-     - 0.07, 0.09
+     - 0.38, 0.27
+     - 0.08, 0.09
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 0.62, 0.87
-     - 0.12, 0.14
+     - 1.05, 0.87
+     - 0.09, 0.14
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.24, 0.43
-     - 0.04, 0.08
+     - 0.21, 0.43
+     - 0.07, 0.08
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 2.18, 2.06
-     - 0.12, 0.15
+     - 1.80, 2.06
+     - 0.26, 0.15
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.66, 1.69
-     - 0.07, 0.12
+     - 1.69, 1.69
+     - 0.11, 0.12
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
 measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of each
 outline and sign-off's extraction, one corner at a time. On the base the least setup margin is
-the AHB read data's (``ahb_rdata[11]``, +0.241 ns), which equals sign-off's worst output setup
-slack, and the despreader inputs follow (``desp_data[12]``, +0.332 ns). The least hold margin is
-the AHB write data's (``ahb_wdata[8]``, +0.037 ns), which equals sign-off's worst hold slack, then
-the despreader and scan inputs (``desp_data[13]``, +0.069 ns, and ``scan_in[6]``, +0.072 ns).
+the AHB read data's (``ahb_rdata[8]``, +0.209 ns), which equals sign-off's worst ``hclk`` setup
+slack, and the despreader inputs follow (``desp_code[0]``, +0.383 ns). The least hold margin is
+the AHB write data's (``ahb_wdata[8]``, +0.074 ns), then the despreader inputs'
+(``desp_finger[0]``, +0.083 ns) and ``comb_ready`` (+0.088 ns).
 On the final outline the least setup margin is the despreader inputs' (``desp_data[9]``,
 +0.269 ns), and the AHB read data follow (``ahb_rdata[10]``, +0.435 ns). The least hold margin
 is the AHB write data's (``ahb_wdata[19]``, +0.078 ns), then the despreader inputs'
@@ -173,8 +175,8 @@ TopMetal2 stripes with TopVia2 cuts wherever they cross. The block draws nothing
 TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
-TopMetal1 pins. Run 35 measured 0.118% on ``VDD`` and 0.114% on ``VSS`` at 82.68 mW on the base
-and 0.178% and 0.173% at 82.85 mW on the final outline (typical corner, sustained workload), with every strap held at
+TopMetal1 pins. Run 36 measured 0.120% on ``VDD`` and 0.111% on ``VSS`` at 82.28 mW on the base,
+and run 35 0.178% and 0.173% at 82.85 mW on the final outline (typical corner, sustained workload), with every strap held at
 the supply along its whole length. That assumption holds only where the chip's TopMetal2 stripes
 cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
 ``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
@@ -329,18 +331,18 @@ and clock to output must agree within 25 ps, which covers the slew at the first 
 port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
 corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
 1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
-ramp at the pin. The views in ``views/`` are run 35's, built with ``PIN_BUFFERS=1`` (floorplan
+ramp at the pin. The views in ``views/`` are run 36's, built with ``PIN_BUFFERS=1`` (floorplan
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
 every pin net a few um long. In release 1.2 (run 29) every port's model agreed with the routed
 block within 1 ps at every corner, on both outlines, so the models' clocks arrived within 1 ps of
-the block's, and so did run 35's on the base, as the table gives. The final outline's models of run 35 agreed with its routed block within 1 ps in the same way,
+the block's, and so did run 36's on the base, as the table gives. The final outline's models of run 35 agreed with its routed block within 1 ps in the same way,
 with derates at most +0.23 ns on input setup and +0.17 ns on input hold.
 ``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
 the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the
 table is pessimistic for setup at the top.
 
-.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 35*, base outline)
+.. list-table:: Model against the routed block, largest differences of slack, model less block (ns, *run 36*, base outline)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -353,17 +355,17 @@ table is pessimistic for setup at the top.
      - +0.001 to +0.001
      - -0.001 to -0.001
      - -0.001 to -0.000
-     - +0.25 setup, +0.17 hold
+     - +0.22 setup, +0.17 hold
    * - typical
      - +0.001 to +0.001
      - -0.001 to -0.001
      - -0.001 to -0.000
-     - +0.16 setup, +0.11 hold
+     - +0.14 setup, +0.11 hold
    * - fast
      - +0.001 to +0.001
      - -0.001 to -0.001
-     - -0.001 to +0.000
-     - +0.11 setup, +0.07 hold
+     - -0.001 to -0.000
+     - +0.09 setup, +0.08 hold
 
 Known limits
 ------------
@@ -374,8 +376,8 @@ Known limits
   The top must keep that margin at the block's inputs. On clock to output the top's own derate
   of the model's arc stands in for the block's.
 * A model holds the latest clock to output only. Where an output is reached by paths of very
-  different length (``ahb_rdata``), the earliest arrival is up to 5.1 ns (slow corner) and
-  1.7 ns (fast corner) before the model's (*run 35*, base), so hold at the top on those outputs is checked with
+  different length (``ahb_rdata``), the earliest arrival is up to 4.9 ns (slow corner) and
+  1.7 ns (fast corner) before the model's (*run 36*, base), so hold at the top on those outputs is checked with
   the netlist and SPEF, or with that figure as margin.
 * ``rst_n`` appears in the models with recovery and removal arcs against ``clk``. The block
   bounds it with a one-period maximum delay instead, which a Liberty arc cannot hold, so the top

@@ -353,3 +353,13 @@ are beside this file.
      - 0 (KLayout, 862 rules, both outlines)
      - 1,326,279 um2 (base) and 1,327,027 um2 (final), 74,997 and 74,885 cells, 6 SRAMs; see
        `35_repaired_rtl.rst <35_repaired_rtl.rst>`_
+   * - 36
+     - aa730b4
+     - ``rake`` signed off; ``rake-final`` misses setup
+     - ``rake`` +0.1041, ``hclk`` +0.2088; ``rake-final`` -0.0357 (3 endpoints), ``hclk`` +0.1383 (sign-off)
+     - -0.071 on ``rake-final`` (sign-off)
+     - +0.0519 and +0.0510 (sign-off, fast corner)
+     - 0 (both outlines)
+     - 0 (KLayout, 862 rules, both outlines)
+     - 1,327,163 um2 (base) and 1,330,521 um2 (final), 75,100 and 74,888 cells, 6 SRAMs; see
+       `36_div_mode.rst <36_div_mode.rst>`_

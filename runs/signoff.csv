@@ -16,16 +16,16 @@ rake,timed_endpoints,56452
 rake,wire_length_um,4.59012e+06
 rake-final,bench_accepted_pairs_per_cycle,1
 rake-final,bench_latency_cycles,16
-rake-final,cell_area_um2,1.32703e+06
+rake-final,cell_area_um2,1.33052e+06
 rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
-rake-final,excepted_endpoints,18244
+rake-final,excepted_endpoints,18270
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.055851
+rake-final,hold_slack_ns,0.05097
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,82.8517
-rake-final,setup_slack_ns,0.12534
-rake-final,synth_cells,58491
-rake-final,timed_endpoints,56403
-rake-final,wire_length_um,5.0055e+06
+rake-final,power_mw,83.3909
+rake-final,setup_slack_ns,-0.035654
+rake-final,synth_cells,58380
+rake-final,timed_endpoints,56456
+rake-final,wire_length_um,4.95043e+06

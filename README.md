@@ -8,45 +8,46 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Final outline, run 35](runs/35_routed.png)
+![Final outline of run 35, the RTL before review row E-6](runs/35_routed.png)
 
 ## Layout
 
-Both outlines are laid out from the RTL of this commit. Run 35, `make signoff
+Both outlines are laid out from the RTL of this commit. Run 36, `make signoff
 SIGNOFF_ARGS=--record VIEWS_UPDATE=1` from an empty build folder with the Makefile's thread counts
 (`NUM_CORES=12` for the base, then `FINAL_CORES=8` for the final outline's flow beside
 `BASE_CHECK_CORES=6` for the base's checks and sign-off run, `PIN_BUFFERS=1`), built the base and
-the final outline implemented again from the routed base, and printed `SIGNOFF PASS` for `rake`
-and `rake-final` ([runs/35_repaired_rtl.rst](runs/35_repaired_rtl.rst)). The final outline's
-placement, clock tree and routing are its own, in the final core, with every west, south and east
-pin at the base's coordinates. The table gives the figures of both outlines against the
-specification's targets.
+the final outline implemented again from the routed base ([runs/36_div_mode.rst](runs/36_div_mode.rst)).
+It printed `SIGNOFF PASS` for `rake`. `rake-final` failed on setup alone, by 0.036 ns at three
+endpoints in `u_release`, so **the final outline of this RTL is not signed off** (see Open). The
+final outline's placement, clock tree and routing are its own, in the final core, with every west,
+south and east pin at the base's coordinates. The table gives the figures of both outlines of run
+36 against the specification's targets.
 
 | Target (the specification's) | Base outline (`rake`) | Final outline (`rake-final`) |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.164 ns (`u_ingress.pair_code_select[12]` to a pair number clock gate in `u_release`); `hclk` +0.241 ns (`ahb_rdata[11]`) | met, +0.125 ns (`u_ingress.pair_code_select[2]` to `u_release/row_write`); `hclk` +0.435 ns (`ahb_rdata[10]`) |
-| hold at the slow and fast corners (func) | met, +0.084 ns and +0.037 ns (`ahb_wdata[8]` to `u_regs`) | met, +0.091 ns and +0.056 ns (the scan connection from `u_combiner` `first_symbol[9]` into the output queue) |
-| `shift` mode 25 MHz | met; reset recovery +2.72 ns, setup +5.05 ns, hold +0.037 ns | met; recovery +2.37 ns, setup +5.55 ns, hold +0.056 ns |
-| port budgets and skew at port registers | met; port register skew at most 0.16 ns (`clk`) and 0.21 ns (`hclk`) against 0.5 ns | met; at most 0.15 ns (`clk`) and 0.27 ns (`hclk`) |
-| clock pin slew | 73.7 ps, 0 of 9,663 clock pins over 150 ps | 136.3 ps (at the gated clock of the settings snapshot), 0 of 9,663 over |
-| slew and capacitance limits | met; worst 47.23 fF at an SRAM output against 64 fF | met; worst 47.43 fF at an SRAM output |
-| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 74,997 with the tree and repair, at `NUM_FINGERS` = 6 | 74,885, the same registers and gates with its own tree and repair |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.104 ns (`u_ingress.pair_code_select[9]` to a pair number clock gate in `u_release`); `hclk` +0.209 ns (`ahb_rdata[8]`) | **missed**, -0.036 ns at 3 endpoints (`u_ingress.pair_code_select[11]` to `u_release/drop_event`); `hclk` +0.138 ns (`ahb_rdata[10]`) |
+| hold at the slow and fast corners (func) | met, +0.073 ns and +0.052 ns (`u_deskew.write_data[59]` into an SRAM) | met, +0.087 ns and +0.051 ns (`u_regs/status_snapshot[104]` into a skip counter) |
+| `shift` mode 25 MHz | met; setup +2.68 ns (the `rst_n` bound), hold +0.056 ns | met; setup +3.07 ns, hold +0.051 ns |
+| port budgets and skew at port registers | met; port register skew at most 0.15 ns (`clk`) and 0.21 ns (`hclk`) against 0.5 ns | met; at most 0.16 ns (`clk`) and 0.18 ns (`hclk`) |
+| clock pin slew | 100.0 ps, 0 of 9,671 clock pins over 150 ps | 51.8 ps, 0 of 9,671 over |
+| slew and capacitance limits | met; worst 41.6 fF at an SRAM output against 64 fF | met; worst 49.6 fF at an SRAM output |
+| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 75,100 with the tree and repair, at `NUM_FINGERS` = 6 | 74,888, the same registers and gates with its own tree and repair |
 | accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | same netlist function, same bench figures |
 | latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | 16 |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | same |
 | a finger that stops delivering (review row R2-5) | no zero rows, no wrap at a lag of 2,400 pairs (`test=finger_silent`, `test=disable_lag511`) | same |
-| faults at the ports of review rows E-1 to E-5 | repaired in the RTL; `test=field_mix`, `retire_codes`, `dpch_restart`, `reset_hold` and `shift_change` pass, and each fails on the RTL before its repair | same |
+| faults at the ports of review rows E-1 to E-6 | repaired in the RTL; `test=field_mix`, `retire_codes`, `dpch_restart`, `reset_hold`, `shift_change` and `div_switch` pass, and each fails on the RTL before its repair | same |
 | 55% starting utilisation of the final core | | 57.49%, pending (see Open) |
 | base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2), 68.03% of the core placed |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.396 to 0.546 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | 0.368 to 0.609 ns (`make check-targets-final`) |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.340 to 0.552 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | 0.373 to 0.630 ns (`make check-targets-final`) |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same, its own wires in the final core |
-| static IR drop 2% per rail | 0.118% (VDD) and 0.114% (VSS) fed at the TopMetal1 pin shapes, 82.68 mW at typical on `test=workload` | 0.178% and 0.173%, 82.85 mW |
+| static IR drop 2% per rail | 0.120% (VDD) and 0.111% (VSS) fed at the TopMetal1 pin shapes, 82.28 mW at typical on `test=workload` | 0.125% and 0.124%, 83.39 mW |
 | DRC and LVS with no waiver | KLayout 0 (862 rules: the kit's main deck and its extra rules); LVS clean | same |
-| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the base's coordinates (`make check-outline`: 208 signal and 2 supply pins, 0 with other shapes) |
+| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | **`SIGNOFF FAIL`** on setup alone; every pin at the base's coordinates (`make check-outline`: 208 signal and 2 supply pins, 0 with other shapes) |
 
 The worst setup and hold path of every group, mode and corner of both outlines is in
-[runs/35_worst_paths.txt](runs/35_worst_paths.txt). The hand-off views of both outlines are in
-[views/](views/README.md), written by run 35, the notes for the top level in
+[runs/36_worst_paths.txt](runs/36_worst_paths.txt). The hand-off views of both outlines are in
+[views/](views/README.md), written by run 36 (the final's from a layout that misses setup), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist. The runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a record of what it decided.
@@ -55,8 +56,8 @@ in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist. The runs a
 
 No release has been declared at this RTL. A release is declared from a run of `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone that ends inside one session (review row OC-5), about
-4.5 hours, and none has run yet. Every release below carries the four faults of review rows E-2
-to E-5, which this RTL repairs.
+4.5 hours, and none has run yet. Every release below carries the five faults of review rows E-2
+to E-6, which this RTL repairs.
 
 **Release 1.3 is commit ec76c18**, rebuilt with `git checkout ec76c18 && make signoff` in a
 clone with an empty build folder (run 33, [runs/33_release.rst](runs/33_release.rst), 4 hours 20
@@ -84,21 +85,18 @@ block within 1 ps. The worst paths of releases 1.0 to 1.3 are in
 
 ## Open
 
-The final outline's `clk` setup, +0.125 ns, falls short of the base's +0.164 ns (run 35). Its
-worst path runs from `u_ingress.pair_code_select[2]` to `u_release/row_write`, in the dense
-`u_release` area where release 1.3's final outline had its worst path too (+0.102 ns). The final's
-ECO rounds act on setup paths under +0.10 ns only (the guard in `flow/eco.tcl`): its second round
-ended at +0.13 ns in its own extraction, and its third found no path under the guard and kept the
-routed database. A wider guard alone was tried on release 1.3's final and took its gain back when
-the router reworked neighbouring wires in `u_release` (run 34,
-[runs/34_final_eco_guard.rst](runs/34_final_eco_guard.rst)). An ECO reroute that holds the other
-wires, or more routing room for `u_release` in the final's placement, is untried. Hold at the fast
-corner is +0.037 ns on the base (`ahb_wdata[8]` into `u_regs`) and +0.056 ns on the final, under
-release 1.3's +0.057 ns on the base. The ECO rounds repair hold under +0.05 ns in their own
-extraction, which read the base's worst hold at +0.05 ns.
+The final outline of run 36 misses setup by 0.036 ns at three endpoints (`u_ingress.pair_code_select[11]`
+to `u_release/drop_event`, `row_write` and one more in `u_release`), so this RTL's final outline
+is not signed off. Its routed database stood at -0.11 ns, the first ECO round's rerouting took it
+to -0.34 ns, and the second and third rounds brought it to -0.04 ns. The failing path has a
+two-input NAND at 0.61 ns and two single-strength buffers in series, and no output on it is slow
+enough for the third round's buffer. A fourth sizing round, or an ECO reroute that holds the other
+wires, is untried. The base's `clk` setup, +0.104 ns, is below run 35's +0.164 ns, with its worst
+path in the same `u_release` pair number gates. Hold at the fast corner is +0.052 ns on the base
+and +0.051 ns on the final.
 
 Starting utilisation has its row in [signoff/pending](signoff/pending): 57.49% of the final
-core with the repaired RTL (`make check-outline`, run 35), against the specification's 55%. The
+core with the repaired RTL (`make check-outline`, runs 35 and 36), against the specification's 55%. The
 outline was fixed at the RTL freeze at 54.8%, and the fix of review row R2-5 added 78,442 um2 of
 scan-inserted area. Of the trials that recover area at equal function
 ([runs/18_area_recovery.rst](runs/18_area_recovery.rst)), only the carry trees by width kept
@@ -111,12 +109,16 @@ orders, where it hits the fault in about a third of its steps. Its first part, t
 internal refresh scan, which the ports do not show. `test=reset_hold` checks the `hresetn` side on
 the reading that no settings transfer starts while `hresetn` is low, and it cannot tell from the
 ports whether a command in flight at the reset is carried out, so that part of the interface's
-`hresetn` row is unchecked.
+`hresetn` row is unchecked. `test=div_switch` cannot see a pair's grant cycle, so it accepts the
+old or the new `DIV_MODE` for the pairs offered up to 80 cycles after a `CTRL` write completes,
+as long as both symbols agree. It uses one finger and one seed, keeps `OUT_SHIFT` at 8, covers
+closed-loop mode 1 only with weight 0 and void pilot fields, and has no direct change between
+modes 1 and 2.
 
 ### Mutants
 
 Sign-off's `mutants` and `coverage` checks on the RTL and bench of this commit give the scores
-below, with 100% of the RTL's 1,209 lines and 98.975% of its 488 branches covered in each draw
+below, with 100% of the RTL's 1,220 lines and 98.98% of its 490 branches covered in each draw
 (`signoff run signoff/rake.toml --only lock,design,bench,coverage,mutants`, with `--seed 2` and
 `--seed 3` for the other draws).
 
