@@ -32,8 +32,13 @@ $(eval $(call final_stage,5_3_route,5_2_fill.odb,detail_route))
 $(eval $(call final_stage,5_4_eco,5_3_route.odb,eco,ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco))
 $(eval $(call final_stage,5_5_eco,5_4_eco.odb,eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco))
 $(eval $(call final_stage,5_6_eco,5_5_eco.odb,eco_buffer,ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco))
-$(eval $(call final_stage,6_final,5_6_eco.odb,final))
-$(FINAL)/5_4_eco.odb $(FINAL)/5_5_eco.odb $(FINAL)/5_6_eco.odb: $(call sums,flow/eco.tcl scripts/router_wires.tcl)
+$(eval $(call final_stage,5_7_eco,5_6_eco.odb,eco,ECO_INPUT=5_6_eco ECO_OUTPUT=5_7_eco))
+$(eval $(call final_stage,5_8_eco,5_7_eco.odb,eco_chain,ECO_INPUT=5_7_eco ECO_OUTPUT=5_8_eco))
+$(eval $(call final_stage,5_9_eco,5_8_eco.odb,eco_repeater,ECO_INPUT=5_8_eco ECO_OUTPUT=5_9_eco))
+# flow/final.tcl opens the base's last ECO stage, 5_6_eco; the final outline has three rounds more
+$(eval $(call final_stage,6_final,5_9_eco.odb,final,STAGE_INPUT=5_9_eco))
+$(FINAL)/5_4_eco.odb $(FINAL)/5_5_eco.odb $(FINAL)/5_6_eco.odb $(FINAL)/5_7_eco.odb $(FINAL)/5_8_eco.odb \
+	$(FINAL)/5_9_eco.odb: $(call sums,flow/eco.tcl scripts/router_wires.tcl)
 $(FINAL)/3_1_place_gp.odb $(FINAL)/4_1_cts.odb: $(STAMPS)/pin_buffers
 
 $(FINAL)/klayout.lyt: $(call sums,flow/config.mk)
