@@ -234,7 +234,10 @@ against the final core's north edge, which is the base's strip line. That script
 ``flow/spares.tcl`` take the line from the core's north edge or the foot of the strip, whichever
 is lower, and find no strip in the final. The grid is built for the final core, and placement,
 clock tree, repair, global routing, fill, detailed routing, the three ECO rounds and the final
-stage follow as in the base. The pins, scan and tie stages of the base are left out, since their
+stage follow as in the base, with three more ECO rounds after the base's three: a fourth sizing
+round, a fifth that takes out buffers which only add delay on the failing paths
+(``flow/eco_chain.tcl``) and a sixth that puts a repeater into each long wire on them
+(``flow/eco_repeater.tcl``). The pins, scan and tie stages of the base are left out, since their
 results come with the netlist. The base's 113 spare groups are moved to the centres of the
 final's tiles and none are added.
 

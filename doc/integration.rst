@@ -12,9 +12,8 @@ routed base in its own core: its registers, gates, clock gates and spare cells a
 the same names, and its clock tree, buffers, hold cells, placement and routing are its own.
 
 Figures of the base marked *run 36* were measured on the base of run 36, the run of the current
-RTL, whose views are the ones in ``views/``. The final outline of run 36 misses setup by 0.036 ns
-and its figures were not measured here, so the final's figures marked *run 35* come from the
-final outline of the RTL before review row E-6. Figures marked *run 13* or *run 29* were measured on
+RTL, and figures of the final outline marked *run 37* on run 36's final outline after run 37's
+three further ECO rounds. Their views are the ones in ``views/``. Figures marked *run 13* or *run 29* were measured on
 the layouts of releases 1.0 and 1.2 and have not been measured again.
 
 Clocks
@@ -50,7 +49,7 @@ derates, counted from the clock pin as in the models. The earliest sinks of ``cl
 clock pins, which the block clocks ahead of its registers. They lead the registers' mean arrival
 by 0.32 to 0.53 ns at the slow corner and by 0.17 to 0.25 ns at the fast corner (base, run 36).
 
-.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, base *run 36*, final *run 35*)
+.. list-table:: Insertion delay from the clock pin, earliest to latest sink (ns, base *run 36*, final *run 37*)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -63,21 +62,21 @@ by 0.32 to 0.53 ns at the slow corner and by 0.17 to 0.25 ns at the fast corner 
      - 1.14 to 1.74
      - 0.78 to 1.23
    * - ``clk``, final
-     - 1.74 to 2.65
-     - 1.11 to 1.75
-     - 0.76 to 1.26
+     - 1.81 to 2.76
+     - 1.14 to 1.81
+     - 0.79 to 1.29
    * - ``hclk``, base
      - 1.57 to 1.94
      - 1.02 to 1.26
      - 0.71 to 0.87
    * - ``hclk``, final
-     - 1.64 to 2.10
-     - 1.08 to 1.37
-     - 0.76 to 0.97
+     - 1.65 to 2.01
+     - 1.05 to 1.38
+     - 0.73 to 1.00
 
 The final outline has its own clock trees, so the top takes the insertion delays from the views
-of the outline that it holds. Its SRAM clock pins lead the registers' mean arrival by 0.37 to 0.61 ns
-at the slow corner (``make check-targets-final``).
+of the outline that it holds. Its SRAM clock pins lead the registers' mean arrival by 0.37 to 0.63 ns
+at the slow corner (``make check-targets-final``, run 37).
 
 Resets
 ------
@@ -106,7 +105,7 @@ nearest that mean as the reference pin of each delay. In functional mode the min
 delay is 0 on every port. The margin is the worst slack of the port group at the routed
 sign-off timing with 5% derates and the clock uncertainty.
 
-.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, base *run 36*, final *run 35*)
+.. list-table:: Port budgets in mode ``func`` and the margin by which each was met (ns, base *run 36*, final *run 37*)
    :header-rows: 1
    :widths: 12 28 8 10 21 21
 
@@ -120,32 +119,32 @@ sign-off timing with 5% derates and the clock uncertainty.
      - ``desp_valid``, ``desp_data``, ``desp_finger``, ``desp_code`` in, ``desp_ready`` out
      - ``clk``
      - 4.70
-     - 0.38, 0.27
-     - 0.08, 0.09
+     - 0.38, 0.38
+     - 0.08, 0.10
    * - east
      - ``comb_ready`` in, ``comb_valid``, ``comb_data``, ``comb_code`` out
      - ``clk``
      - 3.26
-     - 1.05, 0.87
-     - 0.09, 0.14
+     - 1.05, 0.70
+     - 0.09, 0.10
    * - south
      - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 5.0
-     - 0.21, 0.43
-     - 0.07, 0.08
+     - 0.21, 0.14
+     - 0.07, 0.07
    * - south
      - ``slot_strobe`` in, ``fbi_bit``, ``fbi_valid`` out
      - ``clk``
      - 3.6
-     - 1.80, 2.06
-     - 0.26, 0.15
+     - 1.80, 2.13
+     - 0.26, 0.10
    * - south
      - ``scan_in[6:0]``, ``scan_out[6:0]`` on ``clk``, ``scan_in[7]``, ``scan_out[7]`` on ``hclk``
      - both
      - 3.6
-     - 1.69, 1.69
-     - 0.11, 0.12
+     - 1.69, 1.58
+     - 0.11, 0.09
 
 Setup is worst at the slow corner and hold at the fast corner in every group. The margins were
 measured with OpenSTA (``scripts/integration_figures.tcl``) on sign-off's flat copy of each
@@ -154,10 +153,11 @@ the AHB read data's (``ahb_rdata[8]``, +0.209 ns), which equals sign-off's worst
 slack, and the despreader inputs follow (``desp_code[0]``, +0.383 ns). The least hold margin is
 the AHB write data's (``ahb_wdata[8]``, +0.074 ns), then the despreader inputs'
 (``desp_finger[0]``, +0.083 ns) and ``comb_ready`` (+0.088 ns).
-On the final outline the least setup margin is the despreader inputs' (``desp_data[9]``,
-+0.269 ns), and the AHB read data follow (``ahb_rdata[10]``, +0.435 ns). The least hold margin
-is the AHB write data's (``ahb_wdata[19]``, +0.078 ns), then the despreader inputs'
-(``desp_code[0]``, +0.094 ns).
+On the final outline the least setup margin is the AHB read data's (``ahb_rdata[10]``,
++0.139 ns), which equals sign-off's worst ``hclk`` setup slack, and the despreader inputs follow
+(``desp_code[4]``, +0.378 ns). The least hold margin is the AHB write data's
+(``ahb_wdata[21]``, +0.070 ns), then the scan outputs' (``scan_out[3]``, +0.093 ns) and
+``slot_strobe`` (+0.098 ns).
 
 In shift mode every port has a budget of 20 ns at 40 ns. The north edge carries no pins. The
 west and east pins stand beside the south band, below the line of the strip, so they keep their
@@ -176,7 +176,7 @@ TopMetal1, and the SRAM array supply is joined to ``VDD`` inside the block.
 
 The block's grid is designed for a static IR drop of at most 2% on each rail, measured from its
 TopMetal1 pins. Run 36 measured 0.120% on ``VDD`` and 0.111% on ``VSS`` at 82.28 mW on the base,
-and run 35 0.178% and 0.173% at 82.85 mW on the final outline (typical corner, sustained workload), with every strap held at
+and run 37 0.125% and 0.124% at 83.39 mW on the final outline (typical corner, sustained workload), with every strap held at
 the supply along its whole length. That assumption holds only where the chip's TopMetal2 stripes
 cross every strap at a pitch near the block's own. Fed instead only where a chip grid of one
 ``VDD`` and one ``VSS`` TopMetal2 stripe every 200 um crosses the straps (210 points a rail,
@@ -335,8 +335,8 @@ ramp at the pin. The views in ``views/`` are run 36's, built with ``PIN_BUFFERS=
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
 every pin net a few um long. In release 1.2 (run 29) every port's model agreed with the routed
 block within 1 ps at every corner, on both outlines, so the models' clocks arrived within 1 ps of
-the block's, and so did run 36's on the base, as the table gives. The final outline's models of run 35 agreed with its routed block within 1 ps in the same way,
-with derates at most +0.23 ns on input setup and +0.17 ns on input hold.
+the block's, and so did run 36's on the base, as the table gives. The final outline's models of run 37 agreed with its routed block within 1 ps in the same way,
+with derates at most +0.24 ns on input setup and +0.18 ns on input hold.
 ``make check-views-fails`` runs the same check on two damaged copies of the slow model, one with
 the setup at ``desp_valid`` cut by 0.3 ns and one with the clock to output at ``desp_ready``
 0.094 ns late, and passes only if the check reports both ports. A negative difference in the

@@ -363,3 +363,14 @@ are beside this file.
      - 0 (KLayout, 862 rules, both outlines)
      - 1,327,163 um2 (base) and 1,330,521 um2 (final), 75,100 and 74,888 cells, 6 SRAMs; see
        `36_div_mode.rst <36_div_mode.rst>`_
+   * - 37
+     - 7c7ddc0 (ECO rounds), 31fc244 (sign-off); 8 threads
+     - run 36's final outline from its third ECO round through rounds 4 to 6 (``5_7_eco`` to
+       ``5_9_eco``), then ``make signoff-final`` with ``--record`` and ``VIEWS_UPDATE=1``;
+       ``SIGNOFF PASS`` for ``rake-final``
+     - ``rake-final`` +0.1565, ``hclk`` +0.1394 (sign-off)
+     - 0 (sign-off)
+     - +0.0517 (sign-off, fast corner)
+     - 0
+     - 0 (KLayout, 862 rules)
+     - 1,330,521 um2, 74,885 cells, 6 SRAMs; see `37_final_eco.rst <37_final_eco.rst>`_

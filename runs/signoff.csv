@@ -21,11 +21,11 @@ rake-final,core_area_um2,2.79954e+06
 rake-final,die_area_um2,2.87637e+06
 rake-final,excepted_endpoints,18270
 rake-final,exceptions,10
-rake-final,hold_slack_ns,0.05097
+rake-final,hold_slack_ns,0.051731
 rake-final,max_delays_ns,7.233
 rake-final,period_ns,7.233
-rake-final,power_mw,83.3909
-rake-final,setup_slack_ns,-0.035654
+rake-final,power_mw,83.3878
+rake-final,setup_slack_ns,0.139389
 rake-final,synth_cells,58380
 rake-final,timed_endpoints,56456
-rake-final,wire_length_um,4.95043e+06
+rake-final,wire_length_um,4.94991e+06

@@ -8,7 +8,7 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Final outline of run 35, the RTL before review row E-6](runs/35_routed.png)
+![Final outline of run 37 (run 36's, after its sixth ECO round)](runs/37_routed.png)
 
 ## Layout
 
@@ -17,21 +17,24 @@ SIGNOFF_ARGS=--record VIEWS_UPDATE=1` from an empty build folder with the Makefi
 (`NUM_CORES=12` for the base, then `FINAL_CORES=8` for the final outline's flow beside
 `BASE_CHECK_CORES=6` for the base's checks and sign-off run, `PIN_BUFFERS=1`), built the base and
 the final outline implemented again from the routed base ([runs/36_div_mode.rst](runs/36_div_mode.rst)).
-It printed `SIGNOFF PASS` for `rake`. `rake-final` failed on setup alone, by 0.036 ns at three
-endpoints in `u_release`, so **the final outline of this RTL is not signed off** (see Open). The
-final outline's placement, clock tree and routing are its own, in the final core, with every west,
-south and east pin at the base's coordinates. The table gives the figures of both outlines of run
-36 against the specification's targets.
+It printed `SIGNOFF PASS` for `rake`. Its final outline missed setup by 0.036 ns after three
+ECO rounds. Run 37 ([runs/37_final_eco.rst](runs/37_final_eco.rst)) took that routed final outline
+through three more rounds (`5_7_eco` to `5_9_eco` in `flow/final.mk`: sizing, removal of buffers
+that only add delay, and a repeater in a 1 mm wire), and `make signoff-final
+SIGNOFF_ARGS=--record VIEWS_UPDATE=1` printed `SIGNOFF PASS` for `rake-final`. The final outline's
+placement, clock tree and routing are its own, in the final core, with every west, south and east
+pin at the base's coordinates. The table gives the figures of the base of run 36 and the final
+outline of run 37 against the specification's targets.
 
-| Target (the specification's) | Base outline (`rake`) | Final outline (`rake-final`) |
+| Target (the specification's) | Base outline (`rake`, run 36) | Final outline (`rake-final`, run 37) |
 |---|---|---|
-| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.104 ns (`u_ingress.pair_code_select[9]` to a pair number clock gate in `u_release`); `hclk` +0.209 ns (`ahb_rdata[8]`) | **missed**, -0.036 ns at 3 endpoints (`u_ingress.pair_code_select[11]` to `u_release/drop_event`); `hclk` +0.138 ns (`ahb_rdata[10]`) |
-| hold at the slow and fast corners (func) | met, +0.073 ns and +0.052 ns (`u_deskew.write_data[59]` into an SRAM) | met, +0.087 ns and +0.051 ns (`u_regs/status_snapshot[104]` into a skip counter) |
-| `shift` mode 25 MHz | met; setup +2.68 ns (the `rst_n` bound), hold +0.056 ns | met; setup +3.07 ns, hold +0.051 ns |
+| `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.104 ns (`u_ingress.pair_code_select[9]` to a pair number clock gate in `u_release`); `hclk` +0.209 ns (`ahb_rdata[8]`) | met, +0.157 ns (`u_ingress.pair_code_select[15]` to `u_release/g_finger[0].g_code[6].ahead_q`); `hclk` +0.139 ns (`ahb_rdata[10]`) |
+| hold at the slow and fast corners (func) | met, +0.073 ns and +0.052 ns (`u_deskew.write_data[59]` into an SRAM) | met, +0.087 ns and +0.052 ns (`u_regs/status_snapshot[156]` into a skip counter) |
+| `shift` mode 25 MHz | met; setup +2.68 ns (the `rst_n` bound), hold +0.056 ns | met; setup +3.07 ns, hold +0.052 ns |
 | port budgets and skew at port registers | met; port register skew at most 0.15 ns (`clk`) and 0.21 ns (`hclk`) against 0.5 ns | met; at most 0.16 ns (`clk`) and 0.18 ns (`hclk`) |
 | clock pin slew | 100.0 ps, 0 of 9,671 clock pins over 150 ps | 51.8 ps, 0 of 9,671 over |
 | slew and capacitance limits | met; worst 41.6 fF at an SRAM output against 64 fF | met; worst 49.6 fF at an SRAM output |
-| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 75,100 with the tree and repair, at `NUM_FINGERS` = 6 | 74,888, the same registers and gates with its own tree and repair |
+| placed cells: about 31,000 estimated, corrected to about 75,000 (doc/specification.rst, Sizing) | 75,100 with the tree and repair, at `NUM_FINGERS` = 6 | 74,885, the same registers and gates with its own tree and repair |
 | accepted pairs per cycle, sustained, at least 1.0 | 1.0, all six fingers at one pair a cycle (`test=workload`) | same netlist function, same bench figures |
 | latency to `comb_valid`, at most 16 cycles | 16 (`test=workload`) | 16 |
 | skew window of 512 chips | 510, 511 and 512 chips without drops (`test=skew510`, hold of review row R2-6) | same |
@@ -39,15 +42,17 @@ south and east pin at the base's coordinates. The table gives the figures of bot
 | faults at the ports of review rows E-1 to E-6 | repaired in the RTL; `test=field_mix`, `retire_codes`, `dpch_restart`, `reset_hold`, `shift_change` and `div_switch` pass, and each fails on the RTL before its repair | same |
 | 55% starting utilisation of the final core | | 57.49%, pending (see Open) |
 | base die 1.6:1, strip of about an eighth of its height | 2,292.00 x 1,432.62 um (3,283,565 um2), strip 177.66 um (12.4%) | 2,292.00 x 1,254.96 um (2,876,368 um2), 68.03% of the core placed |
-| SRAM clocks about 0.5 ns ahead of the registers | 0.340 to 0.552 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | 0.373 to 0.630 ns (`make check-targets-final`) |
+| SRAM clocks about 0.5 ns ahead of the registers | 0.340 to 0.552 ns after routing (window 0.3 to 0.7 ns, `make check-targets`) | 0.373 to 0.631 ns (`make check-targets-final`) |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | routed on Metal2 to Metal5, 0 router violations, 0 opens and shorts | same, its own wires in the final core |
 | static IR drop 2% per rail | 0.120% (VDD) and 0.111% (VSS) fed at the TopMetal1 pin shapes, 82.28 mW at typical on `test=workload` | 0.125% and 0.124%, 83.39 mW |
 | DRC and LVS with no waiver | KLayout 0 (862 rules: the kit's main deck and its extra rules); LVS clean | same |
-| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | **`SIGNOFF FAIL`** on setup alone; every pin at the base's coordinates (`make check-outline`: 208 signal and 2 supply pins, 0 with other shapes) |
+| both outlines pass sign-off, no pin moved | `SIGNOFF PASS` | `SIGNOFF PASS`; every pin at the base's coordinates (`make check-outline`: 208 signal and 2 supply pins, 0 with other shapes) |
 
-The worst setup and hold path of every group, mode and corner of both outlines is in
-[runs/36_worst_paths.txt](runs/36_worst_paths.txt). The hand-off views of both outlines are in
-[views/](views/README.md), written by run 36 (the final's from a layout that misses setup), the notes for the top level in
+The worst setup and hold path of every group, mode and corner is in
+[runs/36_worst_paths.txt](runs/36_worst_paths.txt) for the base and
+[runs/37_worst_paths.txt](runs/37_worst_paths.txt) for the final outline. The hand-off views of
+both outlines are in [views/](views/README.md), the base's written by run 36 and the final's by
+run 37, the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist. The runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a record of what it decided.
@@ -85,15 +90,14 @@ block within 1 ps. The worst paths of releases 1.0 to 1.3 are in
 
 ## Open
 
-The final outline of run 36 misses setup by 0.036 ns at three endpoints (`u_ingress.pair_code_select[11]`
-to `u_release/drop_event`, `row_write` and one more in `u_release`), so this RTL's final outline
-is not signed off. Its routed database stood at -0.11 ns, the first ECO round's rerouting took it
-to -0.34 ns, and the second and third rounds brought it to -0.04 ns. The failing path has a
-two-input NAND at 0.61 ns and two single-strength buffers in series, and no output on it is slow
-enough for the third round's buffer. A fourth sizing round, or an ECO reroute that holds the other
-wires, is untried. The base's `clk` setup, +0.104 ns, is below run 35's +0.164 ns, with its worst
-path in the same `u_release` pair number gates. Hold at the fast corner is +0.052 ns on the base
-and +0.051 ns on the final.
+No release has been declared at this RTL: the final outline's last three ECO rounds ran on
+run 36's database, and the layouts have not yet been rebuilt by one `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone (about four and a half hours with the six final ECO
+rounds). The base's sign-off is run 36's, on the same base database. The base's `clk` setup,
++0.104 ns, is below run 35's +0.164 ns, with its worst path in the same `u_release` pair number
+gates, and the final outline's +0.157 ns needed six ECO rounds, against three before: the paths
+from `u_ingress.pair_code_select` cross about 1 mm to `u_release`. Hold at the fast corner is
++0.052 ns on both outlines.
 
 Starting utilisation has its row in [signoff/pending](signoff/pending): 57.49% of the final
 core with the repaired RTL (`make check-outline`, runs 35 and 36), against the specification's 55%. The
