@@ -331,7 +331,7 @@ and clock to output must agree within 25 ps, which covers the slew at the first 
 port. In release 1.0 (run 13) every port met it at the typical and fast corners, and at the slow
 corner the ``hclk`` ports exceeded it by up to 4.5 ps, because the ``hclk`` pin net ran about
 1 mm unbuffered from the pin to the tree's root buffer and the models time the pin nets from a
-ramp at the pin. The views in ``views/`` are run 36's, built with ``PIN_BUFFERS=1`` (floorplan
+ramp at the pin. The views in ``views/`` are run 36's (base) and run 37's (final outline), built with ``PIN_BUFFERS=1`` (floorplan
 document, section Pins): a buffer beside each clock pin and each port buffer beside its pin keep
 every pin net a few um long. In release 1.2 (run 29) every port's model agreed with the routed
 block within 1 ps at every corner, on both outlines, so the models' clocks arrived within 1 ps of

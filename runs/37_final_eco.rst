@@ -3,7 +3,7 @@ Run 37: three more ECO rounds on run 36's final outline
 
 Run 36 laid out both outlines from the RTL whose reads carry their grant's ``DIV_MODE``
 (`36_div_mode.rst <36_div_mode.rst>`_). Its base was signed off. Its final outline missed setup by
-0.036 ns at three endpoints after three ECO rounds. Run 37 left the base alone and took the final
+0.036 ns at three endpoints after three ECO rounds. Run 37 left the base's layout alone and took the final
 outline's third-round database (``build/final/5_6_eco.odb``) through three more rounds, each a
 stage of ``flow/final.mk`` on 8 threads. It then ran the final stage, the GDS and ``make
 signoff-final SIGNOFF_ARGS=--record VIEWS_UPDATE=1`` (``NUM_CORES=8``, ``SIGNOFF_CORES=5``).
@@ -59,8 +59,11 @@ both ends and keeps the larger.
 After the fifth and sixth rounds had run, comments in ``flow/eco_chain.tcl`` and
 ``flow/eco_repeater.tcl`` were changed to give their results. No command changed. The stages'
 databases were kept rather than built a second time: the stamps were updated and ``5_8_eco.odb``,
-``5_9_eco.odb`` and ``6_final`` marked newer. A rebuild from a fresh clone at 31fc244 was started to
-compare against them (see the end of this record).
+``5_9_eco.odb`` and ``6_final`` marked newer. To check that, the committed scripts were run again
+on a copy of ``5_7_eco.odb`` in a scratch folder (8 threads, ``flow/eco_chain.tcl`` then
+``flow/eco_repeater.tcl``). The DEF written from that ``5_9_eco.odb`` is byte for byte equal to
+the one written from the database that was signed off. A full rebuild from a fresh clone was
+started too, and was stopped during the base's detailed routing to leave the cores to that check.
 
 Sign-off
 --------
@@ -102,10 +105,19 @@ The worst path of every group, mode and corner is in
 final's figures in ``doc/integration.rst`` come from its sign-off copy and extraction
 (``scripts/integration_figures.tcl``, one corner a session).
 
+Base
+----
+
+The base was not laid out again. Its checks and sign-off ran again on run 36's base database
+(``make signoff-base NUM_CORES=4 SIGNOFF_CORES=4 SIGNOFF_ARGS=--record``): ``XCHECK PASS``,
+``RELEASE BENCH PASS``, targets, views, chains and scan shift passed, and sign-off printed::
+
+    SIGNOFF PASS rake: 30 passed; not applicable: frozen, levels, faults, record
+
+Its recorded figures are equal to run 36's.
+
 Not done in this run
 --------------------
 
-- The base's sign-off was not run again. ``rake``'s ``SIGNOFF PASS`` is run 36's, on the same
-  base database.
 - No release run was made. One ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone now
   builds six final ECO rounds, about 45 minutes more than run 36's four hours.

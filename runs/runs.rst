@@ -367,7 +367,8 @@ are beside this file.
      - 7c7ddc0 (ECO rounds), 31fc244 (sign-off); 8 threads
      - run 36's final outline from its third ECO round through rounds 4 to 6 (``5_7_eco`` to
        ``5_9_eco``), then ``make signoff-final`` with ``--record`` and ``VIEWS_UPDATE=1``;
-       ``SIGNOFF PASS`` for ``rake-final``
+       ``SIGNOFF PASS`` for ``rake-final``; the base's checks and sign-off again on run 36's
+       base: ``SIGNOFF PASS`` for ``rake``, figures equal to run 36's
      - ``rake-final`` +0.1565, ``hclk`` +0.1394 (sign-off)
      - 0 (sign-off)
      - +0.0517 (sign-off, fast corner)

@@ -93,7 +93,8 @@ block within 1 ps. The worst paths of releases 1.0 to 1.3 are in
 No release has been declared at this RTL: the final outline's last three ECO rounds ran on
 run 36's database, and the layouts have not yet been rebuilt by one `make signoff
 SIGNOFF_ARGS=--release` in a fresh clone (about four and a half hours with the six final ECO
-rounds). The base's sign-off is run 36's, on the same base database. The base's `clk` setup,
+rounds). The base's sign-off ran again in run 37 (`make signoff-base SIGNOFF_ARGS=--record`) on
+run 36's base database and printed `SIGNOFF PASS` with run 36's figures. The base's `clk` setup,
 +0.104 ns, is below run 35's +0.164 ns, with its worst path in the same `u_release` pair number
 gates, and the final outline's +0.157 ns needed six ECO rounds, against three before: the paths
 from `u_ingress.pair_code_select` cross about 1 mm to `u_release`. Hold at the fast corner is
