@@ -266,4 +266,5 @@ Rows whose check needs the clock tree or routing say planned.
        runs on 6, and the stage times are recorded. A release is declared only if its run ends
        inside one session.
      - the release run's record with stage times: run 33 ended in 4 hours 20 minutes
-       (runs/33_release.rst)
+       (runs/33_release.rst); run 38, with the final's six ECO rounds, in 5 hours 3 minutes
+       (runs/38_release.rst)

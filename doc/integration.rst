@@ -13,7 +13,11 @@ the same names, and its clock tree, buffers, hold cells, placement and routing a
 
 Figures of the base marked *run 36* were measured on the base of run 36, the run of the current
 RTL, and figures of the final outline marked *run 37* on run 36's final outline after run 37's
-three further ECO rounds. Their views are the ones in ``views/``. Figures marked *run 13* or *run 29* were measured on
+three further ECO rounds. Their views are the ones in ``views/``. Run 38, the release run of
+release 1.4, rebuilt both layouts from a clean checkout: its sign-off found every committed view
+(LEF, netlists, constraints and the six Liberty models of each outline) equal to the one it
+rebuilt, and gave the same sign-off figures and worst paths, so these figures stand for release
+1.4. They were not measured again on run 38's layouts. Figures marked *run 13* or *run 29* were measured on
 the layouts of releases 1.0 and 1.2 and have not been measured again.
 
 Clocks

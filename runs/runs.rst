@@ -375,3 +375,16 @@ are beside this file.
      - 0
      - 0 (KLayout, 862 rules)
      - 1,330,521 um2, 74,885 cells, 6 SRAMs; see `37_final_eco.rst <37_final_eco.rst>`_
+   * - 38
+     - b2f3d18; 12 threads, then 8 beside 6
+     - release run of release 1.4: ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone,
+       base, final outline with six ECO rounds, own checks and pin comparison; ``SIGNOFF PASS``
+       for ``rake`` and ``rake-final`` in 5 hours 3 minutes, figures equal to runs 36 (base) and
+       37 (final)
+     - ``rake`` +0.1041, ``hclk`` +0.2088; ``rake-final`` +0.1565, ``hclk`` +0.1394 (sign-off)
+     - 0 (sign-off)
+     - +0.0519 and +0.0517 (sign-off, fast corner)
+     - 0 (both outlines)
+     - 0 (KLayout, 862 rules, both outlines)
+     - 1,327,163 um2 (base) and 1,330,521 um2 (final), 75,100 and 74,885 cells, 6 SRAMs; see
+       `38_release.rst <38_release.rst>`_

@@ -8,25 +8,25 @@ antenna verification, an AHB-Lite register file and a slot sequencer complete it
 SystemVerilog, built flat as the level `rake` on IHP SG13G2 at 138.24 MHz, with ORFS synthesis
 followed by the project's own OpenROAD stages to GDS.
 
-![Final outline of run 37 (run 36's, after its sixth ECO round)](runs/37_routed.png)
+![Final outline of run 37; run 38 drew the same picture, pixel for pixel](runs/37_routed.png)
 
 ## Layout
 
-Both outlines are laid out from the RTL of this commit. Run 36, `make signoff
-SIGNOFF_ARGS=--record VIEWS_UPDATE=1` from an empty build folder with the Makefile's thread counts
-(`NUM_CORES=12` for the base, then `FINAL_CORES=8` for the final outline's flow beside
-`BASE_CHECK_CORES=6` for the base's checks and sign-off run, `PIN_BUFFERS=1`), built the base and
-the final outline implemented again from the routed base ([runs/36_div_mode.rst](runs/36_div_mode.rst)).
-It printed `SIGNOFF PASS` for `rake`. Its final outline missed setup by 0.036 ns after three
-ECO rounds. Run 37 ([runs/37_final_eco.rst](runs/37_final_eco.rst)) took that routed final outline
-through three more rounds (`5_7_eco` to `5_9_eco` in `flow/final.mk`: sizing, removal of buffers
-that only add delay, and a repeater in a 1 mm wire), and `make signoff-final
-SIGNOFF_ARGS=--record VIEWS_UPDATE=1` printed `SIGNOFF PASS` for `rake-final`. The final outline's
-placement, clock tree and routing are its own, in the final core, with every west, south and east
-pin at the base's coordinates. The table gives the figures of the base of run 36 and the final
-outline of run 37 against the specification's targets.
+Both outlines are laid out from the RTL of this commit. Run 38
+([runs/38_release.rst](runs/38_release.rst)), `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone with an empty build folder and the Makefile's thread counts (`NUM_CORES=12` for the base,
+then `FINAL_CORES=8` for the final outline's flow beside `BASE_CHECK_CORES=6` for the base's
+checks and sign-off run, `PIN_BUFFERS=1`), built the base, then the final outline implemented
+again from the routed base with its six ECO rounds (`5_4_eco` to `5_9_eco` in `flow/final.mk`),
+ran the project's own checks and the pin comparison on both, and printed `SIGNOFF PASS` for
+`rake` and for `rake-final` in 5 hours 3 minutes. The final outline's placement, clock tree and
+routing are its own, in the final core, with every west, south and east pin at the base's
+coordinates. Run 38's figures equal those of run 36 (base, [runs/36_div_mode.rst](runs/36_div_mode.rst))
+and run 37 (final outline, whose last three ECO rounds were first run there,
+[runs/37_final_eco.rst](runs/37_final_eco.rst)), figure by figure and path by path. The table
+gives the figures of run 38 against the specification's targets.
 
-| Target (the specification's) | Base outline (`rake`, run 36) | Final outline (`rake-final`, run 37) |
+| Target (the specification's) | Base outline (`rake`, run 38) | Final outline (`rake-final`, run 38) |
 |---|---|---|
 | `clk` 138.24 MHz (7.233 ns) at the slow corner with OCV, setup | met, +0.104 ns (`u_ingress.pair_code_select[9]` to a pair number clock gate in `u_release`); `hclk` +0.209 ns (`ahb_rdata[8]`) | met, +0.157 ns (`u_ingress.pair_code_select[15]` to `u_release/g_finger[0].g_code[6].ahead_q`); `hclk` +0.139 ns (`ahb_rdata[10]`) |
 | hold at the slow and fast corners (func) | met, +0.073 ns and +0.052 ns (`u_deskew.write_data[59]` into an SRAM) | met, +0.087 ns and +0.052 ns (`u_regs/status_snapshot[156]` into a skip counter) |
@@ -50,19 +50,23 @@ outline of run 37 against the specification's targets.
 
 The worst setup and hold path of every group, mode and corner is in
 [runs/36_worst_paths.txt](runs/36_worst_paths.txt) for the base and
-[runs/37_worst_paths.txt](runs/37_worst_paths.txt) for the final outline. The hand-off views of
-both outlines are in [views/](views/README.md), the base's written by run 36 and the final's by
-run 37, the notes for the top level in
+[runs/37_worst_paths.txt](runs/37_worst_paths.txt) for the final outline; run 38's sign-off gave
+the same paths and slacks. The hand-off views of both outlines are in [views/](views/README.md),
+the base's written by run 36 and the final's by run 37; run 38's sign-off found every committed
+view equal to the one it rebuilt (`rebuilt`, 11 of 11 on each outline), the notes for the top level in
 [doc/integration.rst](doc/integration.rst), and the history of the netlist after the RTL freeze
 in [doc/floorplan.rst](doc/floorplan.rst), section Delivered netlist. The runs are listed in
 [runs/runs.rst](runs/runs.rst), each with a record of what it decided.
 
 ## Releases
 
-No release has been declared at this RTL. A release is declared from a run of `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone that ends inside one session (review row OC-5), about
-4.5 hours, and none has run yet. Every release below carries the five faults of review rows E-2
-to E-6, which this RTL repairs.
+**Release 1.4 is commit b2f3d18**, rebuilt with `git checkout b2f3d18 && make signoff
+SIGNOFF_ARGS=--release` in a clone with an empty build folder (run 38,
+[runs/38_release.rst](runs/38_release.rst), 5 hours 3 minutes, inside one session as review row
+OC-5 asks). It carries the RTL with the faults of review rows E-1 to E-6 repaired, with `clk`
+setup +0.104 ns on the base and +0.157 ns on the final outline, `hclk` +0.209 and +0.139 ns,
+and hold +0.052 ns on both. Every release below carries the five faults of review rows E-2 to
+E-6.
 
 **Release 1.3 is commit ec76c18**, rebuilt with `git checkout ec76c18 && make signoff` in a
 clone with an empty build folder (run 33, [runs/33_release.rst](runs/33_release.rst), 4 hours 20
@@ -90,15 +94,11 @@ block within 1 ps. The worst paths of releases 1.0 to 1.3 are in
 
 ## Open
 
-No release has been declared at this RTL: the final outline's last three ECO rounds ran on
-run 36's database, and the layouts have not yet been rebuilt by one `make signoff
-SIGNOFF_ARGS=--release` in a fresh clone (about four and a half hours with the six final ECO
-rounds). The base's sign-off ran again in run 37 (`make signoff-base SIGNOFF_ARGS=--record`) on
-run 36's base database and printed `SIGNOFF PASS` with run 36's figures. The base's `clk` setup,
-+0.104 ns, is below run 35's +0.164 ns, with its worst path in the same `u_release` pair number
-gates, and the final outline's +0.157 ns needed six ECO rounds, against three before: the paths
-from `u_ingress.pair_code_select` cross about 1 mm to `u_release`. Hold at the fast corner is
-+0.052 ns on both outlines.
+Release 1.4 (run 38) signs off both outlines at this RTL from one clean rebuild. The base's
+`clk` setup, +0.104 ns, is below run 35's +0.164 ns, with its worst path in the same `u_release`
+pair number gates, and the final outline's +0.157 ns needs six ECO rounds, against three before:
+the paths from `u_ingress.pair_code_select` cross about 1 mm to `u_release`. A release run now
+takes about 5 hours. Hold at the fast corner is +0.052 ns on both outlines.
 
 Starting utilisation has its row in [signoff/pending](signoff/pending): 57.49% of the final
 core with the repaired RTL (`make check-outline`, runs 35 and 36), against the specification's 55%. The
